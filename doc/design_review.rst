@@ -1,0 +1,248 @@
+=======================
+berm-sec Design Review
+=======================
+
+1 Review of the architecture
+----------------------------
+
+Before any design work the plan was reviewed against the requirements alone.
+Each finding came from working a concrete case through the plan step by step,
+with its budgets recomputed, and each is shown by its failing case. The plan
+and the specification carry every fix. The findings are listed below, with the
+testbench run or flow check that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR1
+     - high
+     - With word 0 early in its slot and words 1 to 15 at its end, followed by a
+       burst, the burst's coordinate 11 came 77 cycles after its last word at
+       ``LANES = 4`` and 107 at ``LANES = 3``.
+     - The last word of a frame now comes at most 32 cycles after its first.
+       The worst case becomes a burst at idle, 49 cycles at ``LANES = 4`` and 64
+       at ``LANES = 3``. Frames that break the span are counted.
+     - arrival (late-bunched frame then burst, burst at idle), on the routed
+       netlist
+   * - DR2
+     - high
+     - With the AHB slave gated by ``ahb_hsel`` alone, a write followed by a
+       transfer to another slave has no clock in its data phase. The write data
+       is lost and a registered ``ahb_hreadyout`` low hangs the bus.
+     - The slave gate is also enabled by a transfer in progress, held in a
+       register on the ungated fabric clock.
+     - ahb (data phase with ``ahb_hsel`` low)
+   * - DR3
+     - high
+     - The scanning-only units do about a tenth of the lanes' arithmetic a
+       frame and the tree below the root gate runs in both modes, so stepping
+       was estimated at 0.73 to 0.9 of scanning against a limit of 0.7.
+     - Branch gates for ingress, fusion, error former and register file, an
+       enable per accumulator, registered Booth digits and a zero coefficient
+       that holds the lane. A per-unit budget is set and the ratio is measured
+       at the trial netlist. No logic is added to reach the ratio.
+     - power of the stepping and workload runs, at the trial netlist and every
+       full pass
+   * - DR4
+     - high
+     - A start strobe in mid-frame corrected some heads and not others. The
+       grid unit, gated while stepping, corrected the first scan frame from the
+       previous scan's position. An end strobe could swap the pages before the
+       last learning write.
+     - Strobe flags sit on the always-on branch and act at the next word 0, and
+       each frame carries its window flag. Fusion keeps the position in every
+       frame and the grid starts from it when a window opens. Correction is zero
+       outside a window, and the swap follows the last learning write.
+     - strobes, with the first scan frame checked against the model
+   * - DR5
+     - high
+     - At every scan start MA/MSD subtracted ``W`` stale history words (an MA
+       of -1000 for zero error at ``W = 4``), and at ``W = 512`` the write
+       before the read froze the sums.
+     - Window sums clear at scan start, nothing is subtracted until ``W`` bins
+       of the scan are in the history, and the old bin is read before the new
+       one is written.
+     - limits (``W = 1`` on a second scan, ``W = 512`` over more than 1024
+       bins)
+   * - DR6
+     - high
+     - A fabric reset during a stalled write let the next access reuse the old
+       acknowledge. An access while the compute side was in reset hung the bus,
+       because nothing told the fabric side.
+     - The compute side copies a request when it first sees it and drops one
+       whose request falls. After a reset or an ERROR a request rises only with
+       the acknowledge low. A compute-ready flag crosses to the fabric side and
+       gives ERROR, and ``ahb_hreadyout`` is low in fabric reset.
+     - reset_comp, reset_fab (each alone, in mid-traffic, access in the first
+       cycle after release), ahb (read during compute reset)
+   * - DR7
+     - high
+     - With a lead of 2 the ILC wrote entries 510 and 511 at bins 0 and 1, left
+       the last entries stale after the swap, and wrapped past bin 511 to the
+       start of the trajectory.
+     - No write for bins below the lead, the tail is copied from playback, and
+       the bin index holds at 511 with an overrun count.
+     - ilc (lead longer than the scan, a scan over 512 bins, two learning
+       scans)
+   * - DR8
+     - medium
+     - At ``F = 1`` two bins could end 48 cycles apart while one bin's
+       arithmetic took 80 cycles.
+     - The span rule keeps frames apart, the bin arithmetic ends within 64
+       cycles and one more bin can wait.
+     - limits (``F = 1`` with the arrival pattern)
+   * - DR9
+     - medium
+     - At the east edge of the map, index 31 read corner 32, which is the first
+       point of the next row, with weight 255/256.
+     - Cell index clamped to 0 to 30 and 0 to 14 with a 9-bit weight of 0 to
+       256, so the edge point is exact.
+     - limits (x at point 31 and half a cell beyond)
+   * - DR10
+     - medium
+     - The macro data-input hold is 1.05 ns at the slow corner (0.41 ns fast),
+       not the 0.85 ns of the address, and an early clock from a distant unit
+       gate gives only about 0.45 ns.
+     - ``A_BM`` tied high, the macro clock tapped right after its gate with a
+       0.9 ns target, and hold buffers on macro inputs within 500 cells.
+     - flow check: hold at both corners on macro pins in the first full pass
+   * - DR11
+     - medium
+     - Metrics back-pressure sent partial bins, lost bin alignment after a drop
+       and repeated a word when the clock stopped with ``met_valid`` high.
+     - A bin enters the FIFO only with four free words, each word carries its
+       bin number, the output register is always on, and ``met_ready`` with a
+       waiting word wakes the clock.
+     - errors (back-pressure with one to three free words, and through idle)
+   * - DR12
+     - medium
+     - Both strobes in one cycle, an end outside a window or a strobe held for
+       two cycles lost a learned page or a scan.
+     - End then start for both strobes, an end outside a window ignored and
+       counted, and strobes taken as edges.
+     - strobes
+   * - DR13
+     - medium
+     - Changing ``F`` from 16 to 4 in mid-bin ended a bin of 20 frames divided
+       as 4.
+     - Bin size, window, gain, lead and learning enable are taken at scan
+       start.
+     - limits (settings changed during a scan)
+   * - DR14
+     - medium
+     - A one-cycle strobe at idle was gone before the gated side ran, the
+       hold-off counter was not always on, and a short hold-off closed the gate
+       with the acknowledge still high.
+     - Strobe flags and hold-off counter always on, the busy terms listed,
+       ``IDLE_HOLDOFF`` at least 16, and the acknowledge a wake term.
+     - idle (a strobe and an AHB access at idle)
+   * - DR15
+     - medium
+     - Idle was estimated at 11 to 17% of scanning against 15%, with always-on
+       registers at four edges of the core.
+     - The always-on registers form one cluster beside the root gate, except
+       the skid and the metrics output register, and the skid and strobe flags
+       have enables.
+     - power of the idle run
+   * - DR16
+     - medium
+     - A regular Metal5 pitch misses the VDDARRAY band of ``u_coef``, 45 to
+       64 um from its pin edge, and the stock grid does not connect VDDARRAY.
+     - Metal5 straps placed for each macro over both bands, and VDDARRAY joined
+       to VDD.
+     - flow check: unconnected supply in CI, sign-off grid and IR drop
+   * - DR17
+     - low
+     - ``u_coef`` across the spine blocked north-south routing, and its pins
+       lie on one edge, so the lanes cannot surround it.
+     - ``u_coef`` below ``u_map1`` at the west, with the lanes in a row along
+       its pin edge.
+     - flow check: floorplan check in CI, congestion at global route
+   * - DR18
+     - low
+     - A bottom-up estimate gives 35,000 to 37,000 cells and up to
+       740,000 um2, which fills the planned core to 54 to 56%.
+     - The outline is derived from the first synthesis, and ``LANES`` stays
+       within 3 to 4 under the latency rule.
+     - flow check: utilization in CI
+   * - DR19
+     - low
+     - ``r + 2`` wraps in 32 bits at ``r = 0x7FFFFFFF``, and the map position
+       difference and the ILC difference need one more bit.
+     - Widths given in the specification (34, 33 and 17 bits).
+     - limits (full-scale coordinates)
+   * - DR20
+     - low
+     - A repeated tag 15 after a complete frame aborted the frame already in
+       the lanes.
+     - Only an incomplete frame is aborted, and other unexpected words are
+       dropped and counted.
+     - errors (bad tags)
+   * - DR21
+     - low
+     - Without a reset bypass in capture and with live macro enables in shift,
+       scan shifted random writes into the macros.
+     - ``test_mode`` bypasses the reset synchronizers, and the macros are
+       disabled while ``scan_en`` is 1.
+     - flow check: scan shift simulation through every chain
+   * - DR22
+     - low
+     - The reset and scan ports had no side and no budget.
+     - Sides given in the floorplan and budgets in the constraints.
+     - flow check: unconstrained endpoints in CI
+
+
+2 Second review of the plan
+---------------------------
+
+After the fixes the plan was read again with the same method, and five more
+cases were found. The specification and the interface document carry the
+behaviour given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Case
+     - Behaviour
+     - Covered by
+   * - The ILC tail copy ran from ``B - lead`` to 511 for a scan of ``B``
+       bins. It was empty for a scan of more than 512 bins, so the last
+       ``lead`` entries were neither learned nor copied.
+     - The copy range is ``max(0, min(B, 512) - lead)`` to 511, and the first
+       bin with index 511 is learned.
+     - ilc (learning scans of 600 bins and of 3 bins at lead 8, every entry
+       checked)
+   * - The pages swapped only once the copy was done, so a scan that started
+       during the copy played back the page before the swap.
+     - The pages swap at scan end before the copy, the copy runs in ascending
+       order, and reads of uncopied entries are taken from the old page.
+     - ilc (end and start in one cycle after a 100-bin learning scan at
+       ``F = 1``)
+   * - A coefficient write waits for a cycle with no frame in the lanes, which
+       never comes while an incomplete frame is parked in the current bank, so
+       the bus hangs.
+     - A stale incomplete frame is aborted and counted when a coefficient
+       access waits for it, and the access proceeds.
+     - ahb (words 0 to 6, then silence, then a coefficient write that
+       completes with the abort counted)
+   * - An AHB write in the first cycle after ``rst_fab_n`` rises, with
+       ``ahb_hready`` driven high by another slave, was missed by the slave
+       still in reset and seen by the master as OKAY.
+     - A transfer selected while the fabric side is in reset is recorded in an
+       ungated flop, held, and ended with ERROR.
+     - reset_fab
+   * - The ready flag's synchronizer is cleared by the flag itself, so a
+       compute reset close to a ``clk_fab`` edge reached the slave
+       asynchronously and could leave a waiting access hung.
+     - Two more ``clk_fab`` flops, reset only by ``rst_fab_n``, follow the
+       ready synchronizer, and a waiting access whose flag falls ends with
+       ERROR.
+     - reset_comp (access waiting, compute reset asserted, the access ends
+       with ERROR and the bus does not hang)

@@ -1,0 +1,680 @@
+=========================
+berm-sec Specification
+=========================
+
+.. contents::
+   :depth: 1
+   :local:
+
+
+1 Design
+--------
+
+berm-sec is the reticle-to-wafer stage error compensator of a scanner's
+motion-control ASIC. Each frame of 16 sensor words is corrected for encoder grid
+errors, fused into 12 stage coordinates and reduced to the synchronization error
+of the two stages in x, y and rz. Coordinates and errors go to the servo. During
+an exposure scan the block also bins the x and y errors into moving average (MA)
+and moving standard deviation (MSD) figures for the logger, and plays back and
+learns a feedforward trajectory.
+
+The block is one flat level on IHP SG13G2 with about 32,000 standard cells and
+seven SRAM macros. The compute clock ``clk_comp`` runs at 120 MHz (8.333 ns) and
+is set by the 512-word SRAM reads. The AHB-Lite register interface runs on
+``clk_fab`` at 50 MHz, asynchronous to ``clk_comp``. Ports, registers and memory
+windows are specified in *berm-sec Interface*.
+
+The block contains the units below.
+
+============== ======================================================= ======================================
+Instance       Function                                                Clock
+============== ======================================================= ======================================
+``u_ingress``  skid FIFO, tag check, two-bank frame buffer             skid always on, rest branch gate
+``u_grid``     map reads and bilinear interpolation for 8 heads        unit gate
+``u_fusion``   ``LANES`` MAC lanes, coefficient reads, servo queue     branch gate
+``u_error``    error former                                            branch gate
+``u_metrics``  bin and window sums, square root, metrics FIFO          unit gate, output register always on
+``u_ilc``      feedforward playback and learning                       unit gate
+``u_regs``     AHB-Lite slave and register file                        fabric gate, compute branch gate
+``u_clock``    root, branch and unit gates, wake, reset synchronizers  always on
+============== ======================================================= ======================================
+
+The six functional units are the grid correction, fusion, the error former,
+MA/MSD, the iterative learning control (ILC) and the register file.
+``u_ingress`` and ``u_clock`` serve all of them.
+
+1.1 Frames and words
+~~~~~~~~~~~~~~~~~~~~
+
+A frame is 16 words with tags 0 to 15, sent in tag order. Every word is a signed
+32-bit value with an LSB of 0.125 nm. The tags are assigned as follows.
+
+====== ====================================
+Tag    Source
+====== ====================================
+0..7   reticle-stage sensors
+8..15  wafer encoder heads 0 to 7
+====== ====================================
+
+The sensor receivers start a frame every 80 ``clk_comp`` cycles (1.5 MS/s at
+120 MHz). The last word of a frame arrives at most 32 cycles after its first,
+with any gaps between. A frame that breaks this span is still processed and
+counted, without the latency guarantee of section 3.
+
+1.2 Coordinates
+~~~~~~~~~~~~~~~
+
+Fusion produces 12 coordinates, numbered as below.
+
+=========== ================================
+Coordinate  Meaning
+=========== ================================
+0..5        wafer x, y, z, rx, ry, rz
+6..11       reticle x, y, z, rx, ry, rz
+=========== ================================
+
+The servo stream carries coordinates 0 to 11 as tags 0 to 11 and then the
+errors x, y and rz as tags 12, 13 and 14, in 15 consecutive cycles.
+
+
+2 Arithmetic
+------------
+
+Every right shift that rounds is an arithmetic shift with round half up, so
+``round(v, n) = (v + 2^(n-1)) >>> n`` with ``>>>`` rounding towards minus
+infinity. ``sat_n`` clamps to the signed range of ``n`` bits. Every intermediate
+value is exact at the widths given, so no sum can wrap.
+
+2.1 Fusion
+~~~~~~~~~~
+
+Fusion uses an output-stationary arrangement. Each lane keeps its own
+coordinates in place while every sensor word is broadcast to all lanes, in the
+sense of the output-stationary systolic array of *Systolic Arrays Deep Dive*
+(section "How Systolic Works: The Data Flow") and of the blog post on a 2x2 INT4
+systolic array for Tiny Tapeout (section "Output-Stationary vs.
+Weight-Stationary"). Here the words are broadcast rather than passed between
+neighbours, because a frame has only 16 words and 12 results. Only 12 results
+leave a frame, so the result output that limited the weight-stationary design
+of *An AI Agent Designed a 2 MAC per Clock INT4 Accelerator for One Tiny
+Tapeout Tile, Without Spending Money* (section "Why") is no bottleneck here.
+
+``LANES`` is 4 (3 is allowed) and ``P = 12 / LANES`` is the number of passes a
+word makes. In pass ``p`` lane ``l`` accumulates coordinate ``p * LANES + l``.
+The coefficient RAM (``u_coef``, 64 x 64) holds the 12 x 16 matrix of signed
+Q1.14 coefficients. The word at address ``tag * P + p`` holds the coefficient of
+coordinate ``p * LANES + l`` in bits ``[16l+15:16l]``, and unused upper lane bits
+are zero. This takes 48 words at ``LANES = 4`` and 64 at ``LANES = 3``.
+
+Each coordinate is computed as::
+
+   acc[c]   = sum over t of coef[c][t] * word[t]        (52-bit signed)
+   coord[c] = sat32( (acc[c] + 2^13) >>> 14 )
+
+One product needs 48 bits and a sum of 16 needs 52, which also holds the
+rounding constant. The words of tags 8 to 15 are the corrected words of
+section 2.3 in a scan window and the raw words outside it.
+
+2.2 Error former
+~~~~~~~~~~~~~~~~
+
+The error of each axis is the wafer coordinate minus the reticle coordinate
+scaled by a quarter::
+
+   e = sat18( w - ((r + 2) >>> 2) )        (34-bit intermediate)
+
+The axes use the coordinate pairs below.
+
+====== ======= =========
+Axis   Wafer   Reticle
+====== ======= =========
+x      0       6
+y      1       7
+rz     5       11
+====== ======= =========
+
+The sum ``r + 2`` needs 33 bits at ``r = 2^31 - 1``. The 18-bit error is
+sign-extended to 32 bits on the servo stream.
+
+2.3 Grid correction
+~~~~~~~~~~~~~~~~~~~
+
+Two maps of 32 x 16 points hold the encoder corrections. Point ``(i, j)`` is at
+address ``j * 32 + i``. ``u_map0`` holds heads 0 to 3 and ``u_map1`` heads 4 to
+7, with head ``h`` as a signed 16-bit value in bits ``[16(h%4)+15:16(h%4)]``.
+
+The position is the previous frame's coordinates 0 and 1. It is updated by every
+frame, scanning or stepping, and is zero after a compute reset. ``s`` is
+``GRID_SHIFT`` (8 to 24). For each axis::
+
+   rel    = pos - origin                                  (33-bit signed)
+   rel < 0            : cell = 0,          weight = 0
+   rel >> s >= last+1 : cell = last,       weight = 256
+   otherwise          : cell = rel >> s,   weight = (rel >> (s-8)) & 255
+
+``last`` is 30 for x and 14 for y, so the far edge point is reached exactly with
+weight 256 and no read leaves the map. With the four corners
+``c00 = map(cx, cy)``, ``c10 = map(cx+1, cy)``, ``c01 = map(cx, cy+1)`` and
+``c11 = map(cx+1, cy+1)``, each head is interpolated as::
+
+   v   = c00*(256-wx)*(256-wy) + c10*wx*(256-wy) + c01*(256-wx)*wy + c11*wx*wy
+   cor = sat16( (v + 2^15) >>> 16 )                       (33-bit v)
+
+The correction of head ``h`` is added to the word of tag ``8 + h`` as it leaves
+the frame buffer, ``sat32(word + cor)``, only in frames inside a scan window.
+Outside a window the words pass unchanged.
+
+2.4 Widths
+~~~~~~~~~~
+
+The table below collects the widths that the datapath must hold.
+
+======================== ============== ==========================================
+Quantity                 Width          Reason
+======================== ============== ==========================================
+fusion accumulator       52 bits signed 16 products of 32 x 16 bits, plus rounding
+grid ``rel``             33 bits signed difference of two 32-bit values
+grid sum ``v``           33 bits signed 2^15 x 2^16
+error intermediate       34 bits signed ``w`` minus a 31-bit quarter
+bin sum S1               22 bits signed 16 errors of 18 bits
+bin sum S2               40 bits        16 squares of 2^34
+window sum S1            31 bits signed 512 bins
+window sum S2            49 bits        512 bins
+MSD radicand             61 bits        ``N * S2`` with ``N`` up to 8192
+ILC difference           17 bits signed difference of two 16-bit entries
+======================== ============== ==========================================
+
+
+3 Pipeline and latency
+----------------------
+
+3.1 Lane pipeline
+~~~~~~~~~~~~~~~~~
+
+The lane pipeline has the stages below, followed by the servo output register.
+No stage may be added.
+
+======= ====================================================================
+Stage   Work
+======= ====================================================================
+M0      issue, RAM address ``tag * P + p`` driven, frame-buffer select registered
+M1      coefficient RAM read, data and word into each lane's operand registers
+M2      radix-4 Booth partial products of 32 x 16, compressed to carry-save
+M3      52-bit accumulate into accumulator ``p`` of the lane
+R       round, saturate, into the output register or the queue behind it
+======= ====================================================================
+
+Word ``t`` of the current bank may issue once the bank holds more than ``t``
+words, and it issues ``P`` consecutive passes. Words 8 to 15 of a window frame
+also wait for the grid correction to be ready. Word 0 loads the accumulators
+instead of adding, and a zero coefficient holds the lane's M2 registers and its
+accumulator (word 0 then loads zero). The output register is the head of the
+servo queue, so a rounded coordinate reaches it in the cycle after R when the
+queue is empty. Coordinates leave as soon as coordinate 0 is rounded, and the
+three errors follow tag 11 with no gap.
+
+3.2 Latency
+~~~~~~~~~~~
+
+Latency is counted from the cycle in which a frame's last word is valid at the
+sensor port to the cycle in which its tag 11 is valid at the servo port. The
+limit is 64 cycles. The worst case is a 16-word burst that arrives at idle. The
+table below follows it cycle by cycle, with cycle 0 the cycle of word 0 at the
+port.
+
+=============== ========== ========== =====================================================
+Cycle           LANES = 4  LANES = 3  Event
+=============== ========== ========== =====================================================
+0               0          0          word 0 at the port, written into the skid, ingress
+                                      wake register set by the same edge
+1               1          1          root enable register set
+2               2          2          first gated edge at the end, word 0 into the frame
+                                      buffer
+3               3          3          M0 of word 0, pass 0
+3 + tP          3 + 3t     3 + 4t     M0 of word t, pass 0 (issue-bound, the skid holds
+                                      at most two words)
+15              15         15         word 15 at the port
+3 + 15P         48         63         M0 of word 15, pass 0
+7 + 15P         52         67         R of coordinate 0
+8 + 15P         53         68         tag 0 at the servo port
+19 + 15P        64         79         tag 11 at the servo port
+=============== ========== ========== =====================================================
+
+The latency is therefore ``15P + 4``, which is 49 cycles at ``LANES = 4`` and 64
+at ``LANES = 3``. The two wake registers cost one cycle, because the first is
+loaded by the edge that writes the skid. A running block issues word 0 two
+cycles after it arrives and gives ``15P + 3``. One more register anywhere on
+this path adds a cycle. ``LANES = 4`` absorbs that, but ``LANES = 3`` has no
+margin and may only be chosen once the arrival run shows 64 or less on the
+routed netlist. The exact cycle count of the RTL is measured by the testbench's
+arrival run, and that figure replaces this derivation.
+
+The span rule keeps frames apart in the lanes. A frame whose word 0 comes at
+cycle 0 and whose words 1 to 15 come at cycles 18 to 32 issues word 1 at cycle
+20 and its last pass at ``20 + 15P - 1``, which is 64 at ``LANES = 4`` and 79 at
+``LANES = 3``. The next frame's word 0 cannot issue before cycle 82, so no frame
+waits for another, and the late frame's own latency is ``15P + 1`` (46 and 61).
+
+The grid correction is requested at M0 of word 0 at the latest and is ready at
+most 20 cycles later. Word 8 issues ``8P`` cycles after word 0, which is 24 or
+32 cycles, so the lanes do not wait for it in a frame that keeps the span rule.
+
+3.3 Throughput
+~~~~~~~~~~~~~~
+
+A frame uses ``16P`` issue cycles (48 or 64) of its 80. The workload run
+measures the mean cycles between frames leaving the servo stream, which must not
+exceed 80 at the sensor rate.
+
+
+4 Frame input
+-------------
+
+The ingress takes one word a cycle from the skid and checks its tag against the
+expected tag ``E``, which is 0 between frames. The outcomes are as follows.
+
+================================ =========================================================
+Case                             Outcome
+================================ =========================================================
+tag = E                          word written at index ``tag``, ``E`` advances, 15 wraps to 0
+tag != E, frame incomplete       frame aborted (counted), then a tag 0 starts a new frame in
+                                 the same bank and any other tag is dropped (counted)
+tag != E, between frames         word dropped (counted)
+================================ =========================================================
+
+An aborted frame produces no output and no bin. A repeated tag 15 after a
+complete frame is a drop, not an abort. Two banks alternate, and word 0 of a
+new frame waits until the next bank has been released by fusion. ``sns_ready``
+is low in compute reset and when the skid is full, and the frame timing never
+fills the skid.
+
+A frame whose word 15 comes more than 32 cycles after its word 0 is counted
+once in ``CNT_SPAN`` and processed normally. An incomplete frame whose word 0
+came more than 32 cycles ago is stale. It is aborted only when a coefficient
+access waits for it (section 9.1).
+
+
+5 Scan window and strobes
+-------------------------
+
+``seq_scan_start`` and ``seq_scan_end`` are synchronous to ``clk_comp``. Each
+rising edge sets a flag on the always-on branch, so a strobe held for several
+cycles counts once and a strobe at idle is kept until the gated side runs. The
+ingress takes both flags as soon as its clock runs. A rising edge in the same
+cycle as the take sets the flag again.
+
+Taken strobes act while the ingress is between frames, that is before the next
+word 0 is written. A strobe that comes in mid-frame therefore acts at the next
+frame. A word 0 that aborts an incomplete frame is not between frames, so
+pending strobes then wait for the end of the frame it starts. The rules are
+given in the table below.
+
+===================== ===========================================================
+Strobes taken         Action
+===================== ===========================================================
+start                 end the open scan, if any, then start a scan
+end, scan open        end the scan
+end, no scan open     ignored, counted in ``CNT_END_IGNORED``
+start and end         end the open scan, if any, then start a scan
+===================== ===========================================================
+
+Starting a scan sets the window and owes a first-frame flag. Ending a scan
+clears both, so a scan that ends before any of its frames completes has no
+effect downstream. A frame carries the window flag as it stood at its word 0,
+and the first-frame flag if one is owed. The first-frame flag is cleared when
+that frame completes, so after an abort it moves to the next frame.
+
+When a scan ends between frames, the ingress closes it downstream with one
+``scan_close`` pulse once fusion and the error former are idle. If a word 0
+comes first, the pulse is not sent and that frame's flags close the scan.
+
+
+6 MA/MSD
+--------
+
+The metrics unit receives each frame's errors with its window and first-frame
+flags. It acts in this order: a first frame or a stepping frame ends an open
+scan, a first frame starts a scan, and a window frame of an open scan is
+accumulated. ``scan_close`` also ends an open scan.
+
+A scan takes ``f`` (``F_LOG``, 0 to 4) and ``w`` (``W_LOG``, 0 to 9) at its
+start. A bin holds ``F = 2^f`` frames, the window ``W = 2^w`` bins and
+``N = F * W`` frames. Each window frame adds ``ex``, ``ex^2``, ``ey``, ``ey^2``
+and ``erz`` to the bin sums.
+
+At the end of bin ``n`` of the scan (counting from 0 without limit), slot
+``n mod W`` of each history macro is read and then written with the new bin
+sums, so ``W = 512`` works on one address. The new bin is added to the window
+sums, and the bin read from the slot is subtracted only when ``n >= W``. The
+window sums are cleared at scan start, so nothing from an earlier scan is ever
+subtracted. A history word holds S1 in bits ``[21:0]`` and S2 in bits
+``[61:22]``.
+
+From bin ``n = W - 1`` on, each bin produces four words, with
+``L = f + w = log2 N``::
+
+   MA  = (S1w + N/2) >>> L
+   MSD = isqrt(N * S2w - S1w^2) >> L          (isqrt is the exact floor)
+
+The words leave in the order MA x, MSD x, MA y, MSD y (``met_tag`` 0 to 3), each
+with ``n mod 512`` in ``met_data[31:23]`` and the 23-bit two's-complement value
+in ``met_data[22:0]``. The radicand is never negative because the window sums
+cover exactly ``N`` frames.
+
+A scan that ends drops its partial bin and reports its count of complete bins,
+saturated at 1023, to the ILC. The bin index given to the ILC also saturates at
+1023. One bin's arithmetic, both square roots included, ends within 64 cycles,
+and the input holds one more bin's sums.
+
+The output FIFO holds eight bins (32 words). A bin that finds fewer than four
+free words is dropped whole and counted in ``CNT_BIN_DROP``, so the logger never
+sees part of a bin. The output register is on the always-on branch, and a word
+leaves on ``met_valid & met_ready``.
+
+
+7 Iterative learning
+--------------------
+
+7.1 Playback
+~~~~~~~~~~~~
+
+Each ILC page entry holds x in bits ``[15:0]``, y in ``[31:16]`` and rz in
+``[47:32]``, with ``[63:48]`` zero. At scan start the ILC takes the playback page
+(``ILC_PAGE``), learning enable, gain and lead. The other page is the learning
+page.
+
+Each window frame with bin index ``b`` (limited to 511) and frame index ``k``
+within its bin gives one feedforward word, per axis::
+
+   ff = sat16( P[b] + (((P[b+1] - P[b]) * k + F/2) >>> f) )   for b < 511
+   ff = P[511]                                                for b = 511
+
+``F/2`` is 0 at ``F = 1``, so ``ff = P[b]``. ``ff_valid`` pulses once for each
+window frame, within 8 cycles of the frame reaching the metrics unit. The
+entries ``P[0]`` and ``P[1]`` are read at scan start and ``P[b+1]`` at each new
+bin.
+
+7.2 Learning
+~~~~~~~~~~~~
+
+At the end of bin ``b`` of a learning scan, with ``b <= 511`` and ``b >= lead``,
+entry ``e = b - lead`` of the learning page is written, per axis::
+
+   mean = (S1 + F/2) >>> f
+   L[e] = sat16( P[e] + ((gain * mean + 2^11) >>> 12) )
+
+``gain`` is signed Q3.12 and ``S1`` is the bin's error sum of that axis. No
+entry is written for ``b < lead``, so learning never wraps to the end of the
+page. Bin 511 is the last bin learned. A learning scan that reaches a bin
+beyond 511 counts ``CNT_OVERRUN`` once, and playback holds ``P[511]``.
+
+7.3 Swap and tail copy
+~~~~~~~~~~~~~~~~~~~~~~
+
+When a learning scan with ``B`` complete bins ends, the pages swap at once,
+after the last learning write, and ``ILC_PAGE`` toggles. The entries from
+``max(0, min(B, 512) - lead)`` to 511 are then copied in ascending order from
+the old playback page into the new one. Learned and copied entries together
+cover the page exactly. Until entry ``e`` is copied, a playback read of ``e`` is
+taken from the old playback page, so a scan may start during the copy. The copy
+moves an entry in a cycle or two, and a new learning scan writes at most one
+entry a bin, so the copy always reads an entry before it can be overwritten.
+``STATUS[1]`` is high during the copy. A scan without learning neither swaps
+nor copies.
+
+The cases below fix the copy range.
+
+====================== ============== ====================
+Scan                   Learned        Copied
+====================== ============== ====================
+600 bins, lead 8       0 to 503       504 to 511
+100 bins, lead 0       0 to 99        100 to 511
+3 bins, lead 8         none           0 to 511
+====================== ============== ====================
+
+
+8 Idle and wake
+---------------
+
+The root clock gate on ``clk_comp`` is enabled by one wake register. The
+register is set by any wake term or strobe flag, and it stays set until a
+hold-off counter, loaded with ``IDLE_HOLDOFF`` (16 to 65535 cycles, default 256)
+by every wake term, has counted down to zero. The wake terms are the registered
+busy flags of the units, a word in the skid, a metrics word waiting with
+``met_ready`` high, and a synchronized AHB request or acknowledge. A unit stays
+busy while it has any work pending, through the cycle of its last output pulse.
+A partly received frame is not busy work.
+
+A word that arrives at idle is taken by the always-on skid, so ``sns_ready``
+stays high and the frame keeps the latency limit (section 3.2). Every enable
+term comes from a register, so the enable path has a full period less the
+tree's insertion delay.
+
+
+9 Special cases
+---------------
+
+9.1 Memory access from the bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bus reaches every macro except the two histories. A coefficient access is
+performed only when no frame is in the lanes. If it waits while the current
+bank holds a stale incomplete frame, that frame is aborted and counted, and the
+access goes ahead. A map or page access is performed in a cycle in which the
+owning unit does not use that macro. A frame may use a mix of old and new map
+words while a map is loaded, so maps, coefficients and pages are loaded while
+the stage is parked. The interface document gives every outcome.
+
+9.2 Resets
+~~~~~~~~~~
+
+Each domain can be reset alone. Both resets are asserted asynchronously and
+released through two flops of their own clock. No port accepts a transfer while
+the logic behind it is in reset. The outcomes are summarized in the table below
+and given per port in the interface document.
+
+================== =================================================================
+Reset              Effect
+================== =================================================================
+``rst_comp_n``     compute state, configuration and counters to reset values,
+                   frames and bins in flight lost, ``ILC_PAGE`` back to 0, macro
+                   contents kept except a word written in the cycle of the reset,
+                   ``sns_ready`` low, bus accesses end with ERROR until the
+                   compute-ready flag has crossed again
+``rst_fab_n``      AHB slave reset, ``ahb_hreadyout`` low until release, a transfer
+                   started in reset ends with ERROR after release, frames continue
+================== =================================================================
+
+9.3 Test mode
+~~~~~~~~~~~~~
+
+In shift mode ``test_mode`` and ``scan_en`` are 1, both clocks run at 40 ns, and
+every clock gate is open through its test enable. ``test_mode`` bypasses the
+reset synchronizers in shift and capture. The macros are disabled while
+``scan_en`` is 1, so shifting never writes them. Eight scan chains are inserted
+after placement, each within one clock domain and balanced within it, and no
+chain ends on the first stage of a synchronizer. In the RTL ``scan_in`` is
+unused and ``scan_out`` is 0.
+
+
+10 Power
+--------
+
+Power is standard-cell power from the testbench's scanning (workload), stepping
+and idle runs. Stepping must stay under 70% of scanning and idle under 15%, and
+at least 92% of flops must sit behind a clock gate.
+
+The budget below gives each part's share of scanning power. It is an estimate
+from flop counts and the gating plan, to be replaced by the figures of the
+trial netlist.
+
+=================================== ========== ========== ======
+Part                                Scanning   Stepping   Idle
+=================================== ========== ========== ======
+clock root, trunk, always-on        12 %       12 %       4 %
+``u_ingress`` frame logic           6 %        6 %        0 %
+``u_fusion``                        34 %       34 %       0 %
+``u_error``                         1 %        1 %        0 %
+``u_regs``                          3 %        3 %        2 %
+``u_grid``                          14 %       0 %        0 %
+``u_metrics``                       20 %       0 %        0 %
+``u_ilc``                           8 %        0 %        0 %
+leakage                             2 %        2 %        2 %
+total                               100 %      58 %       8 %
+=================================== ========== ========== ======
+
+The ratio is a quotient, so the parts that run in both modes may take at most
+2.33 times the scanning-only units. If the grid, metrics and ILC units come in
+below their shares, the common parts must come down in proportion. The
+scanning-only units do about a tenth of the lanes' arithmetic a frame, so most
+of their share is the clock of their branches, which stays open through the
+window. For this reason the common parts are gated hard. Ingress, fusion, the
+error former and the register file each sit behind a branch gate that opens
+only for work, each accumulator has its own enable, the Booth digits are
+registered, and a zero coefficient holds the lane. The testbench matrices
+follow a real sensor geometry, which is mostly zeros. No logic is added to
+reach the ratio.
+
+The flop estimate is about 7,400. Counting every always-on flop and every
+ungated fabric flop as ungated (about 215), about 97% sit behind a gate.
+
+
+11 Sizes and margins
+--------------------
+
+11.1 Area and outline
+~~~~~~~~~~~~~~~~~~~~~
+
+The kit's 512x64 macro measures 784.48 x 191.34 um (150,102 um2) and the 64x64
+macro 784.48 x 64.36 um (50,489 um2). Six of the first and one of the second
+take 951,100 um2.
+
+The first cell estimate is 650,000 to 740,000 um2 (32,000 to 37,000 cells with
+the tie cells of the macros). The core area is ``(cells + macros) / 0.53`` on a
+1.6:1 outline, which gives the figures below.
+
+=============== ============== ====================== ===============
+Cells (um2)     Core (um2)     Core W x H (um)        Spine (um)
+=============== ============== ====================== ===============
+650,000         3,020,900      2,199 x 1,374          630
+740,000         3,190,800      2,259 x 1,412          691
+=============== ============== ====================== ===============
+
+Utilization counts the cells that placement starts with, after scan insertion,
+and the macros. The first synthesis replaces the estimate, and the outline is
+derived from it. The spine is the core width less two macro widths, and 80 um
+less between the macros' 40 um halos.
+
+11.2 Timing margins
+~~~~~~~~~~~~~~~~~~~
+
+The 512x64 read takes 6.4 to 6.6 ns at the slow corner. With 0.25 ns of setup
+uncertainty, a 5% derate on the 6.6 ns read (6.93 ns) and about 0.15 ns of
+register setup, about 1.0 ns of the 8.333 ns period is left for the wire to the
+capturing register. Every macro's data output therefore goes straight into a
+register placed at its pin edge. The 64x64 read takes 5.2 ns and leaves about
+2.5 ns.
+
+The macros are clocked from their own short branch, tapped right after their
+unit or branch gate, with a target of 0.9 ns ahead of the registers at the slow
+corner. This adds to the read budget and covers most of the macro input hold.
+The hold budget on the macro inputs is given below, as the minimum data-path
+delay ``hold + 0.05 ns - early clock``.
+
+========== ========= =========== ============ ============
+Pin        Corner    Hold (ns)   Early (ns)   Needed (ns)
+========== ========= =========== ============ ============
+A_DIN      slow      1.05        0.90         0.20
+A_ADDR     slow      0.85        0.90         0.00
+A_DIN      fast      0.41        0.45         0.01
+========== ========= =========== ============ ============
+
+The fast-corner offset assumes the branch delay halves at the fast corner. The
+fast corner pairs the cells' fast_1p32V_m40C view with the macros'
+fast_1p32V_m55C view, the only fast view of the macros. The launching register's
+clock-to-output covers these figures, and hold buffers on macro inputs cover the
+pins where the branch falls short, within 500 cells. The hold report of the
+first full pass replaces these estimates.
+
+
+12 Floorplan
+------------
+
+The six 512x64 macros stand in three rows, one against the west side and one
+against the east side of the core in each row. This leaves a central spine
+through all rows for north-south routing, the clock trunk and the north and
+south pins. The macros are placed as follows.
+
+===================== ============ ============ ============
+Row                   West         East         Pins face
+===================== ============ ============ ============
+north edge            ``u_map0``   ``u_page0``  south
+second                ``u_map1``   ``u_page1``  north
+below the second      ``u_coef``                south
+south edge            ``u_hist_x`` ``u_hist_y`` north
+===================== ============ ============ ============
+
+The channel between the first two rows holds the grid and ILC logic, with both
+rows' pin edges facing it. ``u_coef`` sits directly below ``u_map1`` so that the
+spine stays open. Its data outputs run along its pin edge, 16 bits a lane in
+about 170 um each, and the lanes stand in a row along that edge, each opposite
+its own pins. The main channel below holds the ingress at the west, the lanes at
+the west and centre, and the error former and servo registers at the east. The
+metrics logic, the AHB slave and the register file sit in the lower part of the
+main channel, with the metrics output registers at the south pins.
+
+Pins are placed by side as below.
+
+========= ==================================================================
+Side      Pins
+========= ==================================================================
+west      sensor stream, on the main channel
+east      servo stream on the main channel, feedforward on the grid and ILC
+          channel
+south     AHB-Lite, metrics stream, ``clk_fab``, ``rst_fab_n``, on the spine
+north     strobes, test pins, ``clk_comp``, ``rst_comp_n``, on the spine
+========= ==================================================================
+
+Metal1 to Metal5 carry signals. The power grid uses Metal1 rails, TopMetal1
+vertical straps as the supply pins, and Metal5 horizontal straps over every
+macro that cross both of its Metal4 supply bands. ``u_coef`` has its VDD band
+within 39 um of its pin edge and its VDDARRAY band 45 to 64 um from it, so its
+straps are placed for that macro. VDDARRAY joins VDD. TopMetal2 is not used.
+
+
+13 Clock structure
+------------------
+
+``clk_comp`` enters at the north edge of the spine and runs to the root gate at
+the centre of the core. The always-on registers other than the skid and the
+metrics output register form one cluster beside the root gate. They are the
+strobe registers and flags, the hold-off counter, the wake register, the reset
+synchronizers and the compute-side synchronizers of the register file.
+
+Below the root gate, branch gates feed the ingress, fusion, the error former and
+the compute side of the register file, and unit gates feed the grid, metrics
+and ILC units. A unit gate is open inside a scan window, while its unit is
+still busy after the window, and for a bus access to its macros. Synthesis
+infers register-level gates from the enables below the branch and unit gates.
+Each macro takes its clock right after the gate of its unit.
+
+``clk_fab`` drives a few ungated registers (the transfer-in-progress flag, the
+reset synchronizer, the acknowledge and compute-ready synchronizers and the
+reset-window flop) and one gate for the AHB slave. That gate is enabled by
+``ahb_hsel`` or by a transfer still in progress.
+
+
+14 Verification
+---------------
+
+The self-checking testbench compares the ports against its own model of this
+specification. Its runs are workload, stepping, idle, arrival, reset_comp,
+reset_fab, ahb, limits, errors, strobes and ilc. Every run fails on a latency
+over 64 cycles. The workload run prints the mean cycles between frames, and
+every run that completes frames prints its worst latency. The reference model
+gives the exact values of every word at frame and scan level and the latency
+formula of section 3.2.
+
+The figures marked as estimates in sections 10 and 11 rest on first estimates
+and on SRAM timing views, and are replaced by the trial netlist, the first
+synthesis and the first full pass.
