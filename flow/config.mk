@@ -1,0 +1,103 @@
+# ---------------------------------------------------------------------------
+# config.mk    Layout settings for berm_sec on IHP SG13G2
+# ---------------------------------------------------------------------------
+
+export DESIGN_NAME     = berm_sec
+export DESIGN_NICKNAME = berm_sec
+export PLATFORM        = ihp-sg13g2
+
+export BERM_FLOW := $(abspath $(dir $(DESIGN_CONFIG)))
+export BERM_ROOT := $(abspath $(BERM_FLOW)/..)
+
+# ---------------------------------------------------------------------------
+# Inputs
+# ---------------------------------------------------------------------------
+
+export SDC_FILE ?= $(BERM_ROOT)/constraints/berm_sec_func.sdc
+
+SRAM_DIR      = $(PLATFORM_DIR)
+SRAM_MASTERS  = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS  = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
+
+# Both corners carry the macros' own views; the macros have no -40 C fast view
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# DIE_AREA and CORE_AREA come from the synthesized netlist
+-include $(WORK_HOME)/floorplan.mk
+
+export CORE_UTILIZATION_TARGET = 53
+export CORE_ASPECT_RATIO_TARGET = 1.6
+
+export MAKE_TRACKS   = $(BERM_FLOW)/make_tracks.tcl
+export FASTROUTE_TCL = $(BERM_FLOW)/fastroute.tcl
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+export POST_FLOORPLAN_TCL = $(BERM_FLOW)/scan_swap.tcl
+
+# ---------------------------------------------------------------------------
+# Macros, keep-outs and power
+# ---------------------------------------------------------------------------
+
+# The stock halo variable is dropped after the floorplan, so the pin script
+# reads its own copy
+export MACRO_HALO          = 40
+export MACRO_PLACE_HALO    = $(MACRO_HALO) $(MACRO_HALO)
+export MACRO_PLACEMENT_TCL = $(BERM_FLOW)/macro_place.tcl
+export TAPCELL_TCL         = $(BERM_FLOW)/tapcell.tcl
+export PDN_TCL             = $(BERM_FLOW)/pdn.tcl
+
+# Share of the free core height given to the grid and ILC channel
+export GRID_CHANNEL_SHARE  = 0.40
+
+# Depth of the soft blockage in front of each macro pin edge, past the halo
+export MACRO_PIN_CHANNEL   = 10
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+export IO_PLACER_H          = Metal3
+export IO_PLACER_V          = Metal2
+export PRE_IO_PLACEMENT_TCL = $(BERM_FLOW)/pins.tcl
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+export SCAN_CHAINS       = 8
+export SCAN_SYNC_STAGE   = stage1
+export SCAN_STRIP_WIDTH  = 40
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BERM_FLOW)/scan_stitch.tcl
+
+# ---------------------------------------------------------------------------
+# Placement and repair
+# ---------------------------------------------------------------------------
+
+# Timing-driven global placement strips buffers, the scan outputs' among them
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.60
+export HOLD_SLACK_MARGIN      = 0.1
+export POST_DETAIL_PLACE_TCL  = $(BERM_FLOW)/place_repair.tcl
+export PLACE_REPAIR_TNS       = 100
+export PLACE_SETUP_MARGIN     = 0.0
+
+# ---------------------------------------------------------------------------
+# Run
+# ---------------------------------------------------------------------------
+
+export NUM_CORES = 4
+export OR_SEED   = 1
