@@ -1,0 +1,81 @@
+# ---------------------------------------------------------------------------
+# Makefile    berm_sec build from RTL to placement and checks
+# ---------------------------------------------------------------------------
+
+# build is a link to a folder under /var/cache that each user makes by hand
+BUILD     ?= build
+THREADS   ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+
+.DEFAULT_GOAL := all
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+
+design_field = $(shell python3 -c 'import json; value = json.load(open("design.json"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
+
+DESIGN_TOP    := $(call design_field,["top"])
+DESIGN_MACROS := $(call design_field,["macros"])
+RTL_FILES     ?= $(call design_field,["files"])
+FUNC_SDC      := $(call design_field,["flow"]["sdc"])
+SHIFT_SDC     := constraints/$(DESIGN_TOP)_shift.sdc
+
+# Written by the layout flow
+PLACE_RESULTS ?= $(BUILD)/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/base
+PLACE_NETLIST ?= $(PLACE_RESULTS)/3_place.v
+PLACE_DEF     ?= $(PLACE_RESULTS)/3_place.def
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+
+# A stamp holds the sha256 of the files in $(1) and the settings in $(2). It
+# is rewritten only when that text changes, so a stage that depends on it is
+# redone on content and never on file dates.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ---------------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------------
+
+include tools/synth.mk
+-include tools/pnr.mk
+-include tb/bench.mk
+
+.PHONY: all early ci clean
+
+all: place
+
+# Constraints and taps of the placed block, before routing
+EARLY_INPUT ?= $(PLACE_DEF)
+
+early: $(EARLY_INPUT)
+	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --early $(EARLY_INPUT) \
+	    --out $(BUILD)/signoff/$(DESIGN_TOP).early
+
+clean::
+	rm -rf $(BUILD)/signoff/$(DESIGN_TOP).early
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+CI_SIGNOFF_CHECKS ?= lock,design,bench
+
+ci:
+	python3 -m pytest -q -p no:cacheprovider model
+	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --only $(CI_SIGNOFF_CHECKS) \
+	    --out $(BUILD)/signoff/$(DESIGN_TOP).ci
+	$(MAKE) --no-print-directory synth eqcheck-synth
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
+	$(MAKE) --no-print-directory eqcheck-place
+	$(MAKE) --no-print-directory early
