@@ -50,7 +50,7 @@ include tools/synth.mk
 -include tools/pnr.mk
 -include tb/bench.mk
 
-.PHONY: all early ci clean
+.PHONY: all early check-placed ci clean
 
 all: place
 
@@ -61,8 +61,13 @@ early: $(EARLY_INPUT)
 	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --early $(EARLY_INPUT) \
 	    --out $(BUILD)/signoff/$(DESIGN_TOP).early
 
+# Placement, macros and supply connections of the placed block
+check-placed: $(PLACE_DEF)
+	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --only placement,macros,grid \
+	    -D layout=$(basename $(PLACE_DEF)) --out $(BUILD)/signoff/$(DESIGN_TOP).placed
+
 clean::
-	rm -rf $(BUILD)/signoff/$(DESIGN_TOP).early
+	rm -rf $(BUILD)/signoff/$(DESIGN_TOP).early $(BUILD)/signoff/$(DESIGN_TOP).placed
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -74,8 +79,8 @@ ci:
 	python3 -m pytest -q -p no:cacheprovider model
 	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --only $(CI_SIGNOFF_CHECKS) \
 	    --out $(BUILD)/signoff/$(DESIGN_TOP).ci
-	$(MAKE) --no-print-directory synth eqcheck-synth
+	$(MAKE) --no-print-directory synth equiv-synth
 	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
-	$(MAKE) --no-print-directory eqcheck-place
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad check-placed
+	$(MAKE) --no-print-directory equiv-place
 	$(MAKE) --no-print-directory early

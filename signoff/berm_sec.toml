@@ -6,9 +6,13 @@ include  = "signoff/berm_sec.limits.toml"
 design   = "design.json"
 patience = 3
 
+# The layout under test; CI points it at the placed DEF
+[vars]
+layout = "build/final/berm_sec"
+
 [files]
 synth = "build/synth/berm_sec.v"
-def   = "build/final/berm_sec.def"
+def   = "$layout.def"
 gds   = "build/final/berm_sec.gds"
 
 # ---------------------------------------------------------------------------
