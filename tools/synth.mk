@@ -112,13 +112,13 @@ $(eval $(call eqcheck_job,place,$(PLACE_NETLIST)))
 # Targets
 # ---------------------------------------------------------------------------
 
-.PHONY: synth eqcheck-synth eqcheck-place
+.PHONY: synth equiv-synth equiv-place
 
 synth: $(SYNTH_NETLIST)
 
-eqcheck-synth: $(EQ_DIR)/synth/passed
+equiv-synth: $(EQ_DIR)/synth/passed
 
-eqcheck-place: $(EQ_DIR)/place/passed
+equiv-place: $(EQ_DIR)/place/passed
 
 clean::
 	rm -rf $(SYNTH_DIR) $(EQ_DIR)
