@@ -35,11 +35,12 @@ module berm_grid (
   localparam logic [4:0] STEP_CELL       = 5'd1;
   localparam logic [4:0] STEP_READ       = 5'd2;
   localparam logic [4:0] STEP_CAPTURE    = 5'd3;
-  localparam logic [4:0] STEP_HEAD       = 5'd7;
-  localparam logic [4:0] STEP_INTERP     = 5'd8;
-  localparam logic [4:0] STEP_BLEND      = 5'd9;
-  localparam logic [4:0] STEP_ROUND      = 5'd10;
-  localparam logic [4:0] STEP_LAST       = 5'd17;
+  localparam logic [4:0] STEP_CORNER     = 5'd4;
+  localparam logic [4:0] STEP_HEAD       = 5'd8;
+  localparam logic [4:0] STEP_INTERP     = 5'd9;
+  localparam logic [4:0] STEP_BLEND      = 5'd10;
+  localparam logic [4:0] STEP_ROUND      = 5'd11;
+  localparam logic [4:0] STEP_LAST       = 5'd18;
 
   // -------------------------------------------------------------------------
   // Sequencer
@@ -168,13 +169,12 @@ module berm_grid (
   // -------------------------------------------------------------------------
 
   // Register file accesses wait while a correction is computed, because an
-  // access read lands in the corner 3 register that the heads still use.
+  // access read lands in the capture register that the corners load from.
   logic       grid_read;
   logic [1:0] read_corner;
   logic [8:0] read_addr;
   logic       access_issue;
   logic       access_wait;
-  logic       access_read;
   logic       access_map;
 
   assign grid_read    = (step >= STEP_READ) & (step < STEP_CAPTURE + 5'd3);
@@ -194,10 +194,8 @@ module berm_grid (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      access_read <= 1'b0;
       access_map  <= 1'b0;
     end else if (access_issue) begin
-      access_read <= ~mem_write;
       access_map  <= mem_request[1];
     end
   end
@@ -238,27 +236,37 @@ module berm_grid (
     .rdata   (map_rdata[1])
   );
 
-  // Read data goes straight into the corner registers
+  // Read data goes straight into one capture register at the macro pins. A
+  // read feeds a single load so that the 6.6 ns access keeps its margin, and
+  // the corner registers are filled from the capture register a cycle later.
+  logic [1:0]  read_pending;
+  logic [63:0] map_capture [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 2'b00;
+    end else begin
+      read_pending <= map_enable & ~map_write;
+    end
+  end
+
   for (genvar map = 0; map < 2; map++) begin : g_map
-    for (genvar corner = 0; corner < 4; corner++) begin : g_corner
-      logic capture;
-
-      if (corner == 3) begin : g_shared
-        assign capture = (step == STEP_CAPTURE + 5'd3) |
-                         (access_wait & access_read & (access_map == map[0]));
-      end else begin : g_grid
-        assign capture = step == STEP_CAPTURE + 5'(corner);
+    always_ff @(posedge clk) begin
+      if (read_pending[map]) begin
+        map_capture[map] <= map_rdata[map];
       end
+    end
 
+    for (genvar corner = 0; corner < 4; corner++) begin : g_corner
       always_ff @(posedge clk) begin
-        if (capture) begin
-          corner_data[map][corner] <= map_rdata[map];
+        if (step == STEP_CORNER + 5'(corner)) begin
+          corner_data[map][corner] <= map_capture[map];
         end
       end
     end
   end
 
-  assign mem_rdata = corner_data[access_map][3];
+  assign mem_rdata = map_capture[access_map];
 
   // -------------------------------------------------------------------------
   // Head pipeline
