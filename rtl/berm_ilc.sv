@@ -181,12 +181,28 @@ module berm_ilc (
   logic               learn_read_grant;
   logic               learn_write_grant;
   logic [21:0]        half_bin;
+  logic [2:0]         learn_phase;
+  logic [2:0]         fold_phase;
+  logic signed [21:0] sum_first;
+  logic signed [21:0] sum_second;
+  logic signed [21:0] sum_third;
   logic signed [17:0] mean_x;
   logic signed [17:0] mean_y;
   logic signed [17:0] mean_rz;
-  logic signed [33:0] product_x;
-  logic signed [33:0] product_y;
-  logic signed [33:0] product_rz;
+  logic [4:0]         multiply_count;
+  logic               multiply_run;
+  logic               multiply_last;
+  logic               gain_bit;
+  logic signed [19:0] addend_x;
+  logic signed [19:0] addend_y;
+  logic signed [19:0] addend_rz;
+  logic signed [19:0] total_x;
+  logic signed [19:0] total_y;
+  logic signed [19:0] total_rz;
+  logic [23:0]        product_x;
+  logic [23:0]        product_y;
+  logic [23:0]        product_rz;
+  logic [22:0]        adjust_x;
   logic [47:0]        learn_data;
 
   assign past_end    = bin_index >= 10'd512;
@@ -202,7 +218,18 @@ module berm_ilc (
       learn_write_want <= 1'b0;
       learn_entry      <= 9'd0;
       learn_macro      <= 1'b0;
+      learn_phase      <= 3'd0;
+      fold_phase       <= 3'd0;
+      multiply_count   <= 5'd0;
     end else begin
+      learn_phase <= {learn_phase[1:0], learn_start};
+      if (learn_phase[2]) begin
+        multiply_count <= 5'd16;
+      end else if (multiply_run) begin
+        multiply_count <= multiply_count - 5'd1;
+      end
+      fold_phase  <= {fold_phase[1:0], deliver_learn};
+
       event_overrun <= bin_end & past_end & ~overrun_seen;
       if (scan_start) begin
         overrun_seen <= 1'b0;
@@ -212,10 +239,12 @@ module berm_ilc (
 
       if (learn_start) begin
         learn_busy      <= 1'b1;
-        learn_read_want <= 1'b1;
         learn_entry     <= 9'(bin_index - {1'b0, lead});
         learn_macro     <= ~play_page;
       end else begin
+        if (multiply_count == 5'd3) begin
+          learn_read_want <= 1'b1;
+        end
         if (learn_read_grant) begin
           learn_read_want <= 1'b0;
         end
@@ -224,7 +253,7 @@ module berm_ilc (
         end
       end
 
-      if (deliver_learn) begin
+      if (fold_phase[2]) begin
         learn_write_want <= 1'b1;
       end else if (learn_write_grant) begin
         learn_write_want <= 1'b0;
@@ -232,31 +261,58 @@ module berm_ilc (
     end
   end
 
+  // One rounder serves the three axes in turn. The sums and the means move
+  // along short chains, which keeps a multiplexer out of the rounder's path.
   always_ff @(posedge clk) begin
     if (learn_start) begin
-      mean_x  <= 18'(($signed(bin_sum_x) + $signed(half_bin)) >>> bin_size_log);
-      mean_y  <= 18'(($signed(bin_sum_y) + $signed(half_bin)) >>> bin_size_log);
-      mean_rz <= 18'(($signed(bin_sum_rz) + $signed(half_bin)) >>> bin_size_log);
+      sum_first  <= bin_sum_x;
+      sum_second <= bin_sum_y;
+      sum_third  <= bin_sum_rz;
+    end else if (learn_phase[0] | learn_phase[1]) begin
+      sum_first  <= sum_second;
+      sum_second <= sum_third;
+    end
+
+    if (|learn_phase) begin
+      mean_rz <= 18'((sum_first + $signed(half_bin)) >>> bin_size_log);
+    end
+    if (learn_phase[1] | learn_phase[2]) begin
+      mean_y <= mean_rz;
+      mean_x <= mean_y;
     end
   end
 
-  logic learn_product;
+  // Gain times mean, one gain bit a cycle over 16 cycles, for the three axes
+  // at once. The product register keeps the running sum above bit 16 and the
+  // last five bits shifted out, which is the product from bit 11 up. The
+  // sign bit of the gain weighs -2^15, so its step subtracts.
+  assign multiply_run  = multiply_count != 5'd0;
+  assign multiply_last = multiply_count == 5'd1;
+  assign gain_bit      = gain[4'(5'd16 - multiply_count)];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      learn_product <= 1'b0;
-    end else begin
-      learn_product <= learn_start;
-    end
-  end
+  assign addend_x  = ~gain_bit ? 20'sd0 : multiply_last ? -20'(mean_x) : 20'(mean_x);
+  assign addend_y  = ~gain_bit ? 20'sd0 : multiply_last ? -20'(mean_y) : 20'(mean_y);
+  assign addend_rz = ~gain_bit ? 20'sd0 : multiply_last ? -20'(mean_rz) : 20'(mean_rz);
+  assign total_x   = 20'($signed(product_x[23:5])) + addend_x;
+  assign total_y   = 20'($signed(product_y[23:5])) + addend_y;
+  assign total_rz  = 20'($signed(product_rz[23:5])) + addend_rz;
 
   always_ff @(posedge clk) begin
-    if (learn_product) begin
-      product_x  <= gain * mean_x;
-      product_y  <= gain * mean_y;
-      product_rz <= gain * mean_rz;
+    if (learn_phase[2]) begin
+      product_x  <= 24'd0;
+      product_y  <= 24'd0;
+      product_rz <= 24'd0;
+    end else if (multiply_run) begin
+      product_x  <= {total_x[19:1], total_x[0], product_x[4:1]};
+      product_y  <= {total_y[19:1], total_y[0], product_y[4:1]};
+      product_rz <= {total_rz[19:1], total_rz[0], product_rz[4:1]};
+    end else if (fold_phase[0] | fold_phase[1]) begin
+      product_x <= product_y;
+      product_y <= product_rz;
     end
   end
+
+  assign adjust_x = product_x[22:0];
 
   // -------------------------------------------------------------------------
   // Copy requests
@@ -589,17 +645,18 @@ module berm_ilc (
   // Learning update
   // -------------------------------------------------------------------------
 
-  logic signed [22:0] learn_sum_x;
-  logic signed [22:0] learn_sum_y;
-  logic signed [22:0] learn_sum_rz;
+  logic signed [22:0] learn_sum;
 
-  assign learn_sum_x  = 23'($signed(delivered_learn[15:0])) + 23'((product_x + 34'sd2048) >>> 12);
-  assign learn_sum_y  = 23'($signed(delivered_learn[31:16])) + 23'((product_y + 34'sd2048) >>> 12);
-  assign learn_sum_rz = 23'($signed(delivered_learn[47:32])) + 23'((product_rz + 34'sd2048) >>> 12);
+  // The entry is updated in place, x, y and rz in turn, with the adjustment
+  // chain moving along. The adjustment holds the product from bit 11 up,
+  // and bit 11 rounds.
+  assign learn_sum = 23'($signed(learn_data[15:0])) + 23'($signed(adjust_x[22:1])) + 23'(adjust_x[0]);
 
   always_ff @(posedge clk) begin
     if (deliver_learn) begin
-      learn_data <= {saturate(learn_sum_rz), saturate(learn_sum_y), saturate(learn_sum_x)};
+      learn_data <= delivered_learn[47:0];
+    end else if (|fold_phase) begin
+      learn_data <= {saturate(learn_sum), learn_data[47:16]};
     end
   end
 
@@ -609,7 +666,10 @@ module berm_ilc (
 
   logic        playback_pending;
   logic        ff_ready;
-  logic [47:0] ff_next;
+  logic        ff_direct;
+  logic [2:0]  interp_phase;
+  logic [15:0] interp_current;
+  logic [15:0] interp_next;
 
   // Only reads bound for the entry registers hold the output back
   always_comb begin
@@ -625,21 +685,33 @@ module berm_ilc (
   end
   assign ff_ready         = ff_owed & ~playback_pending & ~bin_frame;
 
-  assign ff_next = {interpolate(entry_current[47:32], entry_next[47:32]),
-                    interpolate(entry_current[31:16], entry_next[31:16]),
-                    interpolate(entry_current[15:0], entry_next[15:0])};
+  // The first frame of a bin and a held entry give P[b] itself, which leaves
+  // at once because these frames may have waited for a read. Other frames
+  // share one interpolator, x, y and rz in turn, shifted in from the top.
+  assign ff_direct = frame_hold | (frame_step == 4'd0);
+
+  assign interp_current = ({16{interp_phase[0]}} & entry_current[15:0]) |
+                          ({16{interp_phase[1]}} & entry_current[31:16]) |
+                          ({16{interp_phase[2]}} & entry_current[47:32]);
+  assign interp_next    = ({16{interp_phase[0]}} & entry_next[15:0]) |
+                          ({16{interp_phase[1]}} & entry_next[31:16]) |
+                          ({16{interp_phase[2]}} & entry_next[47:32]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ff_valid <= 1'b0;
+      interp_phase <= 3'd0;
+      ff_valid     <= 1'b0;
     end else begin
-      ff_valid <= ff_ready;
+      interp_phase <= {interp_phase[1:0], ff_ready & ~ff_direct};
+      ff_valid     <= (ff_ready & ff_direct) | interp_phase[2];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ff_ready) begin
-      ff_data <= ff_next;
+    if (ff_ready & ff_direct) begin
+      ff_data <= entry_current;
+    end else if (|interp_phase) begin
+      ff_data <= {interpolate(interp_current, interp_next), ff_data[47:16]};
     end
   end
 
@@ -650,15 +722,16 @@ module berm_ilc (
   logic unused_bits;
 
   assign unused_bits = ^{delivered_current[63:48], delivered_next[63:48], delivered_learn[63:48],
-                         delivered_copy[63:48]};
+                         delivered_copy[63:48], product_x[23]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
     end else begin
       busy <= bin_frame | bin_end | bin_scan_end | ff_owed | playback_want | learn_busy |
-              learn_product | (|sample_valid) | (|captured_valid) | end_owed | copy_busy |
-              event_swap | event_overrun | (host_phase != HOST_IDLE) | mem_ack | ff_valid;
+              (|learn_phase) | multiply_run | (|fold_phase) | (|sample_valid) |
+              (|captured_valid) | end_owed | copy_busy | event_swap | event_overrun |
+              (host_phase != HOST_IDLE) | mem_ack | ff_valid | (|interp_phase);
     end
   end
 
