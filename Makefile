@@ -6,6 +6,7 @@
 BUILD     ?= build
 THREADS   ?= 4
 FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT  ?= /opt/pdk
 
 .DEFAULT_GOAL := all
 
@@ -49,6 +50,7 @@ FORCE:
 include tools/synth.mk
 -include tools/pnr.mk
 -include tb/bench.mk
+-include scripts/power/power.mk
 
 .PHONY: all early check-placed ci clean
 

@@ -1,0 +1,77 @@
+# ---------------------------------------------------------------------------
+# power.mk    Power ratios and clock-gate share of the placed netlist
+# ---------------------------------------------------------------------------
+
+BUILD         ?= build
+FLOW_HOME     ?= /opt/orfs/flow
+PDK_ROOT      ?= /opt/pdk
+
+POWER_DIR     ?= $(BUILD)/power
+POWER_THREADS ?= 2
+
+NETLIST       ?= $(BUILD)/orfs/results/ihp-sg13g2/berm_sec/base/3_place.v
+POWER_DEF     ?= $(wildcard $(basename $(NETLIST)).def)
+POWER_SPEF    ?=
+POWER_SDC     ?= constraints/berm_sec_func.sdc
+
+include tools/power_sim.mk
+
+# ---------------------------------------------------------------------------
+# Libraries
+# ---------------------------------------------------------------------------
+
+# Power is taken at the typical corner, 1.20 V and 25 C
+POWER_PLATFORM    ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+POWER_SRAMS       := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+POWER_LIBERTY     := $(POWER_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                     $(foreach macro,$(POWER_SRAMS),$(POWER_PLATFORM)/lib/$(macro)_typ_1p20V_25C.lib)
+POWER_LEFS        := $(POWER_PLATFORM)/lef/sg13g2_tech.lef $(POWER_PLATFORM)/lef/sg13g2_stdcell.lef \
+                     $(foreach macro,$(POWER_SRAMS),$(POWER_PLATFORM)/lef/$(macro).lef)
+POWER_RC          ?= $(POWER_PLATFORM)/setRC.tcl
+POWER_CLOCK_GATES := sg13g2_slgcp_1 sg13g2_lgcp_1
+
+# ---------------------------------------------------------------------------
+# Simulation sources
+# ---------------------------------------------------------------------------
+
+POWER_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+POWER_BENCH       ?= tb/berm_sec_model.sv tb/berm_sec_tb.sv
+POWER_SOURCES      = $(POWER_SIM_MODELS) \
+                     $(POWER_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                     $(foreach macro,$(POWER_SRAMS),$(POWER_SRAM_MODELS)/$(macro).v) \
+                     $(abspath $(NETLIST) $(POWER_BENCH)) \
+                     $(abspath scripts/power/berm_power_dump.sv)
+
+# ---------------------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------------------
+
+.PHONY: power
+
+power: $(POWER_DIR)/report.txt
+
+$(POWER_DIR)/report.txt: $(NETLIST) $(POWER_DEF) $(POWER_SPEF) $(POWER_SDC) $(POWER_BENCH) \
+                         scripts/power/power.py scripts/power/power.tcl scripts/power/berm_power_dump.sv \
+                         scripts/power/power.mk tools/power_sim.mk
+	rm -f $@ $(POWER_DIR)/summary.json
+	mkdir -p $(POWER_DIR)/sim
+	printf '%s\n' $(POWER_SOURCES) > $(POWER_DIR)/sim/files.f
+	python3 scripts/power/power.py \
+	    --netlist $(NETLIST) \
+	    $(if $(POWER_DEF),--def $(POWER_DEF) --rc $(POWER_RC)) \
+	    $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
+	    --sdc $(POWER_SDC) \
+	    --liberty $(POWER_LIBERTY) \
+	    --lef $(POWER_LEFS) \
+	    --clock-gate $(POWER_CLOCK_GATES) \
+	    --bench $(POWER_BENCH) \
+	    --sim-command '$(POWER_SIM_COMMAND)' \
+	    --sim-name '$(POWER_SIM_NAME)' \
+	    --sta-command '$(POWER_STA_COMMAND)' \
+	    --sta-name '$(POWER_STA_NAME)' \
+	    --out $(POWER_DIR) > $(POWER_DIR)/power.log 2>&1 \
+	    || { tail -20 $(POWER_DIR)/power.log; exit 1; }
+	tail -3 $(POWER_DIR)/power.log
+
+clean::
+	rm -rf $(POWER_DIR)
