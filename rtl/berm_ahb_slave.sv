@@ -7,6 +7,7 @@ module berm_ahb_slave (
   input  logic        clk_fab_slave,
   input  logic        rst_fab_n,
   input  logic        rst_fab_sync_n,
+  input  logic        test_mode,
 
   input  logic        ahb_hsel,
   input  logic [15:0] ahb_haddr,
@@ -52,9 +53,15 @@ module berm_ahb_slave (
   // The flag clears the first pair asynchronously, so its output can fall
   // at any point of the cycle. The second pair takes that fall back onto
   // clk_fab before the slave uses it.
+  logic release_reset_n;
+
+  // In test mode the first pair takes the fabric reset instead, because the
+  // flag is a scan flop and its shifting data would clear chain 7 at random.
+  assign release_reset_n = test_mode ? rst_fab_n : comp_ready;
+
   berm_sync u_ready_release (
     .clk   (clk_fab),
-    .rst_n (comp_ready),
+    .rst_n (release_reset_n),
     .d     (1'b1),
     .q     (ready_released)
   );

@@ -12,6 +12,7 @@ module berm_regs #(
   input  logic        clk_fab_slave,
   input  logic        rst_fab_n,
   input  logic        rst_fab_sync_n,
+  input  logic        test_mode,
 
   input  logic        ahb_hsel,
   input  logic [15:0] ahb_haddr,
@@ -87,6 +88,7 @@ module berm_regs #(
     .clk_fab_slave  (clk_fab_slave),
     .rst_fab_n      (rst_fab_n),
     .rst_fab_sync_n (rst_fab_sync_n),
+    .test_mode      (test_mode),
     .ahb_hsel       (ahb_hsel),
     .ahb_haddr      (ahb_haddr),
     .ahb_htrans     (ahb_htrans),

@@ -444,6 +444,7 @@ module berm_sec #(
     .clk_fab_slave      (clk_fab_slave),
     .rst_fab_n          (rst_fab_n),
     .rst_fab_sync_n     (rst_fab_sync_n),
+    .test_mode          (test_mode),
     .ahb_hsel           (ahb_hsel),
     .ahb_haddr          (ahb_haddr),
     .ahb_htrans         (ahb_htrans),
