@@ -51,6 +51,7 @@ include tools/synth.mk
 -include tools/pnr.mk
 -include tb/bench.mk
 -include scripts/power/power.mk
+-include scripts/checks.mk
 
 .PHONY: all early check-placed ci clean
 
@@ -85,4 +86,5 @@ ci:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad check-placed
 	$(MAKE) --no-print-directory equiv-place
+	$(MAKE) --no-print-directory scan-shift scan-shift-bad xcheck xcheck-bad
 	$(MAKE) --no-print-directory early
