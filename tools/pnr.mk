@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# pnr.mk    Floorplan and placement with laypnr
+# pnr.mk    Layout from floorplan to GDS with laypnr
 # ---------------------------------------------------------------------------
 
 BUILD         ?= build
@@ -7,7 +7,7 @@ FLOW_HOME     ?= /opt/orfs/flow
 PNR_EXE       ?= /usr/local/bin/laypnr
 PNR_VIEWER    ?= openroad
 PNR_PYTHON    ?= python3
-PNR_CORES     ?= 4
+PNR_CORES     ?= 8
 
 PNR_WORK       = $(BUILD)/orfs
 PNR_RESULTS    = $(PNR_WORK)/results/ihp-sg13g2/berm_sec/base
@@ -27,7 +27,8 @@ PNR_MAKE = $(MAKE) --no-print-directory -C $(PNR_WORK) -f $(FLOW_HOME)/Makefile 
            SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) SDC_FILE=$(abspath $(PNR_SDC)) \
            -o $(abspath $(PNR_RESULTS))/1_2_yosys.v -o $(abspath $(PNR_RESULTS))/1_2_yosys.sdc
 
-.PHONY: floorplan place check-floorplan check-floorplan-bad picture-place
+.PHONY: floorplan place cts route-global route final layout check-floorplan check-floorplan-bad \
+        picture-place picture-route picture-congestion
 
 # ---------------------------------------------------------------------------
 # Inputs
@@ -63,6 +64,66 @@ place: floorplan
 
 $(PNR_RESULTS)/3_place.def $(PNR_RESULTS)/3_place.v: place
 
+# A stage is redone when its hooks or settings change, not only when the
+# stage before it does. Each stamp holds the hooks' checksums and the
+# stage's lines of the settings.
+PNR_STAGE_SETTINGS = $(shell grep -E '^export ($(1))' flow/config.mk)
+
+PNR_CTS_INPUTS     = flow/cts_prepare.tcl flow/cts_repair.tcl flow/macros.tcl $(PNR_SDC)
+PNR_CTS_VARS       = CTS_|SKIP_CTS|CLOCK_|MACRO_CLOCK_|HOLD_SLACK|SETUP_SLACK|NUM_CORES
+PNR_GRT_INPUTS     = flow/macro_antennas.tcl flow/fastroute.tcl
+PNR_GRT_VARS       = MACRO_DIODE|MIN_ROUTING|MAX_ROUTING|GLOBAL_ROUTE|MAX_REPAIR_ANTENNAS_ITER_GRT|SKIP_INCREMENTAL
+PNR_DRT_INPUTS     = flow/route_fill.tcl
+PNR_DRT_VARS       = FILL_CELLS|DETAILED_ROUTE|MAX_REPAIR_ANTENNAS_ITER_DRT|SKIP_ANTENNA
+
+$(PNR_WORK)/stamps/cts.sha256: FORCE
+	$(call content_stamp,$(PNR_CTS_INPUTS),$(call PNR_STAGE_SETTINGS,$(PNR_CTS_VARS)) $(PNR_CORES))
+
+$(PNR_WORK)/stamps/grt.sha256: FORCE
+	$(call content_stamp,$(PNR_GRT_INPUTS),$(call PNR_STAGE_SETTINGS,$(PNR_GRT_VARS)))
+
+$(PNR_WORK)/stamps/drt.sha256: FORCE
+	$(call content_stamp,$(PNR_DRT_INPUTS),$(call PNR_STAGE_SETTINGS,$(PNR_DRT_VARS)))
+
+# Drop the stage's database if its stamp is newer
+define pnr_restart
+	if [ -f $(2) ] && [ $(1) -nt $(2) ]; then rm -f $(2); fi
+endef
+
+cts: place $(PNR_WORK)/stamps/cts.sha256
+	$(call pnr_restart,$(PNR_WORK)/stamps/cts.sha256,$(PNR_RESULTS)/4_1_cts.odb)
+	$(PNR_MAKE) cts
+
+route-global: cts $(PNR_WORK)/stamps/grt.sha256
+	$(call pnr_restart,$(PNR_WORK)/stamps/grt.sha256,$(PNR_RESULTS)/5_1_grt.odb)
+	$(PNR_MAKE) grt
+	grep -E 'overflow|Total wirelength' $(PNR_WORK)/logs/ihp-sg13g2/berm_sec/base/5_1_grt.log | tail -4
+
+route: route-global $(PNR_WORK)/stamps/drt.sha256
+	$(call pnr_restart,$(PNR_WORK)/stamps/drt.sha256,$(PNR_RESULTS)/5_2_route.odb)
+	$(PNR_MAKE) route
+
+# Fill, final report, final DEF and the GDS merge
+final: route
+	$(PNR_MAKE) finish
+
+# The copies that sign-off reads
+PNR_FINAL_DIR = $(BUILD)/final
+
+$(PNR_FINAL_DIR)/berm_sec.def: $(PNR_RESULTS)/6_final.def
+	mkdir -p $(@D)
+	cp $< $@
+
+$(PNR_FINAL_DIR)/berm_sec.gds: $(PNR_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(PNR_RESULTS)/6_final.def $(PNR_RESULTS)/6_final.gds: final
+
+layout: $(PNR_FINAL_DIR)/berm_sec.def $(PNR_FINAL_DIR)/berm_sec.gds
+
+all: layout
+
 # ---------------------------------------------------------------------------
 # Checks and pictures
 # ---------------------------------------------------------------------------
@@ -85,4 +146,18 @@ check-floorplan-bad:
 picture-place:
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PNR_LEFS)" \
 	  PICTURE_DEF=$(PNR_RESULTS)/3_place.def PICTURE_PNG=$(PNR_REPORTS)/3_place.png \
-	  $(PNR_VIEWER) -no_splash -exit flow/picture.tcl
+	  $(PNR_VIEWER) -gui -no_splash -exit flow/picture.tcl
+
+picture-route:
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PNR_LEFS)" PICTURE_NETS=1 \
+	  PICTURE_DEF=$(PNR_RESULTS)/6_final.def PICTURE_PNG=$(PNR_REPORTS)/6_route.png \
+	  $(PNR_VIEWER) -gui -no_splash -exit flow/picture.tcl
+
+# The viewer cannot read the layout database, so the global-route stage is
+# written as DEF and routed again there with the flow's layer settings
+picture-congestion:
+	$(PNR_MAKE) 5_1_grt.odb.def
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PNR_LEFS)" \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 PICTURE_FASTROUTE=flow/fastroute.tcl \
+	  PICTURE_DEF=$(PNR_RESULTS)/5_1_grt.odb.def PICTURE_PNG=$(PNR_REPORTS)/5_1_grt_congestion.png \
+	  $(PNR_VIEWER) -gui -no_splash -exit flow/picture_congestion.tcl
