@@ -96,8 +96,41 @@ export PLACE_REPAIR_TNS       = 100
 export PLACE_SETUP_MARGIN     = 0.0
 
 # ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# The fanout limit of 8 holds on clock nets too
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 160
+
+# Timing is repaired in the hook, after the SDC is read again on the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(BERM_FLOW)/cts_prepare.tcl
+export POST_CTS_TCL           = $(BERM_FLOW)/cts_repair.tcl
+export BERM_SDC              := $(abspath $(SDC_FILE))
+
+# Root gate cluster at the centre of the core, fabric side excluded
+export CLOCK_ROOT_GATE        = u_clock.u_root_gate.u_cell
+export CLOCK_CLUSTER_CELLS    = ^u_clock\.(?!u_fab)|^u_regs\.u_request_sync\.
+export CLOCK_CLUSTER_REACH    = 60
+
+# Early macro branches from each unit gate
+export MACRO_CLOCK_BUFFER     = sg13g2_buf_8
+export MACRO_CLOCK_STEP       = 250
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL   = $(BERM_FLOW)/macro_antennas.tcl
+export MACRO_DIODE_CELL       = sg13g2_antennanp
+
+export PRE_DETAIL_ROUTE_TCL   = $(BERM_FLOW)/route_fill.tcl
+export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2
+
+# ---------------------------------------------------------------------------
 # Run
 # ---------------------------------------------------------------------------
 
-export NUM_CORES = 4
+export NUM_CORES = 8
 export OR_SEED   = 1

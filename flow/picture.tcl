@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# picture.tcl    Picture of a placed layout
+# picture.tcl    Picture of a placed or routed layout
 # ---------------------------------------------------------------------------
 
 foreach lef $::env(PICTURE_LEFS) {
@@ -7,11 +7,18 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells, macros and pins only
-gui::set_display_controls "Nets/*" visible false
+# Cells, macros and pins, with the wiring only when asked for
+if { ![info exists ::env(PICTURE_NETS)] || !$::env(PICTURE_NETS) } {
+  gui::set_display_controls "Nets/*" visible false
+}
 gui::set_display_controls "Shape Types/Pins" visible false
 gui::set_display_controls "Misc/Instances/names" visible false
 
-gui::fit
-save_image -width 2400 $::env(PICTURE_PNG)
+# The whole die at 1 um a pixel
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set area [list [expr { [$die xMin] / double($dbu) }] [expr { [$die yMin] / double($dbu) }] \
+  [expr { [$die xMax] / double($dbu) }] [expr { [$die yMax] / double($dbu) }]]
+save_image -area $area -resolution 1.0 $::env(PICTURE_PNG)
 exit
