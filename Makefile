@@ -55,7 +55,7 @@ include tools/synth.mk
 
 .PHONY: all early check-placed ci clean
 
-all: place
+all: layout
 
 # Constraints and taps of the placed block, before routing
 EARLY_INPUT ?= $(PLACE_DEF)

@@ -13,7 +13,7 @@ layout = "build/final/berm_sec"
 [files]
 synth = "build/synth/berm_sec.v"
 def   = "$layout.def"
-gds   = "build/final/berm_sec.gds"
+gds   = "$layout.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -66,6 +66,49 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# ---------------------------------------------------------------------------
+# Clock domain crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_comp_n"]
+reason = "the compute reset is asserted asynchronously and released through two clk_comp flops"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_fab_n"]
+reason = "the fabric reset is asserted asynchronously and released through two clk_fab flops"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_regs.comp_ready"]
+reason = "the compute-ready flag clears two clk_fab flops at once and is released through them and two more"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_slave.request", "u_regs.acknowledge"]
+reason = "four-phase request and acknowledge, each through two flops of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_slave.hold_addr", "u_regs.u_slave.hold_write", "u_regs.u_slave.hold_wdata"]
+reason = "held stable while the request is high and copied when the synchronized request is first seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.read_hold"]
+reason = "held stable while the acknowledge is high and taken when the synchronized acknowledge is seen"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "an AHB-Lite slave treats NONSEQ like SEQ and IDLE like BUSY, so only htrans[1] is read"
 
 # ---------------------------------------------------------------------------
 # Test logic added after synthesis
