@@ -122,7 +122,6 @@ $(PNR_RESULTS)/6_final.def $(PNR_RESULTS)/6_final.gds: final
 
 layout: $(PNR_FINAL_DIR)/berm_sec.def $(PNR_FINAL_DIR)/berm_sec.gds
 
-all: layout
 
 # ---------------------------------------------------------------------------
 # Checks and pictures
