@@ -7,21 +7,23 @@
 Layout runs
 ===========
 
-Each run below was made from a clean build of the named commit with
-``make synth place`` at four threads. A record of each run that decided
-something follows the table. Timing is at the slow corner (1.08 V, 125 C)
-with 5% OCV and the specification's uncertainties, with ideal clocks before
-the clock tree. Hold is not judged before the clock tree, and no run has been
-routed yet, so the overflow column gives the final overflow of global
-placement and the DRC column is empty.
+Runs R1 to R3 and R5 were made from a clean build of the named commit with
+``make synth place`` at four threads, and R4 with ``make layout`` at eight.
+A record of each run that decided something follows the table. Timing is at
+the slow corner (1.08 V, 125 C) with 5% OCV and the specification's uncertainties, with ideal clocks before
+the clock tree. Hold is not judged before the clock tree. For placed runs the
+overflow column gives the final overflow of global placement, and for R4 that
+of global routing. R4's figures are from the sign-off command.
 
-====  =========  =========  ===========  ==========  =====  ==============  =====  =======  ====================
-Run   RTL        Stage      WNS (ns)     TNS (ns)    Hold   GPL overflow    DRC    Cells    Cell area (um2)
-====  =========  =========  ===========  ==========  =====  ==============  =====  =======  ====================
-R1    f9fdaa7    place      -0.100       -1.241      --     0.0995          --     47,323   774,486
-R2    62033b4    place      -0.086       -0.295      --     0.0994          --     47,280   778,567
-R3    fbec2d3    place      +0.004       0.000       --     0.0997          --     38,939   689,085
-====  =========  =========  ===========  ==========  =====  ==============  =====  =======  ====================
+====  =========  =====  ========  ========  ========  ============  ========  =======  =========
+Run   RTL        Stage  WNS (ns)  TNS (ns)  Hold      Overflow      DRC       Cells    Area um2
+====  =========  =====  ========  ========  ========  ============  ========  =======  =========
+R1    f9fdaa7    place  -0.100    -1.241    --        0.0995 (GPL)  --        47,323   774,486
+R2    62033b4    place  -0.086    -0.295    --        0.0994 (GPL)  --        47,280   778,567
+R3    fbec2d3    place  +0.004    0.000     --        0.0997 (GPL)  --        38,939   689,085
+R4    2bd8ffa    GDS    +0.386    0.000     +0.048    0 (GRT)       2 rules   38,939   906,229
+R5    3570b3f    place  +0.048    0.000     --        0.0991 (GPL)  --        38,946   687,856
+====  =========  =====  ========  ========  ========  ============  ========  =======  =========
 
 Cells are those of the synthesized netlist, macros included. Cell area is the
 standard-cell area of that netlist (total less the 951,104 um2 of macros).
@@ -33,3 +35,10 @@ Records:
 * ``r01_first_synthesis.rst``: first synthesis of the whole RTL, lane count
   and the map read paths (R1, R2).
 * ``r03_shared_multipliers.rst``: area of MA/MSD and the ILC (R3).
+* ``r04_first_full_pass.rst``: clock tree, routing, GDS and the first whole
+  sign-off (R4).
+
+R4 ran the flow of commit 63845c4 on the RTL of 2bd8ffa, one RTL change
+behind R5 (the test-mode release of the compute-ready flops). Its cell area
+is that of the placed and routed cells without fill, clock tree and hold
+buffers included.
