@@ -76,7 +76,7 @@ clean::
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci:
 	python3 -m pytest -q -p no:cacheprovider model
