@@ -69,7 +69,32 @@ The failing items fall into the classes below.
   testbench had saturated the number at 1023, while the specification counts
   bins without limit. The testbench now follows the specification.
 
-3 Next
+3 Power and latency
+===================
+
+The power script ran on R4's final netlist with the router's parasitics. The
+table gives standard-cell power, clock tree included, in mW.
+
+==========  ===========  ==========  =======
+Unit        Scanning     Stepping    Idle
+==========  ===========  ==========  =======
+u_fusion    3.377        3.284       0.003
+u_ingress   0.743        0.731       0.240
+u_metrics   1.154        0.032       0.020
+u_grid      0.912        0.006       0.001
+u_ilc       0.504        0.001       0.001
+clock tree  2.520        1.336       0.542
+other       4.550        2.296       0.273
+total       13.758       7.686       1.080
+==========  ===========  ==========  =======
+
+Idle is 7.8% of scanning (limit 15%) and stepping 55.9% (limit 70%). The
+clock tree's share rose from none at placement to 2.5 mW, and it is the
+largest idle term, mostly the always-on levels above the root gate. The
+sign-off command's gate-level runs of the testbench on the final netlist
+gave 48 cycles in the arrival run and 49 at worst, against 64.
+
+4 Next
 ======
 
 The SRAMs were clocked only about 0.2 ns ahead of their read registers at the

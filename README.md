@@ -27,23 +27,27 @@ whose RTL is the present one.
 | Setup, clk_comp 120 MHz, slow, 5% OCV      | slack >= 0               | +0.386 ns routed, sign-off               | R4  |
 | Setup, all modes and corners               | slack >= 0               | all 39 items pass                        | R4  |
 | Hold, fast corner                          | slack >= 0               | +0.048 ns                                | R4  |
-| Latency, last word to coordinate 11        | <= 64 cycles             | 49 worst over all RTL runs; routed not yet run | bench |
+| Latency, last word to coordinate 11        | <= 64 cycles             | 48 in the arrival run, 49 worst over all runs, on the routed netlist | R4  |
 | Frame throughput, workload                 | <= 80 cycles             | 80.00 cycles                             | bench |
 | Outline                                    | 1.6:1 at 53%             | 1.598:1 at 52.94%                        | R5  |
 | Static IR drop per rail                    | <= 3%                    | VDD 0.02%, VSS 0.04% (fed at every strap)| R4  |
-| Idle over scanning power                   | <= 15%                   | 4.6% (placed, no clock tree)             | R5  |
-| Stepping over scanning power               | <= 70%                   | 60.9% (placed, no clock tree)            | R5  |
-| Flops behind clock gates                   | >= 92%                   | 99.7%                                    | R5  |
+| Idle over scanning power                   | <= 15%                   | 7.8% (routed, extracted parasitics)      | R4  |
+| Stepping over scanning power               | <= 70%                   | 55.9% (routed, extracted parasitics)     | R4  |
+| Flops behind clock gates                   | >= 92%                   | 99.7%                                    | R4  |
 | Cells                                      | about 32,000             | 38,946 after synthesis                   | R5  |
 | DRC, kit deck                              | no marker                | M2.b and NW.b1 fail where u_coef meets u_map1 | R4  |
 | LVS                                        | clean                    | pass                                     | R4  |
 | Slew, capacitance, fanout                  | Liberty and SDC limits   | 4 u_hist_x outputs over 64 fF            | R4  |
 
-The power figures come from gate-level simulation of the placed netlist on
+The power figures come from gate-level simulation of R4's routed netlist on
 the testbench's idle, stepping and workload runs, with the fusion matrix
-`tests/cases/coef_lanes4.hex`, typical Liberty and placement parasitics
-(`make power`). They leave out the clock tree, which the routed netlist adds
-to every mode, so they are estimates until the routed run is measured.
+`tests/cases/coef_lanes4.hex`, typical Liberty and the router's extracted
+parasitics (`make power` with `NETLIST` and `POWER_SPEF` set, `POWER_DEF`
+empty). Standard-cell power is 13.76 mW scanning, 7.69 mW stepping and
+1.08 mW idle, clock tree included. The SRAM macros add 3.68 mW scanning and
+are left out of the ratios. The placed netlist of R5, with no clock tree,
+gave 4.6% and 60.9%. The latency figure is from the sign-off command's
+gate-level runs of the testbench on R4's final netlist.
 
 ## Open items
 
@@ -51,11 +55,12 @@ to every mode, so they are estimates until the routed run is measured.
   `u_hist_x` read outputs, need a new floorplan gap and read registers placed
   at the macro pins.
 - The macros' early clock reaches 0.2 ns of the 0.9 ns that the plan targets.
-- Latency and power on the routed netlist, and the whole sign-off on the
-  present RTL, have not been run.
+- The whole sign-off has not been run on the present RTL. R4 is one RTL
+  change behind it (the test-mode release of the compute-ready flops).
 - `LANES = 3` would bring the cell count nearer 32,000, but it is allowed
-  only once the arrival run shows 64 cycles or less on the routed netlist, so
-  `LANES` stays at 4 (63 cycles at three lanes in RTL).
+  only once the arrival run shows 64 cycles or less on a routed netlist of
+  three lanes, which has not been built. `LANES` stays at 4, whose routed
+  arrival run gives 48 cycles (63 at three lanes in RTL).
 
 ## Building
 
