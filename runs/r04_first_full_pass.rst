@@ -84,7 +84,7 @@ u_metrics   1.154        0.032       0.020
 u_grid      0.912        0.006       0.001
 u_ilc       0.504        0.001       0.001
 clock tree  2.520        1.336       0.542
-other       4.550        2.296       0.273
+other       4.547        2.296       0.271
 total       13.758       7.686       1.080
 ==========  ===========  ==========  =======
 
