@@ -65,6 +65,14 @@ export GRID_CHANNEL_SHARE  = 0.40
 # Depth of the soft blockage in front of each macro pin edge, past the halo
 export MACRO_PIN_CHANNEL   = 10
 
+# u_coef stands this far below u_map1. Both macros carry NWell up to their
+# facing edges, and the kit's NW.b1 rule asks 1.8 um between n-wells of
+# different nets, which also clears the Metal2 spacing rules.
+export MACRO_ABUT_SPACE    = 1.8
+
+# Rows in front of each pin edge that hold the loads of A_DOUT
+export READ_REGISTER_ROWS  = 3
+
 # ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------
@@ -95,6 +103,11 @@ export POST_DETAIL_PLACE_TCL  = $(BERM_FLOW)/place_repair.tcl
 export PLACE_REPAIR_TNS       = 100
 export PLACE_SETUP_MARGIN     = 0.0
 
+# Repair keeps 20 % of each capacitance limit in hand, because extraction
+# put the long A_DOUT nets of the first routed layout at least a third above
+# the flow's own estimate
+export CAP_MARGIN             = 20
+
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
@@ -114,9 +127,10 @@ export CLOCK_ROOT_GATE        = u_clock.u_root_gate.u_cell
 export CLOCK_CLUSTER_CELLS    = ^u_clock\.(?!u_fab)|^u_regs\.u_request_sync\.
 export CLOCK_CLUSTER_REACH    = 60
 
-# Early macro branches from each unit gate
-export MACRO_CLOCK_BUFFER     = sg13g2_buf_8
-export MACRO_CLOCK_STEP       = 250
+# Early macro branches, each from its own copy of the unit gate on the
+# root gate output
+export MACRO_CLOCK_BUFFER     = sg13g2_buf_16
+export MACRO_CLOCK_STEP       = 350
 
 # ---------------------------------------------------------------------------
 # Routing

@@ -13,9 +13,12 @@ set buffer [$db findMaster $::env(MACRO_CLOCK_BUFFER)]
 # Early macro branches
 # ---------------------------------------------------------------------------
 
-# Each branch starts beside its unit gate, runs up or down the spine and
-# then along the channel to a point in front of the macro's clock pin, with
-# a buffer every MACRO_CLOCK_STEP um.
+# The tree builder puts several levels between the root gate and the unit
+# gates to balance them against the always-on branch. Each macro is
+# therefore clocked by its own copy of its unit gate, with the same enable
+# and test enable, fed from the root gate output. A branch then runs up or
+# down the spine and along the channel to a point in front of the clock
+# pin, with a buffer every MACRO_CLOCK_STEP um.
 proc berm_branch_points { from_x from_y to_x to_y step } {
   set points [list [list $from_x $from_y]]
   set vertical [expr { abs($to_y - $from_y) }]
@@ -35,12 +38,44 @@ proc berm_branch_points { from_x from_y to_x to_y step } {
   return $points
 }
 
+proc berm_place { inst x y dbu } {
+  $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+  $inst setPlacementStatus PLACED
+}
+
+# Feed buffer on the root gate output
+set root [$block findInst $::env(CLOCK_ROOT_GATE)]
+lassign [berm_inst_box $root] root_x root_y
+set feed [odb::dbInst_create $block $buffer macro_clock_feed_buffer]
+set feed_net [odb::dbNet_create $block macro_clock_feed]
+$feed_net setSigType CLOCK
+[$feed findITerm A] connect [[$root findITerm GCLK] getNet]
+[$feed findITerm X] connect $feed_net
+berm_place $feed $root_x $root_y $dbu
+set branch_cells [list [$feed getName]]
+
 set clearance [expr { $::env(MACRO_HALO) + $::env(MACRO_PIN_CHANNEL) + 5.0 }]
-set branch_cells {}
 foreach {macro_name gate_name row} $::berm_macro_clocks {
   set macro [$block findInst $macro_name]
   set gate [$block findInst $gate_name]
-  set root_net [[$gate findITerm GCLK] getNet]
+  set stem [string map {. _} [regsub {\.u_macro$} $macro_name ""]]
+
+  # Copy of the unit gate
+  set copy [odb::dbInst_create $block [$gate getMaster] "${stem}_clock_gate"]
+  foreach iterm [$gate getITerms] {
+    set net [$iterm getNet]
+    set name [[$iterm getMTerm] getName]
+    if { $net eq "NULL" || ![$iterm isInputSignal] || $name eq "CLK" } {
+      continue
+    }
+    [$copy findITerm $name] connect $net
+  }
+  [$copy findITerm CLK] connect $feed_net
+  set input_net [odb::dbNet_create $block "${stem}_clock_gated"]
+  $input_net setSigType CLOCK
+  [$copy findITerm GCLK] connect $input_net
+  berm_place $copy $root_x $root_y $dbu
+  lappend branch_cells [$copy getName]
 
   # Stop in front of the pin edge, outside the halo
   set pin_box [[$macro findITerm A_CLK] getBBox]
@@ -52,11 +87,8 @@ foreach {macro_name gate_name row} $::berm_macro_clocks {
   } else {
     set end_y [expr { $macro_uy + $clearance }]
   }
-  lassign [berm_inst_box $gate] gate_lx gate_ly
-  set points [berm_branch_points $gate_lx $gate_ly $pin_x $end_y $::env(MACRO_CLOCK_STEP)]
+  set points [berm_branch_points $root_x $root_y $pin_x $end_y $::env(MACRO_CLOCK_STEP)]
 
-  set stem [string map {. _} [regsub {\.u_macro$} $macro_name ""]]
-  set input_net $root_net
   set index 0
   foreach point $points {
     lassign $point x y
@@ -65,14 +97,13 @@ foreach {macro_name gate_name row} $::berm_macro_clocks {
     $output_net setSigType CLOCK
     [$inst findITerm A] connect $input_net
     [$inst findITerm X] connect $output_net
-    $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
-    $inst setPlacementStatus PLACED
+    berm_place $inst $x $y $dbu
     lappend branch_cells [$inst getName]
     set input_net $output_net
     incr index
   }
   [$macro findITerm A_CLK] connect $input_net
-  puts "Macro clock: $macro_name through $index buffers from $gate_name"
+  puts "Macro clock: $macro_name through a copy of $gate_name and $index buffers"
 }
 
 global_connect

@@ -68,7 +68,7 @@ proc berm_macro_plan { } {
   # Snap rows to the cell rows so the cut rows line up with the macro edges
   set north_y [expr { $core_ly + floor(($core_uy - $tall - $core_ly) / $row_height) * $row_height }]
   set second_y [expr { $core_ly + floor(($north_y - $grid_channel - $tall - $core_ly) / $row_height) * $row_height }]
-  set coef_y [expr { $second_y - $short }]
+  set coef_y [expr { $second_y - $short - $::env(MACRO_ABUT_SPACE) }]
   set south_y $core_ly
   set west_x $core_lx
   set east_x [expr { $core_lx + floor(($core_ux - $width - $core_lx) / $site_width) * $site_width }]

@@ -2,6 +2,13 @@
 # place_repair.tcl    Setup repair, timing report and placed views
 # ---------------------------------------------------------------------------
 
+# Release the read registers
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getType] ne "BLOCK" } {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Setup repair at placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(PLACE_REPAIR_TNS) -setup_margin $::env(PLACE_SETUP_MARGIN)
