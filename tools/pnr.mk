@@ -72,7 +72,7 @@ PNR_STAGE_SETTINGS = $(shell grep -E '^export ($(1))' flow/config.mk)
 PNR_CTS_INPUTS     = flow/cts_prepare.tcl flow/cts_repair.tcl flow/macros.tcl $(PNR_SDC)
 PNR_CTS_VARS       = CTS_|SKIP_CTS|CLOCK_|MACRO_CLOCK_|HOLD_SLACK|SETUP_SLACK|NUM_CORES
 PNR_GRT_INPUTS     = flow/macro_antennas.tcl flow/fastroute.tcl
-PNR_GRT_VARS       = MACRO_DIODE|MIN_ROUTING|MAX_ROUTING|GLOBAL_ROUTE|MAX_REPAIR_ANTENNAS_ITER_GRT|SKIP_INCREMENTAL
+PNR_GRT_VARS       = MACRO_DIODE|CAP_MARGIN|MIN_ROUTING|MAX_ROUTING|GLOBAL_ROUTE|MAX_REPAIR_ANTENNAS_ITER_GRT|SKIP_INCREMENTAL
 PNR_DRT_INPUTS     = flow/route_fill.tcl
 PNR_DRT_VARS       = FILL_CELLS|DETAILED_ROUTE|MAX_REPAIR_ANTENNAS_ITER_DRT|SKIP_ANTENNA
 
@@ -110,17 +110,15 @@ final: route
 # The copies that sign-off reads
 PNR_FINAL_DIR = $(BUILD)/final
 
-$(PNR_FINAL_DIR)/berm_sec.def: $(PNR_RESULTS)/6_final.def
-	mkdir -p $(@D)
-	cp $< $@
-
-$(PNR_FINAL_DIR)/berm_sec.gds: $(PNR_RESULTS)/6_final.gds
-	mkdir -p $(@D)
-	cp $< $@
-
-$(PNR_RESULTS)/6_final.def $(PNR_RESULTS)/6_final.gds: final
-
-layout: $(PNR_FINAL_DIR)/berm_sec.def $(PNR_FINAL_DIR)/berm_sec.gds
+# The copies are made after every finish run, and only where the content
+# changed. Rules on 6_final.* without a recipe kept the dates that make had
+# read before the stage ran, so a new DEF was once left uncopied.
+layout: final
+	mkdir -p $(PNR_FINAL_DIR)
+	for kind in def gds; do \
+	  cmp -s $(PNR_RESULTS)/6_final.$$kind $(PNR_FINAL_DIR)/berm_sec.$$kind \
+	    || cp $(PNR_RESULTS)/6_final.$$kind $(PNR_FINAL_DIR)/berm_sec.$$kind; \
+	done
 
 
 # ---------------------------------------------------------------------------
