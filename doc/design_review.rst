@@ -119,7 +119,8 @@ testbench run or flow check that covers each.
      - A bin enters the FIFO only with four free words, each word carries its
        bin number, the output register is always on, and ``met_ready`` with a
        waiting word wakes the clock.
-     - errors (back-pressure with one to three free words, and through idle)
+     - errors (back-pressure with one to four free words, a bin dropped with
+       three and kept with four, and through idle)
    * - DR12
      - medium
      - Both strobes in one cycle, an end outside a window or a strobe held for

@@ -87,9 +87,12 @@ no words.
 2.3 Feedforward
 ~~~~~~~~~~~~~~~
 
-``ff_valid`` pulses once for each frame inside a scan window, within 8 cycles of
-the frame's errors, and ``ff_data`` is valid in that cycle. Stepping frames give
-no feedforward.
+``ff_valid`` pulses once for each frame inside a scan window, at most 11 cycles
+after the cycle in which that frame's tag 0 is valid at the servo port (12 at
+``LANES = 3``), and ``ff_data`` is valid in that cycle. At ``LANES = 4`` the
+pulse therefore comes no later than the frame's tag 11. The first frame of a
+scan takes the whole bound, and the delay of each kind of frame is given in the
+specification (section 7.1). Stepping frames give no feedforward.
 
 2.4 Metrics stream
 ~~~~~~~~~~~~~~~~~~
@@ -100,6 +103,11 @@ A word is transferred at a ``clk_comp`` edge with ``met_valid`` and
 order, and a bin is either sent whole or dropped whole. ``met_ready`` may stay
 low for any time. A word that waits at idle wakes the clock once ``met_ready``
 rises, so no word is repeated or lost.
+
+The block holds at most 33 metrics words, eight bins of four in its FIFO and
+one in the output register. A bin that finds 30 or more words held is dropped
+whole and counted in ``CNT_BIN_DROP``. The specification (section 6) gives the
+exact rule.
 
 
 3 AHB-Lite
@@ -152,7 +160,7 @@ Offset   Name                 Access Reset     Fields
 0x04C    ``CNT_SPAN``         CNT    0         [15:0] frames over the 32-cycle span
 0x050    ``CNT_END_IGNORED``  CNT    0         [15:0] end strobes outside a window
 0x054    ``CNT_BIN_DROP``     CNT    0         [15:0] metrics bins dropped
-0x058    ``CNT_OVERRUN``      CNT    0         [15:0] learning scans past bin 511
+0x058    ``CNT_OVERRUN``      CNT    0         [15:0] scans that complete a bin past 511
 ======== ==================== ====== ========= ================================================
 
 A CNT register reads its count and is cleared by any write. Counters saturate

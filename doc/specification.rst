@@ -366,10 +366,19 @@ saturated at 1023, to the ILC. The bin index given to the ILC also saturates at
 1023. One bin's arithmetic, both square roots included, ends within 64 cycles,
 and the input holds one more bin's sums.
 
-The output FIFO holds eight bins (32 words). A bin that finds fewer than four
-free words is dropped whole and counted in ``CNT_BIN_DROP``, so the logger never
-sees part of a bin. The output register is on the always-on branch, and a word
-leaves on ``met_valid & met_ready``.
+The words wait in 33 places, an output FIFO of eight bin slots of four words
+(32 words) and the output register, which is on the always-on branch. A word is
+held from the cycle in which its bin is written into a slot until the logger
+takes it from the output register on ``met_valid & met_ready``. A bin is written
+into a slot whole, and the slot becomes free when the fourth word of its bin
+moves into the output register. When a bin's square roots are done, the bin is
+written if at least four of the 33 places are free, that is with at most 29
+words held, and it is otherwise dropped whole and counted in ``CNT_BIN_DROP``,
+so the logger never sees part of a bin. A word that the logger takes in the
+cycle of this test still counts as held. The test is the same as asking for a
+free slot, because while all eight slots are taken the output register holds a
+word and at most three words of the oldest slot have left it, so 30 to 33 words
+are held.
 
 
 7 Iterative learning
@@ -389,10 +398,35 @@ within its bin gives one feedforward word, per axis::
    ff = sat16( P[b] + (((P[b+1] - P[b]) * k + F/2) >>> f) )   for b < 511
    ff = P[511]                                                for b = 511
 
-``F/2`` is 0 at ``F = 1``, so ``ff = P[b]``. ``ff_valid`` pulses once for each
-window frame, within 8 cycles of the frame reaching the metrics unit. The
-entries ``P[0]`` and ``P[1]`` are read at scan start and ``P[b+1]`` at each new
-bin.
+``F/2`` is 0 at ``F = 1``, so ``ff = P[b]``. The entries ``P[0]`` and ``P[1]``
+are read at scan start and ``P[b+1]`` at each new bin ``b`` below 511. Every
+frame from bin 511 on plays ``P[511]``, in a scan with or without learning.
+Every scan that completes a bin beyond 511 counts ``CNT_OVERRUN`` once, at the
+end of its bin 512, whether it learns or not.
+
+``ff_valid`` pulses once for each window frame, at most ``P + 8`` cycles after
+the cycle in which that frame's tag 0 is valid at the servo port. This is 11
+cycles at ``LANES = 4``, the cycle of the frame's tag 11, and 12 at
+``LANES = 3``. The servo stream and the error former both run in step from the
+lanes' round stage, so a frame's errors reach the metrics unit ``P`` cycles
+after its tag 0, and the frame reaches the ILC 2 cycles later. The ILC then
+takes the cycles below, which depend on the frame. The third column gives the whole delay after tag 0 at
+``LANES = 4``.
+
+========================================= ====== =========== ==========================================
+Window frame                              ILC    Tag 0 to    Work in the ILC
+                                                 ``ff``
+========================================= ====== =========== ==========================================
+first frame of a scan                     6      11          reads ``P[0]`` and ``P[1]``, ``ff = P[0]``
+first frame of bin ``b``, ``0 < b < 511`` 5      10          reads ``P[b+1]``, ``ff = P[b]``
+frame ``k > 0`` of bin ``b < 511``        5      10          x, y and rz interpolated in turn
+frame of bin ``b >= 511``                 2      7           ``ff = P[511]``, no read
+========================================= ====== =========== ==========================================
+
+A page read returns in two cycles and is registered before use. Playback reads
+come first on both page macros, before learning, the tail copy and the bus, so
+they never wait. Window frames reach the ILC at least ``16P`` cycles apart, so
+each frame's pulse has left before the next frame arrives.
 
 7.2 Learning
 ~~~~~~~~~~~~
@@ -405,8 +439,8 @@ entry ``e = b - lead`` of the learning page is written, per axis::
 
 ``gain`` is signed Q3.12 and ``S1`` is the bin's error sum of that axis. No
 entry is written for ``b < lead``, so learning never wraps to the end of the
-page. Bin 511 is the last bin learned. A learning scan that reaches a bin
-beyond 511 counts ``CNT_OVERRUN`` once, and playback holds ``P[511]``.
+page. Bin 511 is the last bin learned, and the bins beyond it are counted as in
+section 7.1.
 
 7.3 Swap and tail copy
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -670,10 +704,11 @@ reset-window flop) and one gate for the AHB slave. That gate is enabled by
 The self-checking testbench compares the ports against its own model of this
 specification. Its runs are workload, stepping, idle, arrival, reset_comp,
 reset_fab, ahb, limits, errors, strobes and ilc. Every run fails on a latency
-over 64 cycles. The workload run prints the mean cycles between frames, and
-every run that completes frames prints its worst latency. The reference model
-gives the exact values of every word at frame and scan level and the latency
-formula of section 3.2.
+over 64 cycles, and on a window frame whose ``ff_valid`` is missing, repeated or
+later than section 7.1 allows. The workload run prints the mean cycles between
+frames, and every run that completes frames prints its worst latency. The
+reference model gives the exact values of every word at frame and scan level
+and the latency formula of section 3.2.
 
 The figures marked as estimates in sections 10 and 11 rest on first estimates
 and on SRAM timing views, and are replaced by the trial netlist, the first

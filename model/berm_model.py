@@ -366,15 +366,18 @@ class Ilc:
         return tuple(values)
 
     def bin_end(self, record, size_log):
-        """Learning write; returns True when this bin counts the overrun."""
-        if not self.learning:
-            return False
+        """Learning write; returns True when this bin counts the overrun.
+
+        The first bin past 511 counts the overrun in every scan, learning or not.
+        """
         bin_number = record["bin_index"]
         if bin_number >= PAGE_ENTRIES:
             if self.overrun_counted:
                 return False
             self.overrun_counted = True
             return True
+        if not self.learning:
+            return False
         if bin_number < self.lead:
             return False
         index = bin_number - self.lead

@@ -447,6 +447,39 @@ def test_new_scan_during_copy():
     assert block.feedforward[101] == (202, 0, 0)
 
 
+def test_overrun_without_learning():
+    block = scanning_block(bin_cfg=1)
+    preload_page(block, "page0", lambda e: (e, -e, 3))
+    block.strobe(start=True)
+
+    # F = 2: 1024 frames complete bins 0 to 511 and one more starts bin 512
+    for _ in range(1025):
+        block.frame(error_words(1))
+    assert block.read(0x058) == 0
+
+    # The end of bin 512 counts once, and bin 513 does not count again
+    for _ in range(3):
+        block.frame(error_words(1))
+    assert block.read(0x058) == 1
+
+    # Bin 510 frame 1: x 510 + ((1 * 1 + 1) >> 1) = 511, y -510 + ((-1 + 1) >> 1) = -510
+    assert block.feedforward[1021] == (511, -510, 3)
+
+    # Frames 0 and 1 of bins 511, 512 and 513 play P[511] without interpolation
+    assert block.feedforward[1022:] == [(511, -511, 3)] * 6
+
+    # No learning: no swap and no write to the other page
+    block.strobe(end=True)
+    assert block.read(model.ILC_PAGE) == 0
+    assert block.memories["page1"] == [0] * 512
+
+    # The next scan past bin 511 counts again
+    block.strobe(start=True)
+    for _ in range(1026):
+        block.frame(error_words(1))
+    assert block.read(0x058) == 2
+
+
 def test_scan_without_learning_keeps_pages():
     block = scanning_block(bin_cfg=0)
     preload_page(block, "page0", lambda e: (e, 0, 0))
