@@ -52,6 +52,7 @@ include tools/synth.mk
 -include tb/bench.mk
 -include scripts/power/power.mk
 -include scripts/checks.mk
+-include scripts/signoff.mk
 
 .PHONY: all early check-placed ci clean
 

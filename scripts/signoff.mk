@@ -1,0 +1,105 @@
+# ---------------------------------------------------------------------------
+# signoff.mk    Whole sign-off and own checks of the routed block
+# ---------------------------------------------------------------------------
+
+BUILD             ?= build
+FLOW_HOME         ?= /opt/orfs/flow
+
+ROUTED_RESULTS    ?= $(BUILD)/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/base
+ROUTED_NETLIST    ?= $(ROUTED_RESULTS)/6_final.v
+ROUTED_DB         ?= $(ROUTED_RESULTS)/6_final.odb
+ROUTED_CHECKS_DIR ?= $(BUILD)/checks-routed
+ROUTED_POWER_DIR  ?= $(BUILD)/power-routed
+
+SIGNOFF_DIR       ?= $(BUILD)/signoff/$(DESIGN_TOP)
+SIGNOFF_FAILED     = $(BUILD)/signoff/$(DESIGN_TOP).failed
+
+# The sign-off run extracts every corner itself into parasitics/. Power and
+# the measurements read those files rather than the flow's 6_final.spef, so
+# that all figures of a run rest on one extraction.
+SIGNOFF_SPEF_TYP   = $(SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef
+SIGNOFF_SPEF_SLOW  = $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
+
+include tools/measure.mk
+
+# ---------------------------------------------------------------------------
+# Sign-off of the routed block
+# ---------------------------------------------------------------------------
+
+# Each step runs even when a step before it failed. A failure is noted, and
+# the last line fails the target if there was any. The sign-off command
+# exits 1 on FAIL and 2 on ERROR, and 0 on OPEN.
+signoff_step = $(2) || echo "$(1) (exit $$?)" >> $(SIGNOFF_FAILED)
+
+.PHONY: signoff measure measure-bad
+
+# --record rewrites the block's rows of runs/signoff.csv, which is then
+# committed with the layout that gave them
+signoff: layout
+	mkdir -p $(BUILD)/signoff
+	rm -f $(SIGNOFF_FAILED)
+	$(call signoff_step,sign-off,signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --record --out $(SIGNOFF_DIR))
+	$(call signoff_step,scan-shift,$(MAKE) --no-print-directory scan-shift \
+	    CHECKS_NETLIST=$(ROUTED_NETLIST) CHECKS_DIR=$(ROUTED_CHECKS_DIR))
+	$(call signoff_step,xcheck-placed,$(MAKE) --no-print-directory xcheck-placed \
+	    CHECKS_NETLIST=$(ROUTED_NETLIST) CHECKS_DIR=$(ROUTED_CHECKS_DIR))
+	$(call signoff_step,power,$(MAKE) --no-print-directory power \
+	    NETLIST=$(ROUTED_NETLIST) POWER_DEF= POWER_SPEF=$(SIGNOFF_SPEF_TYP) POWER_DIR=$(ROUTED_POWER_DIR))
+	$(call signoff_step,measure,$(MAKE) --no-print-directory measure)
+	@if [ -s $(SIGNOFF_FAILED) ]; then \
+	  echo "Failed:"; sed 's/^/    /' $(SIGNOFF_FAILED); exit 1; \
+	fi
+	@echo "Sign-off and own checks passed"
+
+# ---------------------------------------------------------------------------
+# Measurements at the slow corner
+# ---------------------------------------------------------------------------
+
+MEASURE_DIR       ?= $(BUILD)/measure
+MEASURE_THREADS   ?= 4
+MEASURE_DB        ?= $(ROUTED_DB)
+MEASURE_DEF       ?=
+MEASURE_SPEF      ?= $(SIGNOFF_SPEF_SLOW)
+MEASURE_SDC       ?= $(FUNC_SDC)
+MEASURE_POWER     ?= $(ROUTED_POWER_DIR)/summary.json
+MEASURE_NETLIST   ?= $(ROUTED_NETLIST)
+
+MEASURE_PLATFORM  := $(FLOW_HOME)/platforms/ihp-sg13g2
+MEASURE_LIBERTY   := $(MEASURE_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                     $(foreach macro,$(DESIGN_MACROS),$(MEASURE_PLATFORM)/lib/$(macro)_slow_1p08V_125C.lib)
+MEASURE_LEFS      := $(MEASURE_PLATFORM)/lef/sg13g2_tech.lef $(MEASURE_PLATFORM)/lef/sg13g2_stdcell.lef \
+                     $(foreach macro,$(DESIGN_MACROS),$(MEASURE_PLATFORM)/lef/$(macro).lef)
+MEASURE_MACROS    := u_grid.u_map0.u_macro u_grid.u_map1.u_macro u_ilc.u_page0.u_macro \
+                     u_ilc.u_page1.u_macro u_fusion.u_coef.u_macro u_metrics.u_hist_x.u_macro \
+                     u_metrics.u_hist_y.u_macro
+MEASURE_CLOCKS    := clk_comp clk_fab
+
+# MEASURE_DEF reads the layout as DEF in place of the database
+MEASURE_DRIVER     = python3 scripts/measure/measure.py \
+                     $(if $(MEASURE_DEF),--def $(MEASURE_DEF) --lef $(MEASURE_LEFS),--db $(MEASURE_DB)) \
+                     --spef $(MEASURE_SPEF) --sdc $(MEASURE_SDC) --liberty $(MEASURE_LIBERTY) \
+                     --macro $(MEASURE_MACROS) --clock $(MEASURE_CLOCKS) \
+                     --power-netlist $(MEASURE_NETLIST) --pending signoff/pending \
+                     --sta-command '$(MEASURE_STA_COMMAND)' --sta-name '$(MEASURE_STA_NAME)'
+
+# Inputs are not prerequisites, because their rules rerun the layout and
+# the sign-off. A missing input fails its item.
+measure:
+	$(MEASURE_DRIVER) --power-summary $(MEASURE_POWER) --out $(MEASURE_DIR)
+
+# A power summary that does not exist must fail the power item
+measure-bad:
+	mkdir -p $(MEASURE_DIR)/bad
+	if $(MEASURE_DRIVER) --power-summary $(MEASURE_DIR)/bad/none/summary.json \
+	    --out $(MEASURE_DIR)/bad > $(MEASURE_DIR)/bad/measure.log 2>&1; then \
+	  echo "measure.py passed without a power summary"; exit 1; \
+	fi
+	sed -n '/^Results/,$$p' $(MEASURE_DIR)/bad/report.txt
+	if grep -q '^power_ratios *FAIL' $(MEASURE_DIR)/bad/report.txt; then \
+	  echo "measure.py failed the missing power summary, as it must"; \
+	else \
+	  echo "measure.py failed, but not on the power summary"; exit 1; \
+	fi
+
+clean::
+	rm -rf $(SIGNOFF_DIR) $(SIGNOFF_FAILED) $(ROUTED_CHECKS_DIR) $(ROUTED_POWER_DIR) $(MEASURE_DIR)
