@@ -311,7 +311,7 @@ def main():
         channel = boxes["u_grid/u_map0"][1] - boxes["u_grid/u_map1"][3]
         result.check(second and channel > 2 * halo, "second row", f"grid and ILC channel {channel:.2f} um high")
         gap = boxes["u_grid/u_map1"][1] - boxes["u_fusion/u_coef"][3]
-        result.check(NWELL_SPACE - 0.01 <= gap <= NWELL_SPACE + 1.0, "coefficient macro",
+        result.check(NWELL_SPACE - 0.01 <= gap <= NWELL_SPACE + 2.2, "coefficient macro",
                      f"{gap:.2f} um below u_map1 (n-well spacing {NWELL_SPACE} um)")
         spine = boxes["u_ilc/u_page0"][0] - boxes["u_grid/u_map0"][2]
         print(f"note  spine {spine:.2f} um between the macros, {spine - 2 * halo:.2f} um between halos")

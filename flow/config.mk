@@ -67,8 +67,11 @@ export MACRO_PIN_CHANNEL   = 10
 
 # u_coef stands this far below u_map1. Both macros carry NWell up to their
 # facing edges, and the kit's NW.b1 rule asks 1.8 um between n-wells of
-# different nets, which also clears the Metal2 spacing rules.
-export MACRO_ABUT_SPACE    = 1.8
+# different nets, which also clears the Metal2 spacing rules. At exactly
+# 1.8 um the sign-off DRC keeps the facing n-wells of both black boxes
+# without their taps and flags each macro's own n-well columns, so the gap
+# is 3 um.
+export MACRO_ABUT_SPACE    = 3.0
 
 # Rows in front of each pin edge that hold the loads of A_DOUT
 export READ_REGISTER_ROWS  = 3
