@@ -56,7 +56,9 @@ $(PNR_WORK)/floorplan.mk: $(PNR_NETLIST) flow/floorplan.py
 # Stages
 # ---------------------------------------------------------------------------
 
-floorplan: $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc $(PNR_WORK)/floorplan.mk
+floorplan: $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc $(PNR_WORK)/floorplan.mk \
+           $(PNR_WORK)/stamps/floorplan.sha256
+	$(call pnr_restart,$(PNR_WORK)/stamps/floorplan.sha256,$(PNR_RESULTS)/2_1_floorplan.odb)
 	$(PNR_MAKE) floorplan
 
 place: floorplan
@@ -69,12 +71,21 @@ $(PNR_RESULTS)/3_place.def $(PNR_RESULTS)/3_place.v: place
 # stage's lines of the settings.
 PNR_STAGE_SETTINGS = $(shell grep -E '^export ($(1))' flow/config.mk)
 
+# Floorplan and placement share one stamp, since placement settings also
+# steer the macro rows, the read registers and the scan chains
+PNR_FP_INPUTS      = flow/macros.tcl flow/macro_place.tcl flow/pins.tcl flow/pdn.tcl flow/tapcell.tcl \
+                     flow/read_registers.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/place_repair.tcl \
+                     flow/make_tracks.tcl flow/fastroute.tcl
+PNR_FP_VARS        = CORE_|CORNERS|SLOW_LIB|FAST_LIB|LIB_FILES|ADDITIONAL_|MAKE_TRACKS|FASTROUTE|MIN_ROUTING|MAX_ROUTING|POST_FLOORPLAN|MACRO_HALO|MACRO_PLACE|TAPCELL|PDN_|GRID_CHANNEL|MACRO_PIN|MACRO_ABUT|READ_REGISTER|IO_PLACER|PRE_IO|SCAN_|POST_GLOBAL|GPL_|PLACE_|HOLD_SLACK|POST_DETAIL|CAP_MARGIN|OR_SEED
 PNR_CTS_INPUTS     = flow/cts_prepare.tcl flow/cts_repair.tcl flow/macros.tcl $(PNR_SDC)
 PNR_CTS_VARS       = CTS_|SKIP_CTS|CLOCK_|MACRO_CLOCK_|HOLD_SLACK|SETUP_SLACK|NUM_CORES
 PNR_GRT_INPUTS     = flow/macro_antennas.tcl flow/fastroute.tcl
 PNR_GRT_VARS       = MACRO_DIODE|CAP_MARGIN|MIN_ROUTING|MAX_ROUTING|GLOBAL_ROUTE|MAX_REPAIR_ANTENNAS_ITER_GRT|SKIP_INCREMENTAL
 PNR_DRT_INPUTS     = flow/route_fill.tcl
 PNR_DRT_VARS       = FILL_CELLS|DETAILED_ROUTE|MAX_REPAIR_ANTENNAS_ITER_DRT|SKIP_ANTENNA
+
+$(PNR_WORK)/stamps/floorplan.sha256: FORCE
+	$(call content_stamp,$(PNR_FP_INPUTS),$(call PNR_STAGE_SETTINGS,$(PNR_FP_VARS)) $(PNR_CORES))
 
 $(PNR_WORK)/stamps/cts.sha256: FORCE
 	$(call content_stamp,$(PNR_CTS_INPUTS),$(call PNR_STAGE_SETTINGS,$(PNR_CTS_VARS)) $(PNR_CORES))
