@@ -599,6 +599,22 @@ and the macros. The first synthesis replaces the estimate, and the outline is
 derived from it. The spine is the core width less two macro widths, and 80 um
 less between the macros' 40 um halos.
 
+The frozen netlist (section 14.1) gives the outline below at 53% utilization.
+The die adds a 10.08 um margin at the sides and 11.34 um at the bottom and top.
+
+================================ ===================
+Item                             Value
+================================ ===================
+Cells after synthesis            38,939 (687,856 um2)
+Scan flops, added area           104,872 um2
+Tie cells of the macros          47,218 um2
+Macros                           951,104 um2
+Utilization                      52.92%
+Core                             2,325.60 x 1,455.30 um (1.598:1)
+Die                              2,345.76 x 1,477.98 um
+Spine between the macros         756.32 um
+================================ ===================
+
 11.2 Timing margins
 ~~~~~~~~~~~~~~~~~~~
 
@@ -709,6 +725,41 @@ later than section 7.1 allows. The workload run prints the mean cycles between
 frames, and every run that completes frames prints its worst latency. The
 reference model gives the exact values of every word at frame and scan level
 and the latency formula of section 3.2.
+
+14.1 RTL freeze
+~~~~~~~~~~~~~~~
+
+The RTL is frozen as of commit 3570b3f, the last commit that changed ``rtl/``.
+The first whole sign-off of the routed block and the project's own checks on it
+called for no further RTL change. From the freeze on, an RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
+
+14.2 Mutation survivors
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Four drawn mutants survive the testbench. Each was applied by hand and run
+through all eleven runs, with every port compared cycle by cycle against the
+unchanged RTL, and none changes a port in functional mode. They are listed
+below with the reason.
+
+====== ================================================ ==================================================
+Number Mutant                                           Reason no port changes
+====== ================================================ ==================================================
+14     ``u_hist_x`` macro enable stuck at 1             extra reads of an address whose word is captured
+                                                        only in a cycle that reads it anyway
+18     ``scan_active`` left out of the grid unit gate   no grid register or macro changes in a cycle that
+                                                        the other enable terms leave out
+97     ``window_second`` not reset                      loaded with 0 on the first edge in reset, before
+                                                        anything that it drives can act
+108    lane 2 zero-coefficient hold stuck at 0          the lane adds an exact zero product
+====== ================================================ ==================================================
+
+Mutants 14, 18 and 108 change only power. A write into ``u_hist_x`` while
+``scan_en`` is high in mid-scan would differ under mutant 14, and no
+specified behaviour covers that case.
+
+14.3 Estimates
+~~~~~~~~~~~~~~
 
 The figures marked as estimates in sections 10 and 11 rest on first estimates
 and on SRAM timing views, and are replaced by the trial netlist, the first
