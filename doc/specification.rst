@@ -643,8 +643,11 @@ The fast-corner offset assumes the branch delay halves at the fast corner. The
 fast corner pairs the cells' fast_1p32V_m40C view with the macros'
 fast_1p32V_m55C view, the only fast view of the macros. The launching register's
 clock-to-output covers these figures, and hold buffers on macro inputs cover the
-pins where the branch falls short, within 500 cells. The hold report of the
-first full pass replaces these estimates.
+pins where the branch falls short, within 500 cells. In the routed block of
+run R6 each macro is clocked by its own copy of its unit gate on the root gate
+output, 0.95 to 1.13 ns ahead of its read registers at the slow corner, and
+hold passes at every pin and corner after the flow inserted 122 hold buffers
+in the whole block.
 
 
 12 Floorplan
