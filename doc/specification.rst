@@ -709,7 +709,9 @@ the compute side of the register file, and unit gates feed the grid, metrics
 and ILC units. A unit gate is open inside a scan window, while its unit is
 still busy after the window, and for a bus access to its macros. Synthesis
 infers register-level gates from the enables below the branch and unit gates.
-Each macro takes its clock right after the gate of its unit.
+Each macro is clocked by its own copy of its unit gate, with the same enable
+and test enable, on the root gate output, so that its clock is not held back
+by the levels that the tree builds above the unit gates.
 
 ``clk_fab`` drives a few ungated registers (the transfer-in-progress flag, the
 reset synchronizer, the acknowledge and compute-ready synchronizers and the
