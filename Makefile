@@ -53,6 +53,8 @@ include tools/synth.mk
 -include scripts/power/power.mk
 -include scripts/checks.mk
 -include scripts/signoff.mk
+-include scripts/triage/triage.mk
+-include scripts/handoff/handoff.mk
 
 .PHONY: all early check-placed ci clean
 
