@@ -45,6 +45,15 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 set_max_transition 2.5 [current_design]
+
+# Clock nets are held to 0.3 ns at every corner, so that the register clock
+# pins stay well inside the 150 ps that sign-off allows at the typical corner
+# and the slowest stage, the root gate's output, still fits.
+set_max_transition 0.3 -clock_path [all_clocks]
+
+# The kit's Liberty gives every output a default fanout limit of 8, and the
+# sign-off checks apply it to clock nets as well. Stating it here keeps
+# repair and the clock tree's clusters to the same rule.
 set_max_fanout     8   [current_design]
 
 # ---------------------------------------------------------------------------

@@ -115,9 +115,19 @@ export CAP_MARGIN             = 20
 # Clock tree
 # ---------------------------------------------------------------------------
 
-# The fanout limit of 8 holds on clock nets too
+# Leaf clusters hold at most 8 sinks, the kit's fanout limit. Repeaters
+# stand at most 260 um apart, which keeps the register tree 2.2 to 2.4 ns
+# deep at the slow corner, enough for the macros' early branches to lead
+# their read registers by 0.9 ns. Register clock pins aim at 0.16 ns of slew
+# at the slow corner, inside the SDC's 0.3 ns rule on clock nets and the
+# 150 ps that sign-off allows at the typical corner. The stock aim gave
+# 80 ps edges from 4,500 tree cells.
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 160
+export CTS_BUF_DISTANCE       = 260
+export CTS_MAX_SLEW           = 0.16
+export CTS_ARGS               = -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                                -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                                -max_slew $(CTS_MAX_SLEW)
 
 # Timing is repaired in the hook, after the SDC is read again on the tree
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -131,9 +141,9 @@ export CLOCK_CLUSTER_CELLS    = ^u_clock\.(?!u_fab)|^u_regs\.u_request_sync\.
 export CLOCK_CLUSTER_REACH    = 60
 
 # Early macro branches, each from its own copy of the unit gate on the
-# root gate output
+# root gate output, with a buffer at most every MACRO_CLOCK_STEP um
 export MACRO_CLOCK_BUFFER     = sg13g2_buf_16
-export MACRO_CLOCK_STEP       = 350
+export MACRO_CLOCK_STEP       = 1100
 
 # ---------------------------------------------------------------------------
 # Routing
@@ -144,6 +154,10 @@ export MACRO_DIODE_CELL       = sg13g2_antennanp
 
 export PRE_DETAIL_ROUTE_TCL   = $(BERM_FLOW)/route_fill.tcl
 export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2
+
+# Last hold repair, on the extracted routed wires
+export POST_DETAIL_ROUTE_TCL  = $(BERM_FLOW)/route_hold.tcl
+export ROUTE_HOLD_MARGIN      = 0.06
 
 # ---------------------------------------------------------------------------
 # Run
