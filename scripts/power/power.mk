@@ -7,6 +7,7 @@ FLOW_HOME     ?= /opt/orfs/flow
 PDK_ROOT      ?= /opt/pdk
 
 POWER_DIR     ?= $(BUILD)/power
+POWER_RST     ?= $(POWER_DIR)/power_report.rst
 POWER_THREADS ?= 2
 
 NETLIST       ?= $(BUILD)/orfs/results/ihp-sg13g2/berm_sec/base/3_place.v
@@ -46,14 +47,15 @@ POWER_SOURCES      = $(POWER_SIM_MODELS) \
 # Targets
 # ---------------------------------------------------------------------------
 
-.PHONY: power
+.PHONY: power power-bad
 
+# The hand-off report is written beside report.txt, for copying under runs/
 power: $(POWER_DIR)/report.txt
 
 $(POWER_DIR)/report.txt: $(NETLIST) $(POWER_DEF) $(POWER_SPEF) $(POWER_SDC) $(POWER_BENCH) \
                          scripts/power/power.py scripts/power/power.tcl scripts/power/berm_power_dump.sv \
                          scripts/power/power.mk tools/power_sim.mk
-	rm -f $@ $(POWER_DIR)/summary.json
+	rm -f $@ $(POWER_DIR)/summary.json $(POWER_RST)
 	mkdir -p $(POWER_DIR)/sim
 	printf '%s\n' $(POWER_SOURCES) > $(POWER_DIR)/sim/files.f
 	python3 scripts/power/power.py \
@@ -69,9 +71,13 @@ $(POWER_DIR)/report.txt: $(NETLIST) $(POWER_DEF) $(POWER_SPEF) $(POWER_SDC) $(PO
 	    --sim-name '$(POWER_SIM_NAME)' \
 	    --sta-command '$(POWER_STA_COMMAND)' \
 	    --sta-name '$(POWER_STA_NAME)' \
-	    --out $(POWER_DIR) > $(POWER_DIR)/power.log 2>&1 \
+	    --out $(POWER_DIR) --rst $(POWER_RST) --made-by 'make power' > $(POWER_DIR)/power.log 2>&1 \
 	    || { tail -20 $(POWER_DIR)/power.log; exit 1; }
-	tail -3 $(POWER_DIR)/power.log
+	grep '^POWER ' $(POWER_DIR)/power.log
+
+# Corrupted tool reports, a broken split and a bad dump must each stop the script
+power-bad:
+	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider scripts/power/test_power.py
 
 clean::
 	rm -rf $(POWER_DIR)
