@@ -75,8 +75,8 @@ PNR_STAGE_SETTINGS = $(shell grep -E '^export ($(1))' flow/config.mk)
 # steer the macro rows, the read registers and the scan chains
 PNR_FP_INPUTS      = flow/macros.tcl flow/macro_place.tcl flow/pins.tcl flow/pdn.tcl flow/tapcell.tcl \
                      flow/read_registers.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/place_repair.tcl \
-                     flow/make_tracks.tcl flow/fastroute.tcl
-PNR_FP_VARS        = CORE_|CORNERS|SLOW_LIB|FAST_LIB|LIB_FILES|ADDITIONAL_|MAKE_TRACKS|FASTROUTE|MIN_ROUTING|MAX_ROUTING|POST_FLOORPLAN|MACRO_HALO|MACRO_PLACE|TAPCELL|PDN_|GRID_CHANNEL|MACRO_PIN|MACRO_ABUT|READ_REGISTER|IO_PLACER|PRE_IO|SCAN_|POST_GLOBAL|GPL_|PLACE_|HOLD_SLACK|POST_DETAIL|CAP_MARGIN|OR_SEED
+                     flow/make_tracks.tcl flow/fastroute.tcl flow/ties.tcl
+PNR_FP_VARS        = CORE_|CORNERS|SLOW_LIB|FAST_LIB|LIB_FILES|ADDITIONAL_|MAKE_TRACKS|FASTROUTE|MIN_ROUTING|MAX_ROUTING|POST_FLOORPLAN|MACRO_HALO|MACRO_PLACE|TAPCELL|PDN_|GRID_CHANNEL|MACRO_PIN|MACRO_ABUT|READ_REGISTER|IO_PLACER|PRE_IO|SCAN_|POST_GLOBAL|GPL_|PLACE_|HOLD_SLACK|POST_DETAIL|CAP_MARGIN|POST_RESIZE|TIE_|OR_SEED
 PNR_CTS_INPUTS     = flow/cts_prepare.tcl flow/cts_repair.tcl flow/macros.tcl $(PNR_SDC)
 PNR_CTS_VARS       = CTS_|SKIP_CTS|CLOCK_|MACRO_CLOCK_|HOLD_SLACK|SETUP_SLACK|NUM_CORES
 PNR_GRT_INPUTS     = flow/macro_antennas.tcl flow/fastroute.tcl
