@@ -52,6 +52,7 @@ include tools/synth.mk
 -include tb/bench.mk
 -include scripts/power/power.mk
 -include scripts/checks.mk
+-include scripts/cells/cells.mk
 -include scripts/signoff.mk
 -include scripts/triage/triage.mk
 -include scripts/handoff/handoff.mk

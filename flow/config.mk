@@ -111,6 +111,16 @@ export PLACE_SETUP_MARGIN     = 0.0
 # the flow's own estimate
 export CAP_MARGIN             = 20
 
+# Tie cells are shared after repair_design, which gives every macro pin a
+# tie of its own. The stock tie variables are dropped after the floorplan,
+# so the hook reads its own list. A group stays inside a square of the span.
+# At 20 um no group of the 16.8 um scan flops reached eight loads, and the
+# cell ties rose from 1,100 to 1,800 for the same length of tie wire.
+export POST_RESIZE_TCL        = $(BERM_FLOW)/ties.tcl
+export TIE_CELLS              = sg13g2_tiehi sg13g2_tielo
+export TIE_GROUP_FANOUT       = 8
+export TIE_GROUP_SPAN         = 30
+
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------

@@ -93,4 +93,23 @@ foreach inst [$block getInsts] {
   incr opened
 }
 utl::info FLW 911 "Connected $opened clock-gate test enables to scan_en."
+
+# Buffers and ties that drove the old test enables now drive nothing. The
+# sweep would also take a register, clock gate or macro without loads, which
+# before stitching can be a scan cell, so the sequential count is checked.
+proc berm_sequential_count { } {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] isSequential] } {
+      incr count
+    }
+  }
+  return $count
+}
+set sequential [berm_sequential_count]
+eliminate_dead_logic
+set lost [expr { $sequential - [berm_sequential_count] }]
+if { $lost != 0 } {
+  utl::error FLW 912 "The dead-logic sweep removed $lost registers, clock gates or macros."
+}
 global_connect
