@@ -160,6 +160,13 @@ module berm_fusion_lane #(
       product_zero <= coef_zero;
   end
 
+`ifndef SYNTHESIS
+  // Past word 0 a zero coefficient must leave the product registers unclocked
+  a_zero_coef_hold: assert property (@(posedge clk)
+      m2_valid && !m2_first && coef == 16'd0 |=> $stable(product_sum) && $stable(product_carry))
+    else $error("product registers loaded on a zero coefficient");
+`endif
+
   // -------------------------------------------------------------------------
   // M3 accumulate
   // -------------------------------------------------------------------------

@@ -496,4 +496,22 @@ module berm_sec #(
   // Chains are stitched after placement, which rewires scan_out
   assign scan_out = 8'd0;
 
+`ifndef SYNTHESIS
+  // -------------------------------------------------------------------------
+  // Power intent
+  // -------------------------------------------------------------------------
+
+  // The grid gate is open inside a scan window, while the grid is busy, for a
+  // correction and for a bus access to a map, and at no other time
+  a_grid_gate_needed: assert property (@(posedge clk_comp)
+      scan_active || grid_busy || correction_request || correction_taken || (|mem_request[2:1])
+      |-> enable_grid)
+    else $error("grid gate closed in a cycle that needs it");
+
+  a_grid_gate_idle: assert property (@(posedge clk_comp)
+      enable_grid
+      |-> scan_active || grid_busy || correction_request || correction_taken || (|mem_request[2:1]))
+    else $error("grid gate open in a cycle that needs no grid clock");
+`endif
+
 endmodule

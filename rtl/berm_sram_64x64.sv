@@ -36,4 +36,15 @@ module berm_sram_64x64 (
     .A_BIST_BM   (64'd0)
   );
 
+`ifndef SYNTHESIS
+  // -------------------------------------------------------------------------
+  // Power intent
+  // -------------------------------------------------------------------------
+
+  // An enabled macro draws its read current, so A_MEN may rise only in a
+  // cycle that reads or writes it
+  a_enable_on_access: assert property (@(posedge clk) u_macro.A_MEN |-> enable && !scan_en)
+    else $error("macro enabled in a cycle with no read or write");
+`endif
+
 endmodule

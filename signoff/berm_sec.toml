@@ -127,3 +127,21 @@ reason = "scan flops and chains are inserted by the layout flow after the floorp
 [power]
 workload = "test=workload"
 mode     = "func"
+
+# ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
+
+# Mutants that change only power, each caught by its power-intent assertion
+[[fault]]
+patch = "tests/faults/mutant14_hist_enable.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/mutant18_grid_gate.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/mutant108_lane_zero.patch"
+fails = "bench"
+
