@@ -33,12 +33,24 @@ signoff_step = $(2) || echo "$(1) (exit $$?)" >> $(SIGNOFF_FAILED)
 
 .PHONY: signoff measure measure-bad
 
+# The hand-off views are compared with the committed ones during sign-off,
+# and their timing models read the sign-off parasitics. The parasitics are
+# therefore extracted by a run of their own first, which the whole run
+# repeats exactly.
+SIGNOFF_PARASITICS = $(BUILD)/signoff/$(DESIGN_TOP).parasitics
+
 # --record rewrites the block's rows of runs/signoff.csv, which is then
-# committed with the layout that gave them
+# committed with the layout that gave them. --release applies the release
+# bars, under which any open item fails.
 signoff: layout
 	mkdir -p $(BUILD)/signoff
 	rm -f $(SIGNOFF_FAILED)
-	$(call signoff_step,sign-off,signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --record --out $(SIGNOFF_DIR))
+	$(call signoff_step,parasitics,signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --only parasitics \
+	    --out $(SIGNOFF_PARASITICS))
+	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff \
+	    HANDOFF_SPEF_DIR=$(SIGNOFF_PARASITICS)/parasitics)
+	$(call signoff_step,sign-off,signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --release --record \
+	    --out $(SIGNOFF_DIR))
 	$(call signoff_step,scan-shift,$(MAKE) --no-print-directory scan-shift \
 	    CHECKS_NETLIST=$(ROUTED_NETLIST) CHECKS_DIR=$(ROUTED_CHECKS_DIR))
 	$(call signoff_step,xcheck-placed,$(MAKE) --no-print-directory xcheck-placed \
@@ -46,6 +58,7 @@ signoff: layout
 	$(call signoff_step,power,$(MAKE) --no-print-directory power \
 	    NETLIST=$(ROUTED_NETLIST) POWER_DEF= POWER_SPEF=$(SIGNOFF_SPEF_TYP) POWER_DIR=$(ROUTED_POWER_DIR))
 	$(call signoff_step,measure,$(MAKE) --no-print-directory measure)
+	$(call signoff_step,triage,$(MAKE) --no-print-directory triage)
 	@if [ -s $(SIGNOFF_FAILED) ]; then \
 	  echo "Failed:"; sed 's/^/    /' $(SIGNOFF_FAILED); exit 1; \
 	fi
@@ -102,4 +115,4 @@ measure-bad:
 	fi
 
 clean::
-	rm -rf $(SIGNOFF_DIR) $(SIGNOFF_FAILED) $(ROUTED_CHECKS_DIR) $(ROUTED_POWER_DIR) $(MEASURE_DIR)
+	rm -rf $(SIGNOFF_DIR) $(SIGNOFF_PARASITICS) $(SIGNOFF_FAILED) $(ROUTED_CHECKS_DIR) $(ROUTED_POWER_DIR) $(MEASURE_DIR)
