@@ -31,7 +31,7 @@ include tools/measure.mk
 # exits 1 on FAIL and 2 on ERROR, and 0 on OPEN.
 signoff_step = $(2) || echo "$(1) (exit $$?)" >> $(SIGNOFF_FAILED)
 
-.PHONY: signoff measure measure-bad
+.PHONY: signoff signoff-record measure measure-bad
 
 # The hand-off views are compared with the committed ones during sign-off,
 # and their timing models read the sign-off parasitics. The parasitics are
@@ -39,9 +39,16 @@ signoff_step = $(2) || echo "$(1) (exit $$?)" >> $(SIGNOFF_FAILED)
 # repeats exactly.
 SIGNOFF_PARASITICS = $(BUILD)/signoff/$(DESIGN_TOP).parasitics
 
-# --record rewrites the block's rows of runs/signoff.csv, which is then
-# committed with the layout that gave them. --release applies the release
-# bars, under which any open item fails.
+# The whole run applies the release bars, under which any open item fails,
+# and compares its main figures with runs/signoff.csv. After a change that
+# moves them, signoff-record writes that file from the checks that give
+# them, and it is committed with the layout that gave them.
+SIGNOFF_RECORD_CHECKS ?= bench,size,placement,routing,slack,exceptions,constrained,power
+
+signoff-record: layout
+	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --record --only $(SIGNOFF_RECORD_CHECKS) \
+	    --out $(BUILD)/signoff/$(DESIGN_TOP).record
+
 signoff: layout
 	mkdir -p $(BUILD)/signoff
 	rm -f $(SIGNOFF_FAILED)
@@ -49,7 +56,7 @@ signoff: layout
 	    --out $(SIGNOFF_PARASITICS))
 	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff \
 	    HANDOFF_SPEF_DIR=$(SIGNOFF_PARASITICS)/parasitics)
-	$(call signoff_step,sign-off,signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --release --record \
+	$(call signoff_step,sign-off,signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --release \
 	    --out $(SIGNOFF_DIR))
 	$(call signoff_step,scan-shift,$(MAKE) --no-print-directory scan-shift \
 	    CHECKS_NETLIST=$(ROUTED_NETLIST) CHECKS_DIR=$(ROUTED_CHECKS_DIR))
@@ -115,4 +122,4 @@ measure-bad:
 	fi
 
 clean::
-	rm -rf $(SIGNOFF_DIR) $(SIGNOFF_PARASITICS) $(SIGNOFF_FAILED) $(ROUTED_CHECKS_DIR) $(ROUTED_POWER_DIR) $(MEASURE_DIR)
+	rm -rf $(SIGNOFF_DIR) $(SIGNOFF_PARASITICS) $(BUILD)/signoff/$(DESIGN_TOP).record $(SIGNOFF_FAILED) $(ROUTED_CHECKS_DIR) $(ROUTED_POWER_DIR) $(MEASURE_DIR)
