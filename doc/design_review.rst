@@ -247,3 +247,69 @@ behaviour given below.
        ERROR.
      - reset_comp (access waiting, compute reset asserted, the access ends
        with ERROR and the bus does not hang)
+
+
+3 Closure review of the routed block
+------------------------------------
+
+The routed block of R6 passed the whole sign-off. Its runs, constraints, flow,
+specification and README were then read against the requirements once more.
+Each finding below is fixed at its cause and shown by a run, whose record is
+``runs/r07_closure.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 37 25
+
+   * - Id
+     - Finding
+     - Fix, or reason for none
+     - Covered by
+   * - CR1
+     - The lane count sets the size, and three lanes would come nearer the
+       planned 32,000 cells than the 38,939 of four.
+     - A three-lane build was routed. Its limits run gave 69 cycles on the
+       burst after a frame whose word 15 comes past the span, so ``LANES``
+       stays 4, and section 14.3 of the specification gives the corrected
+       planned size.
+     - run L3 (every bench run on its final netlist)
+   * - CR2
+     - The clock tree had 4,588 cells in 33 levels, with repeaters every
+       160 um and a fanout limit that the SDC gave without a reason.
+     - The tree is planned from the kit's fanout limit of 8 (now stated in
+       both SDCs), repeaters every 260 um, a 0.16 ns slew aim at register
+       pins and a 0.3 ns rule on clock nets: 1,898 cells in 26 levels, with
+       the macros' early clock kept 1.09 to 1.28 ns ahead.
+     - R7 (clocks, electrical, measure)
+   * - CR3
+     - Hold was repaired to 0.1 ns before routing, yet ended at +0.013 ns on
+       ``scan_in[0]`` at sign-off, because the wire estimate put the long
+       scan port wires up to 0.12 ns slower than extraction.
+     - A last hold repair runs on the extracted routed wires, with the port
+       budgets read again on the routed tree, to 0.06 ns. The specification
+       states a hold margin of 30 ps in every mode at every corner.
+     - R7 (slack, hold at every corner and mode)
+   * - CR4
+     - Mutants 14, 18 and 108 change only power, and no port shows them.
+     - The RTL asserts the power intent, and the three mutants are planted as
+       faults that the bench must catch. Mutant 97 stays a survivor with its
+       argument in section 14.2 of the specification.
+     - R7 (faults)
+   * - CR5
+     - Every tied macro pin and every macro diode had its own tie cell, and
+       141 drivers had no load.
+     - Ties are shared within the fanout limit at the pin edges (1,504
+       instead of 3,852), and the gates that the scan swap leaves dead are
+       swept (5 unloaded drivers left, all macro outputs or an unread
+       port).
+     - R7 (electrical, structure), ``make cells``
+   * - CR6
+     - Timing closure had no triage script.
+     - ``triage.py`` groups the worst paths by clock, unit, macro ends, depth
+       and wire share, fails on an unread line, and its output stands in the
+       run record.
+     - ``make triage``, ``triage-bad``, R7
+   * - CR7
+     - The locked limits gained a goal on the die area.
+     - The limits are copied. The outline is kept, 3,466,986 um2.
+     - R7 (lock, goals)

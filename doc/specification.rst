@@ -249,6 +249,13 @@ margin and may only be chosen once the arrival run shows 64 or less on the
 routed netlist. The exact cycle count of the RTL is measured by the testbench's
 arrival run, and that figure replaces this derivation.
 
+The lane count was decided on a three-lane build routed in a folder of its own
+(run L3 of the layout runs). On its final netlist the arrival run gave 63
+cycles and every run but one stayed at 64 or less. The limits run gave 69,
+on the burst frame that follows a frame whose word 15 comes past the span,
+because the three-lane issue of that frame ends 12 cycles later than at four
+lanes. Four lanes give 49 cycles on the same frames, so ``LANES`` stays 4.
+
 The span rule keeps frames apart in the lanes. A frame whose word 0 comes at
 cycle 0 and whose words 1 to 15 come at cycles 18 to 32 issues word 1 at cycle
 20 and its last pass at ``20 + 15P - 1``, which is 64 at ``LANES = 4`` and 79 at
@@ -595,7 +602,10 @@ Cells (um2)     Core (um2)     Core W x H (um)        Spine (um)
 =============== ============== ====================== ===============
 
 Utilization counts the cells that placement starts with, after scan insertion,
-and the macros. The first synthesis replaces the estimate, and the outline is
+and the macros. The outline still budgets one tie cell for each tied macro
+pin (table below), although placement now shares each tie among up
+to four macro pins or eight cell pins (1,504 ties in R7 instead of 3,852 in
+R6). The outline, and the die area that the limits hold, are kept. The first synthesis replaces the estimate, and the outline is
 derived from it. The spine is the core width less two macro widths, and 80 um
 less between the macros' 40 um halos.
 
@@ -644,10 +654,17 @@ fast corner pairs the cells' fast_1p32V_m40C view with the macros'
 fast_1p32V_m55C view, the only fast view of the macros. The launching register's
 clock-to-output covers these figures, and hold buffers on macro inputs cover the
 pins where the branch falls short, within 500 cells. In the routed block of
-run R6 each macro is clocked by its own copy of its unit gate on the root gate
-output, 0.95 to 1.13 ns ahead of its read registers at the slow corner, and
-hold passes at every pin and corner after the flow inserted 122 hold buffers
-in the whole block.
+run R7 each macro is clocked by its own copy of its unit gate on the root gate
+output, 1.09 to 1.28 ns ahead of its read registers at the slow corner.
+
+The block keeps at least 30 ps of hold slack in every mode at every corner,
+port paths included, because the chip's clock tree and parasitics move hold
+at the ports and inside the block, and the block's views cannot show that.
+The flow repairs hold to 0.1 ns on estimated wires and then, once the block
+is routed, to 0.06 ns on extracted wires. The estimate put the long wires
+from the scan ports up to 0.12 ns slower than extraction, which is why R6
+ended at +0.013 ns on ``scan_in[0]``. R7 ends at +0.089 ns at the fast
+corner, with 341 hold buffers.
 
 
 12 Floorplan
@@ -718,6 +735,41 @@ reset synchronizer, the acknowledge and compute-ready synchronizers and the
 reset-window flop) and one gate for the AHB slave. That gate is enabled by
 ``ahb_hsel`` or by a transfer still in progress.
 
+The tree is built from the kit's buffers and inverters to the rules below.
+The kit's Liberty gives every output a fanout limit of 8, which the sign-off
+applies to clock nets too, so a leaf cluster holds at most 8 sinks. Repeaters
+stand at most 260 um apart. Register clock pins aim at 0.16 ns of slew at the
+slow corner, and every clock net is held to 0.3 ns, which keeps the register
+pins well inside the 150 ps that sign-off allows at the typical corner. With
+the tree builder's stock slew aim (about 80 ps) and repeaters every 160 um,
+the trees took 4,588 cells in R6. The insertion delay is not driven lower,
+because the macros' early branches must stay 0.9 ns ahead of their read
+registers (section 11.2). Each branch has a ``sg13g2_buf_16`` at most every
+1,100 um.
+
+The table below gives the trees at the slow corner in R6 and R7. Cells count
+every buffer, inverter and gate copy of the tree, the macro branches
+included, and the insertion delay and skew are those of the registers, with
+derates.
+
+============================ =============== ===============
+Item                         R6              R7
+============================ =============== ===============
+``clk_comp`` tree cells      4,512           1,850
+``clk_comp`` levels          33              26
+``clk_comp`` insertion (ns)  2.49 to 2.99    2.66 to 3.02
+``clk_comp`` skew (ns)       0.49            0.36
+``clk_fab`` tree cells       76              48
+``clk_fab`` levels           16              10
+``clk_fab`` insertion (ns)   1.25 to 1.28    1.04 to 1.08
+``clk_fab`` skew (ns)        0.03            0.05
+SRAM lead (ns)               0.95 to 1.13    1.09 to 1.28
+============================ =============== ===============
+
+The root gate's enable, registered in ``u_clock``, reaches the gate with 4.62
+ns of setup slack at the slow corner in R7, so the gate opens ahead of the
+whole tree.
+
 
 14 Verification
 ---------------
@@ -734,10 +786,12 @@ and the latency formula of section 3.2.
 14.1 RTL freeze
 ~~~~~~~~~~~~~~~
 
-The RTL is frozen as of commit 3570b3f, the last commit that changed ``rtl/``.
-The first whole sign-off of the routed block and the project's own checks on it
-called for no further RTL change. From the freeze on, an RTL change needs a
-reason from a report, a review or a failing test, named in its commit.
+The RTL is frozen as of commit 3570b3f, the last commit that changed the
+synthesized logic. The first whole sign-off of the routed block and the
+project's own checks on it called for no further change of it. From the freeze
+on, an RTL change needs a reason from a report, a review or a failing test,
+named in its commit. Commit 8087f60 added the power-intent assertions of
+section 14.2, which synthesis leaves out, and its netlist is unchanged.
 
 14.2 Mutation survivors
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -759,9 +813,29 @@ Number Mutant                                           Reason no port changes
 108    lane 2 zero-coefficient hold stuck at 0          the lane adds an exact zero product
 ====== ================================================ ==================================================
 
-Mutants 14, 18 and 108 change only power. A write into ``u_hist_x`` while
-``scan_en`` is high in mid-scan would differ under mutant 14, and no
-specified behaviour covers that case.
+Mutants 14, 18 and 108 change only power, so the RTL states the power intent
+in assertions, which the table below lists. Each fails every bench run that
+reaches its case when its mutant is planted, and the sign-off runs the three
+plants as faults of the bench. The sign-off's own mutant check simulates the
+RTL without assertions, so it still counts these three as survivors.
+
+============== ============================= ===============================================
+Mutant         Assertion                     Statement
+============== ============================= ===============================================
+14             ``a_enable_on_access``        a macro's ``A_MEN`` is high only in a cycle
+                                             that reads or writes it
+18             ``a_grid_gate_needed``,       the grid unit gate is open exactly in the
+               ``a_grid_gate_idle``          cycles that its enable terms name
+108            ``a_zero_coef_hold``          a lane's product registers hold on a zero
+                                             coefficient past word 0
+============== ============================= ===============================================
+
+Mutant 97 stays a survivor. In functional mode the reset is held for at least
+two edges, and the gates are open in reset, so ``window_second`` is loaded
+with the reset value of ``window_update`` before it can act. Only a reset
+pulse shorter than a clock period in test mode, with frames flowing, leaves
+it at 1 and moves a frame by one cycle. No specified behaviour covers that
+case, so no test is written for it.
 
 14.3 Estimates
 ~~~~~~~~~~~~~~
@@ -769,3 +843,16 @@ specified behaviour covers that case.
 The figures marked as estimates in sections 10 and 11 rest on first estimates
 and on SRAM timing views, and are replaced by the trial netlist, the first
 synthesis and the first full pass.
+
+The requirements plan about 32,000 cells, with the lane count as the main
+lever. The synthesized sizes of the two lane counts are given below. Three
+lanes come nearer the plan but miss the latency limit in the limits run
+(section 3.2), so the planned size of the block is corrected to the four-lane
+netlist, 38,939 cells, about 22% over the first estimate.
+
+======= ========= ============ ============================ ===========
+Lanes   Run       Cells        Worst latency (cycles)       Decision
+======= ========= ============ ============================ ===========
+4       R7        38,939       49                           kept
+3       L3        36,101       69 (limits), 63 (arrival)    not taken
+======= ========= ============ ============================ ===========
