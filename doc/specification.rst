@@ -579,6 +579,12 @@ reach the ratio.
 The flop estimate is about 7,400. Counting every always-on flop and every
 ungated fabric flop as ungated (about 215), about 97% sit behind a gate.
 
+On the routed netlist of run R7, standard-cell power is 14.68 mW scanning,
+7.66 mW stepping and 1.17 mW idle, so idle is 8.0% and stepping 52.2% of
+scanning, and 7,181 of the 7,205 flops (99.7%) sit behind a gate. The clock
+tree takes 6.65, 2.45 and 0.51 mW of these. The hand-off power report gives
+each run's split by class and unit with the activity that it came from.
+
 
 11 Sizes and margins
 --------------------
