@@ -35,7 +35,7 @@ Figure                             R6         R7         L3
 ================================== ========== ========== ==========
 ``LANES``                          4          4          3
 Cells after synthesis              38,939     38,939     36,101
-Placed WNS, slow (ns)              +0.84      +0.84      +0.76
+Placed WNS, slow (ns)              +0.84      +0.68      +0.76
 Routed WNS, slow (ns)              +0.247     +0.493     +0.644
 Routed hold, fast (ns)             +0.013     +0.089     +0.061
 Arrival run latency (cycles)       48         48         63
