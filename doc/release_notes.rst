@@ -66,7 +66,7 @@ Static IR drop, VDD and VSS                  0.09% and 0.17% (limit 3%)
 Idle and stepping over scanning              8.0% and 52.2% (limits 15% and 70%)
 Flops behind clock gates                     99.7%
 Standard-cell power, scanning                14.68 mW (SRAMs apart)
-DRC and LVS                                  0 markers, clean
+DRC, extra rules included, and LVS           0 markers, clean
 Coverage, lines and branches                 98.4% and 97.5%
 Mutants caught, all and control              28 of 30, 18 of 20
 ============================================ ======================================
@@ -80,8 +80,7 @@ Mutants caught, all and control              28 of 30, 18 of 20
   chip's feed points are not known.
 * The DRC reads the SRAMs as black boxes and does not check density. With
   the release bars it leaves out the kit's extra rules on a block of this
-  size, so they were run on the release GDS on their own (see the R7
-  record).
+  size, so they were run on the release GDS on their own, and passed.
 * Equivalence is proved with ``scan_en`` and ``test_mode`` at 0. The shift
   mode is covered by the scan shift simulation through all eight chains.
 * The timing models leave out path exceptions with ``-through`` or ``-to``,

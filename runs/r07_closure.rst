@@ -233,6 +233,19 @@ extra rules, on R7's GDS is noted in section 8.
 8 Not checked
 =============
 
+The DRC with the kit's extra rules was run on R7's GDS in the release build
+folder, with ``signoff run --only drc`` and no release bars. It took 130
+minutes and passed::
+
+   PASS  drc          3 of 3 items passed, 7794 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The following stay unchecked or unmet:
+
 * The insertion delay of ``clk_comp`` was not reduced (section 3).
 * Mutant 97 survives, with the argument of section 14.2 of the specification.
 * L3's power ratios rest on the flow's extraction, not the sign-off's.
+* The DRC reads the SRAMs as black boxes and does not check density.
+* IR drop is fed at every TopMetal1 strap, and equivalence holds ``scan_en``
+  and ``test_mode`` at 0.

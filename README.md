@@ -40,7 +40,7 @@ closure work, is `runs/r07_closure.rst`. Its main figures are in
 | Stepping over scanning power               | < 70%                    | 52.2% (final netlist, extracted)         | R7  |
 | Flops behind clock gates                   | >= 92%                   | 99.7% (7,181 of 7,205)                   | R7  |
 | Cells                                      | about 32,000             | 38,939 after synthesis at four lanes     | R7  |
-| DRC, kit deck                              | no marker                | 0 (extra rules: see below)               | R7  |
+| DRC, kit deck                              | no marker                | 0, extra rules included                  | R7  |
 | LVS                                        | clean                    | pass                                     | R7  |
 | Coverage, lines and branches               | >= 90%                   | 98.4%, 97.5%                             | R7  |
 | Mutants caught, all and control            | 26 of 30, 14 of 20       | 28 of 30, 18 of 20                       | R7  |
@@ -60,7 +60,8 @@ checks) and 15 seconds for `make handoff`. The sign-off command ended with
 passed: the scan shift through all eight chains, the four-state run on the
 final netlist, power, measurement and triage. With the release bars the DRC
 leaves out the kit's extra rules on a block of over 10,000 cells, so they
-were run on R7's GDS in a DRC run of their own (see `runs/r07_closure.rst`).
+were run on R7's GDS in a DRC run of their own, which passed in 130 minutes
+(see `runs/r07_closure.rst`).
 
 The power figures come from gate-level simulation of R7's final netlist on
 the testbench's idle, stepping and workload runs, with the fusion matrix
