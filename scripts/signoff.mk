@@ -99,7 +99,7 @@ MEASURE_DRIVER     = python3 scripts/measure/measure.py \
                      $(if $(MEASURE_DEF),--def $(MEASURE_DEF) --lef $(MEASURE_LEFS),--db $(MEASURE_DB)) \
                      --spef $(MEASURE_SPEF) --sdc $(MEASURE_SDC) --liberty $(MEASURE_LIBERTY) \
                      --macro $(MEASURE_MACROS) --clock $(MEASURE_CLOCKS) \
-                     --power-netlist $(MEASURE_NETLIST) --pending signoff/pending \
+                     --power-netlist $(MEASURE_NETLIST) --pending tb/pending \
                      --sta-command '$(MEASURE_STA_COMMAND)' --sta-name '$(MEASURE_STA_NAME)'
 
 # Inputs are not prerequisites, because their rules rerun the layout and
