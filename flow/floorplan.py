@@ -66,10 +66,16 @@ def read_targets(path):
     values = {}
     with open(path) as handle:
         for line in handle:
-            match = re.match(r"^\s*export\s+(CORE_UTILIZATION_TARGET|CORE_ASPECT_RATIO_TARGET)\s*=\s*([\d.]+)", line)
+            match = re.match(r"^\s*export\s+(CORE_UTILIZATION_TARGET|CORE_ASPECT_RATIO_TARGET|CORE_OUTLINE)\s*=\s*(.*?)\s*$", line)
             if match:
-                values[match.group(1)] = float(match.group(2))
-    return values["CORE_UTILIZATION_TARGET"], values["CORE_ASPECT_RATIO_TARGET"]
+                values[match.group(1)] = match.group(2)
+    outline = None
+    if values.get("CORE_OUTLINE"):
+        words = values["CORE_OUTLINE"].split()
+        if len(words) != 2:
+            sys.exit(f"floorplan.py: CORE_OUTLINE needs a width and a height, got '{values['CORE_OUTLINE']}'")
+        outline = tuple(float(word) for word in words)
+    return float(values["CORE_UTILIZATION_TARGET"]), float(values["CORE_ASPECT_RATIO_TARGET"]), outline
 
 
 def snap_up(value, step):
@@ -86,7 +92,7 @@ def main():
     parser.add_argument("--margin-rows", type=int, default=3)
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
-    utilization_target, aspect = read_targets(args.config)
+    utilization_target, aspect, outline = read_targets(args.config)
 
     areas = read_areas(args.liberty)
     macro_areas = read_macro_areas(args.macro_lef)
@@ -108,6 +114,14 @@ def main():
     core_target = (start_area + macro_area) / (utilization_target / 100.0)
     width = snap_up(math.sqrt(core_target * aspect), SITE_WIDTH)
     height = snap_up(core_target / width, ROW_HEIGHT)
+
+    # A frozen outline stands as long as the netlist fits it at the target
+    if outline:
+        width = snap_up(outline[0], SITE_WIDTH)
+        height = snap_up(outline[1], ROW_HEIGHT)
+        if width * height < core_target:
+            sys.exit(f"floorplan.py: the netlist needs {core_target:.0f} um2 of core at "
+                     f"{utilization_target}%, more than the frozen {width:.2f} x {height:.2f} um")
     utilization = 100.0 * (start_area + macro_area) / (width * height)
 
     margin_x = args.margin_sites * SITE_WIDTH
