@@ -44,7 +44,7 @@ $(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_SDC)
 	cp $< $@
 	rm -f $(PNR_RESULTS)/1_synth.odb
 
-$(PNR_WORK)/floorplan.mk: $(PNR_NETLIST) flow/floorplan.py
+$(PNR_WORK)/floorplan.mk: $(PNR_NETLIST) flow/floorplan.py $(PNR_WORK)/stamps/floorplan.sha256
 	mkdir -p $(@D)
 	$(PNR_PYTHON) flow/floorplan.py --config flow/config.mk --netlist $(PNR_NETLIST) \
 	  --liberty $(PNR_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \

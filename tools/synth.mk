@@ -26,12 +26,15 @@ SYNTH_CLOCK_GATE := sg13g2_slgcp_1
 # derate, less about 2.5% for layout
 SYNTH_PERIOD     := 7.5
 
+# Weight of power against area, which also turns on gating by enable
+SYNTH_POWER_WEIGHT := 1
+
 # The SDC sources the port budget helper from here
 SIGNOFF_SDC_DIR  ?= /opt/signoff
 
 SYNTH_INPUTS     := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SYNTH_CELL_LIB) $(SYNTH_MACRO_LIBS) \
                     $(SYNTH_TECH_LEF) $(SYNTH_CELL_LEF) $(SYNTH_MACRO_LEFS)
-SYNTH_SETTINGS   := $(DESIGN_TOP) $(THREADS) $(SYNTH_PERIOD) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE) \
+SYNTH_SETTINGS   := $(DESIGN_TOP) $(THREADS) $(SYNTH_PERIOD) $(SYNTH_POWER_WEIGHT) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE) \
                     $(SIGNOFF_SDC_DIR)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
@@ -51,6 +54,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
 	SYNTH_CLOCK_GATE='$(SYNTH_CLOCK_GATE)' \
 	SYNTH_PERIOD='$(SYNTH_PERIOD)' \
+	SYNTH_POWER_WEIGHT='$(SYNTH_POWER_WEIGHT)' \
 	SYNTH_SDC='$(FUNC_SDC)' \
 	SYNTH_SDC_DIR='$(SIGNOFF_SDC_DIR)' \
 	gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }

@@ -58,7 +58,13 @@ set_clock_gating -cells $::env(SYNTH_CLOCK_GATE)
 # inferred. The build therefore runs at one period for all clocks, shorter
 # than clk_comp by its uncertainty, the late derate and a margin for layout,
 # and the SDC is read afterwards for the reports.
-synthesize -period $::env(SYNTH_PERIOD) -stages $out/hints
+#
+# The weight on power lets one gate serve every register of an enable, with
+# the tree behind it built in layout. Without it the gates stop at eight
+# registers, the library's fan-out limit, and release 1.0 had 1,488 of them
+# for 182 enables. Their clock pins hung on branches that run in every
+# cycle of a unit, whose tree and gates took 63% of the scanning power.
+synthesize -power $::env(SYNTH_POWER_WEIGHT) -period $::env(SYNTH_PERIOD) -stages $out/hints
 write_hints $out/hints
 
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
