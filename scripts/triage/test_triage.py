@@ -252,3 +252,26 @@ def test_tables_and_rst(tmp_path, capsys):
     assert "``u_metrics.u_hist_y.u_macro``" in document
     assert "``\\u_grid.map_capture[0][0]$_DFFE_PP_``" in document
     assert "n/a" in document
+
+
+def test_given_corners_fill_the_table(tmp_path):
+    setup = write(tmp_path, "setup.rpt", SETUP)
+    hold = write(tmp_path, "hold.rpt", HOLD)
+    rst = tmp_path / "triage.rst"
+    assert triage.main([setup, hold, "--rst", str(rst),
+                        "--corner", "slow_1p08V_125C", "--corner", "fast_1p32V_m40C"]) == 0
+    document = rst.read_text()
+    assert f"``{setup}``  1      setup   slow_1p08V_125C" in document
+    assert f"``{hold}``   1      hold    fast_1p32V_m40C" in document
+
+
+def test_corner_against_the_report_fails(tmp_path, capsys):
+    name = write(tmp_path, "setup.rpt", SETUP.replace("Path Type: max", "Path Type: max\nCorner: fast"))
+    assert triage.main([name, "--corner", "slow"]) == 1
+    assert "a path of corner fast in a report given as slow" in capsys.readouterr().err
+
+
+def test_corner_count_must_match_reports(tmp_path):
+    name = write(tmp_path, "setup.rpt", SETUP)
+    with pytest.raises(SystemExit):
+        triage.main([name, "--corner", "slow", "--corner", "fast"])

@@ -66,7 +66,8 @@ $(eval $(call triage_corner,$(TRIAGE_FAST),min,hold.rpt,$(TRIAGE_LIBERTY_FAST),$
 # ---------------------------------------------------------------------------
 
 triage: $(TRIAGE_SLOW)/setup.rpt $(TRIAGE_FAST)/hold.rpt
-	$(TRIAGE_DRIVER) --rst $(TRIAGE_DIR)/triage.rst $^ > $(TRIAGE_DIR)/triage.txt
+	$(TRIAGE_DRIVER) --rst $(TRIAGE_DIR)/triage.rst $^ \
+	    --corner $(notdir $(TRIAGE_SLOW)) --corner $(notdir $(TRIAGE_FAST)) > $(TRIAGE_DIR)/triage.txt
 	cat $(TRIAGE_DIR)/triage.txt
 
 # A copy of a good report with one pin line broken must fail on exactly that

@@ -518,6 +518,8 @@ def main(argv=None):
     parser.add_argument("--worst", type=int, default=10, help="worst paths listed for each check")
     parser.add_argument("--rst", type=Path, help="also write the tables as reStructuredText")
     parser.add_argument("--macro-prefix", default=MACRO_PREFIX, help="master name prefix of the SRAM macros")
+    parser.add_argument("--corner", action="append", default=[],
+                        help="corner of each report, in their order, for reports written with one corner loaded")
     args = parser.parse_args(argv)
 
     if args.worst < 1:
@@ -527,10 +529,21 @@ def main(argv=None):
     if unknown or not keys:
         parser.error(f"unknown group key {', '.join(unknown)}; choose from {', '.join(KEYS)}")
 
+    if args.corner and len(args.corner) != len(args.reports):
+        parser.error(f"{len(args.corner)} corners given for {len(args.reports)} reports")
+
+    # A report of one loaded corner names none, so its paths take the given one
     sources = []
     try:
-        for name in args.reports:
-            sources.append((name, read_report(name, args.macro_prefix)))
+        for index, name in enumerate(args.reports):
+            members = read_report(name, args.macro_prefix)
+            if args.corner:
+                for path in members:
+                    if path.corner and path.corner != args.corner[index]:
+                        raise ReportError(f"{name}: a path of corner {path.corner} in a report "
+                                          f"given as {args.corner[index]}")
+                    path.corner = args.corner[index]
+            sources.append((name, members))
     except ReportError as error:
         print(f"triage.py: error: {error}", file=sys.stderr)
         return 1
