@@ -93,12 +93,15 @@ MEASURE_MACROS    := u_grid.u_map0.u_macro u_grid.u_map1.u_macro u_ilc.u_page0.u
                      u_ilc.u_page1.u_macro u_fusion.u_coef.u_macro u_metrics.u_hist_x.u_macro \
                      u_metrics.u_hist_y.u_macro
 MEASURE_CLOCKS    := clk_comp clk_fab
+MEASURE_ROOT_GATE := u_clock.u_root_gate.u_cell
+MEASURE_CLOCK_GATES := sg13g2_slgcp_1 sg13g2_lgcp_1
 
 # MEASURE_DEF reads the layout as DEF in place of the database
 MEASURE_DRIVER     = python3 scripts/measure/measure.py \
                      $(if $(MEASURE_DEF),--def $(MEASURE_DEF) --lef $(MEASURE_LEFS),--db $(MEASURE_DB)) \
                      --spef $(MEASURE_SPEF) --sdc $(MEASURE_SDC) --liberty $(MEASURE_LIBERTY) \
                      --macro $(MEASURE_MACROS) --clock $(MEASURE_CLOCKS) \
+                     --root-gate $(MEASURE_ROOT_GATE) --clock-gate $(MEASURE_CLOCK_GATES) \
                      --power-netlist $(MEASURE_NETLIST) --pending tb/pending \
                      --sta-command '$(MEASURE_STA_COMMAND)' --sta-name '$(MEASURE_STA_NAME)'
 

@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 
 import argparse
+import collections
 import json
 import os
 import re
@@ -26,7 +27,8 @@ STEPPING_LIMIT_PCT  = 70.0
 # Arrivals beyond this are the timer's infinity, not a clock edge
 ARRIVAL_BOUND_NS    = 1000.0
 
-ITEMS = ["parasitics", "outline", "utilization", "insertion_delay", "macro_early_clock", "power_ratios"]
+ITEMS = ["parasitics", "outline", "utilization", "insertion_delay", "macro_early_clock", "clock_tree",
+         "power_ratios"]
 
 
 class MeasureError(Exception):
@@ -84,6 +86,8 @@ def run_tool(args, work):
         "MEASURE_SPEF":    str(args.spef),
         "MEASURE_SDC":     str(args.sdc),
         "MEASURE_MACROS":  " ".join(args.macro),
+        "MEASURE_ROOT_GATE":   args.root_gate,
+        "MEASURE_CLOCK_GATES": " ".join(args.clock_gate),
     })
     for path in work.glob("*.tsv"):
         path.unlink()
@@ -269,6 +273,59 @@ def check_early_clock(args, work, arrivals):
     return lines, verdict(problems, misses), figure
 
 
+def check_clock_tree(work, expected):
+    trees = {clock: {"buffer": collections.Counter(), "gate": 0, "levels": [], "slews": [], "macros": 0}
+             for clock in expected}
+    root = None
+    for fields in read_table(work / "clock_tree.tsv", "clock trees", (3, 5)):
+        kind = fields[0]
+        if kind == "root" and len(fields) == 3:
+            root = (fields[1], number(fields[2], f"setup slack of {fields[1]}"))
+            continue
+        if kind not in ("buffer", "gate", "sink", "macro") or len(fields) != 5:
+            fail(f"unparsed clock tree line: {fields}")
+        clock = fields[1]
+        if clock not in trees:
+            fail(f"clock tree of {clock}, which is not measured")
+        tree = trees[clock]
+        if kind == "buffer":
+            tree["buffer"][fields[4]] += 1
+        elif kind == "gate":
+            tree["gate"] += 1
+        elif kind == "macro":
+            tree["macros"] += 1
+        else:
+            tree["levels"].append(int(number(fields[3], f"level of {fields[2]}")))
+            tree["slews"].append(number(fields[4], f"clock slew of {fields[2]}"))
+    if root is None:
+        fail("no root gate enable in the clock trees")
+
+    problems = []
+    lines = [f"{'clock':<12}{'buffers':>9}{'gates':>7}{'registers':>11}{'macros':>8}{'levels':>10}"
+             f"{'slew max (ps)':>15}"]
+    for clock, tree in trees.items():
+        if not tree["levels"]:
+            problems.append(f"no sink on the tree of {clock}")
+            continue
+        levels = f"{min(tree['levels'])} to {max(tree['levels'])}"
+        lines.append(f"{clock:<12}{sum(tree['buffer'].values()):>9}{tree['gate']:>7}{len(tree['levels']):>11}"
+                     f"{tree['macros']:>8}{levels:>10}{1000 * max(tree['slews']):>15.0f}")
+    lines.append("")
+    lines.append("Tree buffers and inverters by cell")
+    for clock, tree in trees.items():
+        for reference, count in sorted(tree["buffer"].items()):
+            lines.append(f"  {clock:<12}{reference:<20}{count:>6}")
+    lines.append("")
+    lines.append(f"{'root gate enable':<20}{root[0]}")
+    lines.append(f"{'setup slack (ns)':<20}{root[1]:+.3f}")
+    if root[1] < 0:
+        problems.append(f"the root gate enable misses setup by {-root[1]:.3f} ns")
+    figure = ", ".join(f"{clock} {sum(tree['buffer'].values())} buffers and {tree['gate']} gates, "
+                       f"levels up to {max(tree['levels'])}" for clock, tree in trees.items() if tree["levels"])
+    figure += f"; root enable {root[1]:+.3f} ns"
+    return lines, verdict(problems), "; ".join(problems) or figure
+
+
 def check_power(args):
     path = need_file(args.power_summary, "power summary")
     try:
@@ -347,6 +404,8 @@ def parse_arguments():
     parser.add_argument("--liberty", nargs="+", type=Path, required=True, help="slow-corner Liberty files")
     parser.add_argument("--macro", nargs="+", required=True, help="SRAM instance names")
     parser.add_argument("--clock", nargs="+", required=True, help="clocks whose registers are measured")
+    parser.add_argument("--root-gate", required=True, help="instance of the root clock gate")
+    parser.add_argument("--clock-gate", nargs="+", required=True, help="clock-gate cell names")
     parser.add_argument("--power-summary", type=Path, required=True)
     parser.add_argument("--power-netlist", type=Path, help="netlist that the power summary must be of")
     parser.add_argument("--pending", type=Path, help="list of open items")
@@ -440,6 +499,11 @@ def main():
 
     measure_item("macro_early_clock", "SRAM early clock (lead over the registers that capture A_DOUT)",
                  early_clock)
+    def clock_tree():
+        tool_output()
+        return check_clock_tree(work, args.clock)
+
+    measure_item("clock_tree", "Clock trees (slow corner; levels count buffers, inverters and gates)", clock_tree)
     measure_item("power_ratios", "Power ratios", lambda: check_power(args))
 
     # Open items

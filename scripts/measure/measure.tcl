@@ -134,4 +134,54 @@ foreach name $::env(MEASURE_MACROS) {
 close $macros
 close $captures
 
+# ---------------------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------------------
+
+# Each clock is walked from its port through buffers, inverters and clock
+# gates. A tree cell is written with its level, and a sink (a register or
+# macro clock pin) with the number of tree cells above it and its slew.
+set stream [open $out/clock_tree.tsv w]
+foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set nets [list]
+    foreach source [get_property $clock sources] {
+        lappend nets [list [get_nets -of_objects $source] 0]
+    }
+    while {[llength $nets] > 0} {
+        lassign [lindex $nets 0] net level
+        set nets [lrange $nets 1 end]
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            set library_cell [get_lib_cells -of_objects $cell]
+            set reference [get_property $cell ref_name]
+            if {[get_property $pin is_clock] || [get_property $library_cell is_memory]} {
+                if {[get_property $pin is_clock] && [lsearch -exact $::env(MEASURE_CLOCK_GATES) $reference] >= 0} {
+                    set kind gate
+                } else {
+                    set sink [expr {[get_property $library_cell is_memory] ? "macro" : "sink"}]
+                    puts $stream "$sink\t$clock_name\t[get_full_name $cell]\t$level\t[get_property $pin slew_max]"
+                    continue
+                }
+            } elseif {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]} {
+                set kind buffer
+            } else {
+                continue
+            }
+            puts $stream "$kind\t$clock_name\t[get_full_name $cell]\t[expr {$level + 1}]\t$reference"
+            foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                set next [get_nets -quiet -of_objects $output]
+                if {$next ne ""} {
+                    lappend nets [list $next [expr {$level + 1}]]
+                }
+            }
+        }
+    }
+}
+
+# The root gate's enable must settle ahead of the whole tree
+set enable [get_pins $::env(MEASURE_ROOT_GATE)/GATE]
+puts $stream "root\t[get_full_name $enable]\t[get_property $enable slack_max]"
+close $stream
+
 puts "MEASURE DONE"
