@@ -40,7 +40,8 @@ export CORE_UTILIZATION_TARGET = 53
 export CORE_ASPECT_RATIO_TARGET = 1.6
 
 # Core of the frozen netlist at 53%. Later netlists keep it, so the LEF
-# outline and the pin positions stay those that the chip has planned for.
+# outline and the die area stay those that the chip has planned for. Pins
+# keep their regions, but their places within a region follow placement.
 export CORE_OUTLINE = 2325.60 1455.30
 
 export MAKE_TRACKS   = $(BERM_FLOW)/make_tracks.tcl
