@@ -5,16 +5,16 @@ berm_sec,bench_frame_cycles,80
 berm_sec,bench_idle_end_ns,83013
 berm_sec,bench_idle_start_ns,49681
 berm_sec,bench_latency_cycles,47
-berm_sec,cell_area_um2,873875
+berm_sec,cell_area_um2,827147
 berm_sec,core_area_um2,3.38445e+06
 berm_sec,die_area_um2,3.46699e+06
-berm_sec,excepted_endpoints,1950
+berm_sec,excepted_endpoints,1948
 berm_sec,exceptions,16
-berm_sec,hold_slack_ns,0.088976
+berm_sec,hold_slack_ns,0.074726
 berm_sec,max_delays_ns,8.333
 berm_sec,period_ns,8.333
-berm_sec,power_mw,8.85916
-berm_sec,setup_slack_ns,0.492828
-berm_sec,synth_cells,38939
-berm_sec,timed_endpoints,34161
-berm_sec,wire_length_um,3.09288e+06
+berm_sec,power_mw,6.17042
+berm_sec,setup_slack_ns,0.937769
+berm_sec,synth_cells,37669
+berm_sec,timed_endpoints,31566
+berm_sec,wire_length_um,2.95905e+06
