@@ -4,7 +4,7 @@
 
 # build is a link to a folder under /var/cache that each user makes by hand
 BUILD     ?= build
-THREADS   ?= 4
+THREADS   ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT  ?= /opt/pdk
 
