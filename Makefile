@@ -83,7 +83,7 @@ clean::
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci:
-	python3 -m pytest -q -p no:cacheprovider model scripts/triage/test_triage.py scripts/power/test_power.py
+	python3 -m pytest -q -p no:cacheprovider model scripts/triage/test_triage.py scripts/power/test_power.py scripts/power/test_clock_power.py
 	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --only $(CI_SIGNOFF_CHECKS) \
 	    --out $(BUILD)/signoff/$(DESIGN_TOP).ci
 	$(MAKE) --no-print-directory synth equiv-synth

@@ -64,6 +64,8 @@ signoff: layout
 	    CHECKS_NETLIST=$(ROUTED_NETLIST) CHECKS_DIR=$(ROUTED_CHECKS_DIR))
 	$(call signoff_step,power,$(MAKE) --no-print-directory power \
 	    NETLIST=$(ROUTED_NETLIST) POWER_DEF= POWER_SPEF=$(SIGNOFF_SPEF_TYP) POWER_DIR=$(ROUTED_POWER_DIR))
+	$(call signoff_step,clock-power,$(MAKE) --no-print-directory clock-power \
+	    POWER_SPEF=$(SIGNOFF_SPEF_TYP) POWER_DIR=$(ROUTED_POWER_DIR))
 	$(call signoff_step,measure,$(MAKE) --no-print-directory measure)
 	$(call signoff_step,triage,$(MAKE) --no-print-directory triage)
 	@if [ -s $(SIGNOFF_FAILED) ]; then \

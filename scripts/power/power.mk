@@ -79,5 +79,21 @@ $(POWER_DIR)/report.txt: $(NETLIST) $(POWER_DEF) $(POWER_SPEF) $(POWER_SDC) $(PO
 power-bad:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider scripts/power/test_power.py
 
+# ---------------------------------------------------------------------------
+# Clock power
+# ---------------------------------------------------------------------------
+
+.PHONY: clock-power
+
+# Reads a finished power run in $(POWER_DIR), with the extraction that it names
+# unless POWER_SPEF is given
+clock-power:
+	python3 scripts/power/clock_power.py \
+	    --power-dir $(POWER_DIR) \
+	    $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
+	    --liberty $(POWER_LIBERTY) \
+	    --rst $(POWER_DIR)/clock_power.rst --json $(POWER_DIR)/clock_power.json \
+	    --made-by 'make clock-power'
+
 clean::
 	rm -rf $(POWER_DIR)

@@ -252,13 +252,20 @@ def vector_toggles(counts, old, new):
             counts[index] += 1
 
 
-def trim_vcd(source, target, scope, pin_names, start_ns, end_ns):
+# Running hash of the window ticks at which a net toggles
+SIGNATURE_FACTOR = 1000003
+SIGNATURE_MASK   = (1 << 64) - 1
+
+
+def trim_vcd(source, target, scope, pin_names, start_ns, end_ns, signature_nets=frozenset()):
     """Copy the cell pins below one scope between two times, with time rebased to zero.
 
     The power tool takes activity from pins only, so each cell scope keeps the
     variables named as a Liberty pin, and the cell models' own nodes are left out.
     The variables of the scope itself are the nets of the netlist, and their
-    toggles in the window are counted on the way.
+    toggles in the window are counted on the way. Each net in signature_nets
+    also gets a hash of its toggle times, so that nets which switch at exactly
+    the same times can be found.
     """
     scope_path = scope.split("/")
     depth = len(scope_path)
@@ -327,6 +334,14 @@ def trim_vcd(source, target, scope, pin_names, start_ns, end_ns):
         end_tick = round(end_ns * ticks_per_ns)
 
         vectors = {identifier: [0] * entries[0][1] for identifier, entries in net_vars.items() if entries[0][1] > 1}
+        signatures = {}
+        signature_buses = {net.rsplit("[", 1)[0] for net in signature_nets if net.endswith("]")}
+        for identifier, entries in net_vars.items():
+            for name, width, bits in entries:
+                if width == 1 and name + bits in signature_nets:
+                    signatures[identifier] = 0
+                elif width > 1 and name in signature_buses:
+                    fail(f"vector {name} in {source} holds a net that needs a signature, which only scalars get")
         toggled = []
         values = {}
         changes = 0
@@ -377,6 +392,9 @@ def trim_vcd(source, target, scope, pin_names, start_ns, end_ns):
                     if len(value) == 1:
                         if old != value and old is not None and old in "01" and value in "01":
                             toggled.append(identifier)
+                            if identifier in signatures:
+                                signatures[identifier] = (signatures[identifier] * SIGNATURE_FACTOR
+                                                          + last_tick - start_tick) & SIGNATURE_MASK
                     elif identifier in vectors and old is not None:
                         vector_toggles(vectors[identifier], old.lstrip("bB"), value.lstrip("bB"))
                 values[identifier] = value
@@ -410,7 +428,9 @@ def trim_vcd(source, target, scope, pin_names, start_ns, end_ns):
             step = -1 if high >= low else 1
             for index, bit in enumerate(range(high, low + step, step)):
                 net_toggles[f"{name}[{bit}]"] = vectors[identifier][index]
-    return {"changes": changes, "variables": len(keep), "net_toggles": net_toggles}
+    net_signatures = {name + bits: signatures[identifier] for identifier, entries in net_vars.items()
+                      if identifier in signatures for name, _, bits in entries if name + bits in signature_nets}
+    return {"changes": changes, "variables": len(keep), "net_toggles": net_toggles, "signatures": net_signatures}
 
 
 def activity_figures(net_toggles, clock_nets, netlist_nets, cycles):
@@ -435,6 +455,15 @@ def activity_figures(net_toggles, clock_nets, netlist_nets, cycles):
         "clock_share_pct": 100.0 * clock / total if total else 0.0,
         "data_toggle_rate": (total - clock) / (data_nets * cycles) if data_nets else 0.0,
     }
+
+
+def write_toggles(mode_dir, trimmed, clock_nets):
+    """Toggles of every net bit, and of the clock nets with their signatures, for the clock power script."""
+    toggles = trimmed["net_toggles"]
+    with open(mode_dir / "net_toggles.tsv", "w") as stream:
+        stream.writelines(f"{net}\t{toggles[net]}\n" for net in sorted(toggles))
+    with open(mode_dir / "clock_nets.tsv", "w") as stream:
+        stream.writelines(f"{net}\t{toggles[net]}\t{trimmed['signatures'][net]:016x}\n" for net in sorted(clock_nets))
 
 
 # ---------------------------------------------------------------------------
@@ -1318,13 +1347,15 @@ def main():
         mode_dir.mkdir(exist_ok=True)
         run = simulate(args, mode, test, marker, repo, mode_dir)
         window_vcd = mode_dir / "window.vcd"
-        trimmed = trim_vcd(run["vcd"], window_vcd, args.scope, pin_names, run["start_ns"], run["end_ns"])
+        trimmed = trim_vcd(run["vcd"], window_vcd, args.scope, pin_names, run["start_ns"], run["end_ns"],
+                           clock_nets)
         run["vcd"].unlink()
         run["vcd"] = window_vcd
         run["changes"] = trimmed["changes"]
         run["variables"] = trimmed["variables"]
         run["cycles"] = (run["end_ns"] - run["start_ns"]) / period_ns
         run["activity"] = activity_figures(trimmed["net_toggles"], clock_nets, netlist_nets, run["cycles"])
+        write_toggles(mode_dir, trimmed, clock_nets)
 
         run["sta_seconds"] = round(power_tool(args, mode_dir / "sta", vcd=window_vcd), 1)
         counts = read_annotation(mode_dir / "sta" / "annotation.txt")
