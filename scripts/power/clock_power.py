@@ -1282,8 +1282,9 @@ def write_rst(args, context, path):
     rows = [[label, f"{entry['gates']:,}", f"{entry['registers']:,}"] + [f"{entry['mw'][mode]:.4f}" for mode in runs]
             for label, entry in figure["sizes"].items() if entry["gates"]]
     absent = [label for label, entry in figure["sizes"].items() if not entry["gates"]]
+    spoken = ", ".join(absent[:-1]) + " or " + absent[-1] if len(absent) > 1 else "".join(absent)
     paragraph("The gates are counted below by the number of registers that each one feeds. No gate feeds "
-              + ", ".join(absent) + " registers." if absent else
+              + spoken + " registers." if absent else
               "The gates are counted below by the number of registers that each one feeds.")
     table(["Registers per gate", "Gates", "Registers"] + mw_columns(), rows)
     if figure["empty_gates"]:
