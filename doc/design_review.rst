@@ -313,3 +313,60 @@ Each finding below is fixed at its cause and shown by a run, whose record is
      - The locked limits gained a goal on the die area.
      - The limits are copied. The outline is kept, 3,466,986 um2.
      - R7 (lock, goals)
+
+
+4 Review of release 1.1
+-----------------------
+
+Release 1.1 changes the clock structure below the branch and unit gates:
+every register of one enable now sits behind one inferred gate, with a tree
+behind it. The cases below were worked through the new structure before the
+release run. Each is shown by a run, whose record is
+``runs/r09_clock_power.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 37 25
+
+   * - Id
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - PR1
+     - A gate with 158 registers behind it takes its clock one or two levels
+       earlier than its registers, so the enable path from a register of the
+       same unit to the gate loses that insertion delay (about 0.4 ns at the
+       slow corner).
+     - No fix needed. The enables come from registers and meet the gating
+       check with the setup margin that the layout keeps. R8 and R9 have
+       +0.938 ns of setup slack, gating checks included.
+     - R9 (slack, gating at every corner)
+   * - PR2
+     - Idle power falls far less than scanning power, since the always-on
+       tree and the ingress stay, so the idle ratio rises towards its 15%
+       limit. A grouping that saved 6 mW in scanning and none in idle would
+       take idle to about 13.5%.
+     - Measured rather than estimated: idle is 12.5% and stepping 65.8% of
+       scanning in R9. Both are listed as nearer their limits.
+     - R9 (power ratios, ``measure``)
+   * - PR3
+     - A register behind a gate with its own tree arrives later than one
+       behind a small gate, so the spread of the port registers grows
+       towards the 0.5 ns that the sign-off allows with macros.
+     - The port registers stay within 0.321 ns of the mean, and the
+       ``clk_comp`` skew is 0.51 ns. Listed as an open item.
+     - R9 (clocks)
+   * - PR4
+     - Each merged gate still carries ``scan_en`` on its test enable. A gate
+       whose test enable were left tied would block a whole enable's
+       registers in shift mode, not five.
+     - The layout ties every inferred gate's test enable to ``scan_en`` as
+       in 1.0. The shift simulation through all eight chains passes.
+     - R9 (``scan-shift``, gatesim)
+   * - PR5
+     - The smaller netlist would shrink the outline that the limits and the
+       chip plan hold.
+     - The core outline of the frozen netlist is kept by a layout setting.
+       Utilization at the start of placement is 51.75%, within 1.5 points
+       of the 53% that the floorplan check holds.
+     - R9 (goals), ``check-floorplan``

@@ -1,13 +1,112 @@
 ..
    ---------------------------------------------------------------------------
-   release_notes.rst    Release 1.0 of the block
+   release_notes.rst    Releases of the block
    ---------------------------------------------------------------------------
 
 =========================
 berm-sec Release Notes
 =========================
 
-1 Release 1.0
+1 Release 1.1
+-------------
+
+Release 1.1 is the routed ``berm_sec`` block of run R9, built from a clean
+clone of commit ef1dd12 with an empty build folder by ``make signoff`` and
+then ``make handoff``, at the default eight threads. The RTL, the
+testbench, the constraints and the limits are those of release 1.0, and the
+function does not change. The release recovers clock power.
+
+1.1 What changed
+~~~~~~~~~~~~~~~~
+
+Synthesis runs with a weight on power. It then puts every register of one
+enable behind one clock gate and leaves the tree behind that gate to layout.
+Release 1.0 split each enable over gates of at most eight registers, the
+library's fan-out limit, so 1,488 gates served 182 enables. Their clock pins
+and the leaf buffers that fed them ran in every cycle of their unit, although
+most of the gates were open in under 10% of those cycles. In the scanning run
+of R7 the clock tree and the gates took 9.29 mW of 14.68 mW, and the
+register-level gates alone 2.50 mW. Release 1.1 has 191 such gates.
+
+The layout keeps the 1.0 core outline (``CORE_OUTLINE``), so the die, the
+LEF size and the pin regions are unchanged. Pins move within their regions.
+The other changes are in the scripts. ``make measure`` reads the clock trees
+and the root gate enable's slack, ``make clock-power`` splits a power run's
+clock power by tree level, the triage names the corner of each report, and
+the open items stand in ``tb/pending``. The runs default to eight threads.
+
+1.2 Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table below sets R7 beside R9. Power is standard-cell power at the
+typical corner from the same testbench runs, windows and matrix, with the
+sign-off's extraction of each final netlist. Timing is from the sign-off.
+
+============================================ ================ ================
+Figure                                       R7, 1.0          R9, 1.1
+============================================ ================ ================
+Standard-cell power, scanning                14.684 mW        8.550 mW
+Standard-cell power, stepping                7.664 mW         5.629 mW
+Standard-cell power, idle                    1.171 mW         1.070 mW
+Clock tree and gates, scanning               9.29 mW          3.31 mW
+Idle and stepping over scanning              8.0% and 52.2%   12.5% and 65.8%
+Flops behind clock gates                     99.7%            99.4%
+Register-level clock gates                   1,488            191
+Clock tree buffers and inverters             1,891            1,770
+Cells after synthesis                        38,939           37,669
+Setup slack, slow corner, 5% OCV             +0.493 ns        +0.938 ns
+Hold slack, worst mode and corner            +0.089 ns        +0.075 ns
+Port register skew                           0.180 ns         0.321 ns
+``clk_comp`` register skew, slow             0.36 ns          0.51 ns
+SRAM early clock (target 0.9 ns)             1.085 to 1.278   1.004 to 1.188
+Root gate enable setup slack                 +4.63 ns         +5.03 ns
+Static IR drop, VDD and VSS                  0.09% and 0.17%  0.06% and 0.13%
+Latency, arrival run and worst               48 and 49        48 and 49
+Frame throughput, workload                   80.00 cycles     80.00 cycles
+Die                                          3,466,986 um2    3,466,986 um2
+============================================ ================ ================
+
+The release run gave ``SIGNOFF PASS`` with the release bars (32 checks
+passed, two not applicable), and every own check passed. ``make signoff``
+took 20 minutes and ``make handoff`` 14 seconds. ``tb/pending`` is
+empty. The DRC with the kit's extra rules, which the release bars leave out,
+was run once on R9's GDS and @DRCEXTRA@. The record is
+``runs/r09_clock_power.rst``.
+
+1.3 Known limits
+~~~~~~~~~~~~~~~~
+
+The limits of release 1.0 (section 2.3) still hold, with these changes:
+
+* The idle and stepping ratios are nearer their limits (12.5% of 15% and
+  65.8% of 70%), because the recovered power was mostly that of the
+  scanning-only units.
+* The ``clk_comp`` register skew is 0.51 ns at the slow corner and the port
+  registers arrive within 0.32 ns of the mean, against 0.5 ns allowed.
+* The pins moved within their regions by up to 360 um, so the chip must take
+  the 1.1 LEF.
+* The RTL equivalence rests 88 of 23,797 compare points on 20,000
+  random cycles instead of a proof.
+
+1.4 Contents and rebuilding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release holds the items of section 2.1, with the views rebuilt by the
+release run, and adds the clock power report ``runs/clock_power.rst``. From a
+clean clone of commit ef1dd12, with ``build`` a link to an empty folder
+outside the checkout::
+
+   ln -s /var/cache/berm-sec/build build
+   make signoff
+   make handoff
+
+The DRC with the kit's extra rules is run on its own after ``make signoff``::
+
+   signoff run signoff/berm_sec.toml -j 2 --only drc --out build/signoff/berm_sec.drc_extra
+
+Release 1.0 stays buildable from commit 4699ed4, as section 2.4 gives.
+
+2 Release 1.0
 -------------
 
 Release 1.0 is the routed ``berm_sec`` block of run R7, built from a clean
@@ -21,8 +120,8 @@ passed, two not applicable), and every own check passed. ``make signoff``
 took 21 minutes and ``make handoff`` 15 seconds. Nothing is open in
 ``signoff/pending``.
 
-2 Contents
-----------
+2.1 Contents
+~~~~~~~~~~~~
 
 The release holds the sources, the flow and the views below. The views in
 ``views/`` are generated files, which the sign-off proves equal to the ones
@@ -44,8 +143,8 @@ Power report, three runs        ``runs/power_report.rst``
 Integration notes               *berm-sec Integration*
 =============================== ======================================================
 
-3 Figures
----------
+2.2 Figures
+~~~~~~~~~~~
 
 The figures below are from the release run R7. Its record is
 ``runs/r07_closure.rst``.
@@ -71,8 +170,8 @@ Coverage, lines and branches                 98.4% and 97.5%
 Mutants caught, all and control              28 of 30, 18 of 20
 ============================================ ======================================
 
-4 Known limits
---------------
+2.3 Known limits
+~~~~~~~~~~~~~~~~
 
 * The lane count stays 4, so the block has 38,939 cells against the planned
   32,000. A three-lane build (run L3) gave 69 cycles in the limits run.
@@ -90,11 +189,11 @@ Mutants caught, all and control              28 of 30, 18 of 20
 * The insertion delay of ``clk_comp`` is 2.85 ns at the slow corner, held up
   by the SRAMs' early clock.
 
-5 Rebuilding
-------------
+2.4 Rebuilding
+~~~~~~~~~~~~~~
 
-From a clean clone, with ``build`` a link to an empty folder outside the
-checkout::
+From a clean clone of commit 4699ed4, with ``build`` a link to an empty
+folder outside the checkout::
 
    ln -s /var/cache/berm-sec/build build
    make signoff THREADS=8 PNR_CORES=8

@@ -579,11 +579,31 @@ reach the ratio.
 The flop estimate is about 7,400. Counting every always-on flop and every
 ungated fabric flop as ungated (about 215), about 97% sit behind a gate.
 
-On the routed netlist of run R7, standard-cell power is 14.68 mW scanning,
-7.66 mW stepping and 1.17 mW idle, so idle is 8.0% and stepping 52.2% of
-scanning, and 7,181 of the 7,205 flops (99.7%) sit behind a gate. The clock
-tree takes 6.65, 2.45 and 0.51 mW of these. The hand-off power report gives
+The routed netlists of release 1.0 (run R7) and release 1.1 (run R9) give
+the standard-cell power below, in mW, from the same runs, windows and matrix,
+at the typical corner with the sign-off's extraction.
+
+=================== ========= ========= ========= =========
+Run                 Scanning  Stepping  Idle      Gated
+=================== ========= ========= ========= =========
+R7, release 1.0     14.684    7.664     1.171     99.7%
+R9, release 1.1     8.550     5.629     1.070     99.4%
+=================== ========= ========= ========= =========
+
+In R9 idle is 12.5% and stepping 65.8% of scanning, and 7,165 of the 7,205
+flops sit behind a gate. The ratios are nearer their limits than in R7,
+because the clock power that release 1.1 removed was mostly that of the
+scanning-only units. The clock tree takes 2.92, 1.45 and 0.47 mW of R9's
+figures, and the clock gates 0.39, 0.19 and 0.01 mW, against 6.65, 2.45 and
+0.51 mW and 2.64, 1.16 and 0.08 mW in R7. The hand-off power report gives
 each run's split by class and unit with the activity that it came from.
+
+Register-level gates are inferred by synthesis with a weight on power, which
+puts every register of one enable behind one gate and lets layout build the
+tree behind it (section 13). The 1.0 netlist split each enable over gates of
+at most eight registers, the library's fan-out limit, so 1,488 gates served
+182 enables, and their clock pins and the leaf buffers that fed them ran in
+every cycle of their unit.
 
 
 11 Sizes and margins
@@ -617,6 +637,10 @@ less between the macros' 40 um halos.
 
 The frozen netlist (section 14.1) gives the outline below at 53% utilization.
 The die adds a 10.08 um margin at the sides and 11.34 um at the bottom and top.
+Later netlists keep this outline (``CORE_OUTLINE`` in the layout settings),
+so that the LEF outline, the die area and the pin regions stay as planned
+for the chip. A pin's place within its region follows placement. The release
+1.1 netlist has 37,669 cells and starts placement at 51.75%.
 
 ================================ ===================
 Item                             Value
@@ -670,7 +694,7 @@ The flow repairs hold to 0.1 ns on estimated wires and then, once the block
 is routed, to 0.06 ns on extracted wires. The estimate put the long wires
 from the scan ports up to 0.12 ns slower than extraction, which is why R6
 ended at +0.013 ns on ``scan_in[0]``. R7 ends at +0.089 ns at the fast
-corner, with 341 hold buffers.
+corner, with 341 hold buffers, and R9 at +0.075 ns, with 337.
 
 
 12 Floorplan
@@ -731,7 +755,10 @@ Below the root gate, branch gates feed the ingress, fusion, the error former and
 the compute side of the register file, and unit gates feed the grid, metrics
 and ILC units. A unit gate is open inside a scan window, while its unit is
 still busy after the window, and for a bus access to its macros. Synthesis
-infers register-level gates from the enables below the branch and unit gates.
+infers register-level gates from the enables below the branch and unit gates,
+one gate for each enable (191 gates in release 1.1, against 1,488 in 1.0). A gate
+with more than eight registers gets its own tree, which runs only while the
+gate is open.
 Each macro is clocked by its own copy of its unit gate, with the same enable
 and test enable, on the root gate output, so that its clock is not held back
 by the levels that the tree builds above the unit gates.
@@ -753,28 +780,36 @@ because the macros' early branches must stay 0.9 ns ahead of their read
 registers (section 11.2). Each branch has a ``sg13g2_buf_16`` at most every
 1,100 um.
 
-The table below gives the trees at the slow corner in R6 and R7. Cells count
-every buffer, inverter and gate copy of the tree, the macro branches
-included, and the insertion delay and skew are those of the registers, with
-derates.
+The table below gives the trees at the slow corner in R6, R7 and R9. Tree
+cells count every buffer and inverter of the tree, the macro branches
+included, and gates count every clock gate. Levels count the buffers,
+inverters and gates between the clock port and a register. The insertion
+delay and skew are those of the registers, with derates. The R7 and R9
+columns come from ``make measure``, which R6 predates.
 
-============================ =============== ===============
-Item                         R6              R7
-============================ =============== ===============
-``clk_comp`` tree cells      4,512           1,850
-``clk_comp`` levels          33              26
-``clk_comp`` insertion (ns)  2.49 to 2.99    2.66 to 3.02
-``clk_comp`` skew (ns)       0.49            0.36
-``clk_fab`` tree cells       76              48
-``clk_fab`` levels           16              10
-``clk_fab`` insertion (ns)   1.25 to 1.28    1.04 to 1.08
-``clk_fab`` skew (ns)        0.03            0.05
-SRAM lead (ns)               0.95 to 1.13    1.09 to 1.28
-============================ =============== ===============
+============================ =============== =============== ===============
+Item                         R6              R7              R9
+============================ =============== =============== ===============
+``clk_comp`` tree cells      4,512           1,843           1,733
+``clk_comp`` gates           not read        1,486           202
+``clk_comp`` levels          33              17 to 26        16 to 23
+``clk_comp`` insertion (ns)  2.49 to 2.99    2.66 to 3.02    2.42 to 2.93
+``clk_comp`` skew (ns)       0.49            0.36            0.51
+``clk_fab`` tree cells       76              48              37
+``clk_fab`` gates            not read        18              5
+``clk_fab`` levels           16              9 to 10         10 to 12
+``clk_fab`` insertion (ns)   1.25 to 1.28    1.04 to 1.08    1.15 to 1.18
+``clk_fab`` skew (ns)        0.03            0.05            0.03
+SRAM lead (ns)               0.95 to 1.13    1.09 to 1.28    1.00 to 1.19
+Root enable setup (ns)       not read        +4.63           +5.03
+============================ =============== =============== ===============
 
-The root gate's enable, registered in ``u_clock``, reaches the gate with 4.62
-ns of setup slack at the slow corner in R7, so the gate opens ahead of the
-whole tree.
+The root gate's enable, registered in ``u_clock``, reaches the gate with 5.03
+ns of setup slack at the slow corner in R9, so the gate opens ahead of the
+whole tree. The skew of ``clk_comp`` grew in R9, because a gate's registers
+now sit one or two levels below it and the tree builder balances such
+branches coarsely. The port registers stay within 0.32 ns of the mean, inside
+the 0.5 ns that the sign-off allows with macros.
 
 
 14 Verification
@@ -854,7 +889,9 @@ The requirements plan about 32,000 cells, with the lane count as the main
 lever. The synthesized sizes of the two lane counts are given below. Three
 lanes come nearer the plan but miss the latency limit in the limits run
 (section 3.2), so the planned size of the block is corrected to the four-lane
-netlist, 38,939 cells, about 22% over the first estimate.
+netlist, 38,939 cells, about 22% over the first estimate. Release 1.1
+synthesizes the same RTL with a weight on power into 37,669 cells (run R9),
+since 1,297 fewer clock gates are needed.
 
 ======= ========= ============ ============================ ===========
 Lanes   Run       Cells        Worst latency (cycles)       Decision
