@@ -70,7 +70,8 @@ two not applicable), and every own check passed: the scan shift through all
 eight chains, the four-state run on the final netlist, power, clock power,
 measurement and triage. With the release bars the DRC leaves out the kit's
 extra rules on a block of over 10,000 cells. They were run once on R9's GDS,
-in a DRC run of its own (`signoff run --only drc`, two threads), which @DRCEXTRA@.
+in a DRC run of its own (`signoff run --only drc`, two threads), whose
+result is not in yet and is listed as open.
 
 The power figures come from gate-level simulation of R9's final netlist on
 the testbench's idle, stepping and workload runs, with the fusion matrix
@@ -165,7 +166,8 @@ from an empty build folder. The layout is repeated exactly only at the same
 `PNR_CORES`. The DRC with the kit's extra rules is not part of
 `make signoff`. It is run once on a release's GDS with
 `signoff run signoff/berm_sec.toml -j 2 --only drc --out build/signoff/berm_sec.drc_extra`,
-which took @DRCMIN@ minutes on R9's GDS.
+whose run on R9's GDS had not ended when this was written (R7's took 130
+minutes).
 
 ## Documents
 
