@@ -579,9 +579,10 @@ reach the ratio.
 The flop estimate is about 7,400. Counting every always-on flop and every
 ungated fabric flop as ungated (about 215), about 97% sit behind a gate.
 
-The routed netlists of release 1.0 (run R7) and release 1.1 (run R9) give
-the standard-cell power below, in mW, from the same runs, windows and matrix,
-at the typical corner with the sign-off's extraction.
+The routed netlists of release 1.0 (run R7, commit 4699ed4) and release 1.1
+(run R9, commit ef1dd12) give the standard-cell power below, in mW, from the
+same runs, windows and matrix, at the typical corner with the sign-off's
+extraction.
 
 =================== ========= ========= ========= =========
 Run                 Scanning  Stepping  Idle      Gated
@@ -780,7 +781,8 @@ because the macros' early branches must stay 0.9 ns ahead of their read
 registers (section 11.2). Each branch has a ``sg13g2_buf_16`` at most every
 1,100 um.
 
-The table below gives the trees at the slow corner in R6, R7 and R9. Tree
+The table below gives the trees at the slow corner in R6, R7 and R9 (release
+1.1, commit ef1dd12). Tree
 cells count every buffer and inverter of the tree, the macro branches
 included, and gates count every clock gate. Levels count the buffers,
 inverters and gates between the clock port and a register. The insertion
