@@ -11,7 +11,8 @@ Clock power recovery and release 1.1 (P1 to R9)
 =============================
 
 R7's power run was repeated with the toggles of every net kept, and
-``make clock-power`` split its clock part by tree level. The totals equal
+``make clock-power`` split its clock part by tree level
+(``clock_power_r7.rst``, beside ``clock_power.rst`` of R9). The totals equal
 R7's report (14.684, 7.664 and 1.171 mW). In the scanning run the clock tree
 and the gates took 9.29 of 14.68 mW, and 10.44 mW with the internal power of
 the register clock pins, which the power report counts with the registers.
