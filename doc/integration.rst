@@ -12,8 +12,8 @@ berm-sec Integration
 -------------------
 
 berm-sec is delivered as one hard block, ``berm_sec``, for IHP SG13G2. It holds
-seven SRAM macros and, in run R7, 38,939 standard cells from synthesis, which
-grow to 49,542 placed cells besides fill and decap. The block runs on a single
+seven SRAM macros and, in run R9, 37,669 standard cells from synthesis, which
+grow to 47,586 placed cells besides fill and decap. The block runs on a single
 supply and on two asynchronous clocks, ``clk_comp`` at 120 MHz and ``clk_fab``
 at 50 MHz. Its function and ports are given in *berm-sec Specification* and
 *berm-sec Interface*. ``make handoff`` writes the views below into
@@ -37,17 +37,17 @@ The same target checks the abstract against the DEF and the netlist
 (``check_lef.py``) and the Liberty views against the netlist and each other
 (``check_lib.py``).
 
-The outline of the routed block is given below. The figures are from run R7,
+The outline of the routed block is given below. The figures are from run R9,
 and the origin is the lower left corner of the die.
 
 =============================== ========================================== =====
 Item                            Value                                      Run
 =============================== ========================================== =====
-Die                             2,345.76 x 1,477.98 um (3,466,986 um2)     R7
-Core                            2,325.60 x 1,455.30 um at (10.08, 11.34)   R7
-LEF class, origin               ``BLOCK``, (0, 0)                          R7
-Signal pins                     274 on Metal2 and Metal3                   R7
-Supply pins                     ``VDD`` and ``VSS`` on TopMetal1           R7
+Die                             2,345.76 x 1,477.98 um (3,466,986 um2)     R9
+Core                            2,325.60 x 1,455.30 um at (10.08, 11.34)   R9
+LEF class, origin               ``BLOCK``, (0, 0)                          R9
+Signal pins                     274 on Metal2 and Metal3                   R9
+Supply pins                     ``VDD`` and ``VSS`` on TopMetal1           R9
 =============================== ========================================== =====
 
 1.1 Pin map
@@ -56,7 +56,7 @@ Supply pins                     ``VDD`` and ``VSS`` on TopMetal1           R7
 Each signal pin is a 0.20 x 0.72 um rectangle at the die edge, on Metal2 on
 the north and south edges and on Metal3 on the west and east edges. The LEF
 carries the antenna data of every pin except ``ahb_htrans[0]``, which connects
-to nothing inside. The pins of run R7 are counted by edge below.
+to nothing inside. The pins of run R9 are counted by edge below.
 
 ======= ======= ====== =================================================================
 Edge    Layer   Pins   Interfaces
@@ -79,40 +79,40 @@ Port                 Dir   Edge  Layer    Span (um)
 ``sns_tag[3:0]``     in    west  Metal3   614.46 to 616.98
 ``sns_ready``        out   west  Metal3   617.82
 ``sns_data[31:0]``   in    west  Metal3   618.66 to 644.70
-``srv_data[31:0]``   out   east  Metal3   333.90 to 388.50
-``srv_valid``        out   east  Metal3   358.26
-``srv_tag[3:0]``     out   east  Metal3   379.26 to 401.10
-``ff_valid``         out   east  Metal3   1,101.66
-``ff_data[47:0]``    out   east  Metal3   1,173.06 to 1,215.06
-``ahb_htrans[1:0]``  in    south Metal2   834.72 to 1,339.68
-``ahb_hrdata[31:0]`` out   south Metal2   1,179.36 to 1,322.40
-``ahb_haddr[15:0]``  in    south Metal2   1,303.20 to 1,347.36
-``ahb_hwrite``       in    south Metal2   1,308.00
-``ahb_hwdata[31:0]`` in    south Metal2   1,314.72 to 1,389.60
-``ahb_hsize[2:0]``   in    south Metal2   1,315.68 to 1,319.52
-``ahb_hready``       in    south Metal2   1,336.80
-``ahb_hsel``         in    south Metal2   1,340.64
-``clk_fab``          in    south Metal2   1,346.40
-``rst_fab_n``        in    south Metal2   1,350.24
-``ahb_hresp``        out   south Metal2   1,356.00
-``ahb_hreadyout``    out   south Metal2   1,361.76
-``met_ready``        in    south Metal2   1,476.96
-``met_valid``        out   south Metal2   1,477.92
-``met_data[31:0]``   out   south Metal2   1,478.88 to 1,510.56
-``met_tag[1:0]``     out   south Metal2   1,487.52 to 1,488.48
+``srv_data[31:0]``   out   east  Metal3   243.18 to 711.90
+``srv_tag[3:0]``     out   east  Metal3   268.38 to 279.30
+``srv_valid``        out   east  Metal3   290.22
+``ff_valid``         out   east  Metal3   1,061.34
+``ff_data[47:0]``    out   east  Metal3   1,177.26 to 1,216.74
+``ahb_htrans[1:0]``  in    south Metal2   834.72 to 1,291.68
+``ahb_hrdata[31:0]`` out   south Metal2   986.40 to 1,278.24
+``ahb_hwrite``       in    south Metal2   1,261.92
+``ahb_haddr[15:0]``  in    south Metal2   1,262.88 to 1,288.80
+``ahb_hsize[2:0]``   in    south Metal2   1,268.64 to 1,276.32
+``ahb_hwdata[31:0]`` in    south Metal2   1,284.96 to 1,326.24
+``ahb_hready``       in    south Metal2   1,289.76
+``ahb_hsel``         in    south Metal2   1,293.60
+``ahb_hreadyout``    out   south Metal2   1,294.56
+``ahb_hresp``        out   south Metal2   1,303.20
+``clk_fab``          in    south Metal2   1,318.56
+``rst_fab_n``        in    south Metal2   1,319.52
+``met_data[31:0]``   out   south Metal2   1,476.96 to 1,510.56
+``met_ready``        in    south Metal2   1,480.80
+``met_valid``        out   south Metal2   1,481.76
+``met_tag[1:0]``     out   south Metal2   1,492.32 to 1,493.28
 ``scan_in[7:0]``     in    north Metal2   834.72 to 1,510.56
-``scan_out[7:0]``    out   north Metal2   991.20 to 1,260.00
-``scan_en``          in    north Metal2   1,141.92
-``clk_comp``         in    north Metal2   1,148.64
-``seq_scan_start``   in    north Metal2   1,180.32
-``seq_scan_end``     in    north Metal2   1,201.44
-``rst_comp_n``       in    north Metal2   1,303.20
-``test_mode``        in    north Metal2   1,345.44
+``seq_scan_start``   in    north Metal2   1,056.48
+``scan_en``          in    north Metal2   1,134.24
+``seq_scan_end``     in    north Metal2   1,136.16
+``scan_out[7:0]``    out   north Metal2   1,140.00 to 1,210.08
+``clk_comp``         in    north Metal2   1,246.56
+``test_mode``        in    north Metal2   1,329.12
+``rst_comp_n``       in    north Metal2   1,338.72
 ==================== ===== ===== ======== =====================
 
 The bits of a bus are interleaved with other ports, so a span is not a
 contiguous group. ``ahb_htrans[0]`` is not read by the block and sits at
-834.72 um, apart from ``ahb_htrans[1]``. It is one of five drivers of run R7
+834.72 um, apart from ``ahb_htrans[1]``. It is one of five drivers of run R9
 without a load, with four unused macro outputs, and the extraction gives these
 nets no parasitics.
 
@@ -123,7 +123,7 @@ nets no parasitics.
 The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. Its pins
 are the vertical TopMetal1 straps of the block grid, which run over the full die
 height. The SRAM supplies (``VDD!``, ``VDDARRAY!`` and ``VSS!``) are joined to
-them inside. The straps of run R7 are set as follows.
+them inside. The straps of run R9 are set as follows.
 
 =============================== ==============================================
 Item                            Value
@@ -169,10 +169,14 @@ one cluster beside the root gate on the ungated clock.
 Below the root gate the branch gates ``u_ingress_gate``, ``u_fusion_gate``,
 ``u_error_gate`` and ``u_regs_gate`` and the unit gates ``u_grid_gate``,
 ``u_metrics_gate`` and ``u_ilc_gate`` feed the units, and synthesis adds
-register-level gates below them. The branch and unit gates are held open while
-the compute reset is asserted. ``clk_fab`` (20 ns) enters at the south edge,
-drives a few ungated registers and the fabric gate ``u_fab_gate``, which is
-enabled by ``ahb_hsel``, by a transfer in progress or by the fabric reset.
+register-level gates below them. In release 1.1 synthesis puts the registers of
+an enable behind one gate instead of groups of at most eight, which gives 191
+register-level gates in run R9, and the clock tree builder builds a tree behind
+each gate that feeds more than eight registers. The branch and unit gates are
+held open while the compute reset is asserted. ``clk_fab`` (20 ns) enters at
+the south edge, drives a few ungated registers and the fabric gate
+``u_fab_gate``, which is enabled by ``ahb_hsel``, by a transfer in progress or
+by the fabric reset.
 
 Each SRAM is clocked off the tree by an early branch. A buffer on the root gate
 output (``macro_clock_feed_buffer``) drives one copy of the macro's unit or
@@ -189,27 +193,28 @@ registers with the 5% derates, from the measurement script at the slow corner.
 ========================================== ================ ======= ======= =====
 Figure (ns)                                slow             typ     fast    Run
 ========================================== ================ ======= ======= =====
-``clk_comp`` max clock tree path, Liberty  2.840            1.772   1.179   R7
-``clk_comp`` min clock tree path, Liberty  1.494            0.953   0.635   R7
-``clk_fab`` max clock tree path, Liberty   0.975            0.615   0.415   R7
-``clk_fab`` min clock tree path, Liberty   0.931            0.587   0.394   R7
-``clk_comp`` insertion delay, mean         2.846                            R7
-``clk_comp`` insertion delay, range        2.657 to 3.022                   R7
-``clk_fab`` insertion delay, mean          1.056                            R7
-``clk_fab`` insertion delay, range         1.036 to 1.082                   R7
-SRAM clock lead over the capture registers 1.085 to 1.278                   R7
+``clk_comp`` max clock tree path, Liberty  2.728            1.714   1.137   R9
+``clk_comp`` min clock tree path, Liberty  1.511            0.972   0.655   R9
+``clk_fab`` max clock tree path, Liberty   1.062            0.693   0.486   R9
+``clk_fab`` min clock tree path, Liberty   1.036            0.661   0.450   R9
+``clk_comp`` insertion delay, mean         2.757                            R9
+``clk_comp`` insertion delay, range        2.421 to 2.930                   R9
+``clk_fab`` insertion delay, mean          1.163                            R9
+``clk_fab`` insertion delay, range         1.148 to 1.175                   R9
+SRAM clock lead over the capture registers 1.004 to 1.188                   R9
 ========================================== ================ ======= ======= =====
 
 The insertion delays cover 7,107 registers on ``clk_comp`` and 98 on
-``clk_fab``. In run R7 the ``clk_comp`` tree has 1,850 cells in 26 levels, the
-macro branches included, and the ``clk_fab`` tree has 48 cells in 10 levels.
-When the trees were built, before routing, the flow reported a skew of
-167.4 ps on ``clk_comp`` and 31.5 ps on ``clk_fab``.
+``clk_fab``. In run R9 the ``clk_comp`` tree has 1,733 buffers and inverters
+and 202 clock gates in up to 23 levels, the macro branches included, and the
+``clk_fab`` tree has 37 buffers and inverters and 5 clock gates in up to 12
+levels. When the trees were built, before routing, the flow reported a skew of
+178.6 ps on ``clk_comp`` and 14.8 ps on ``clk_fab``.
 
 Leaf clusters hold at most 8 sinks, the fanout limit of the kit, and repeaters
 stand at most 260 um apart. Register clock pins aim at 0.16 ns of slew at the
 slow corner, and the constraints hold every clock net to 0.3 ns. The worst
-register clock slew of run R7 is 108 ps at the typical corner
+register clock slew of run R9 is 96 ps at the typical corner
 (*berm-sec Specification*, section 13).
 
 
@@ -249,7 +254,7 @@ In the constraints the reset ports are bounded by one compute period
 5 Test
 ------
 
-In run R7 the block holds 7,205 scan flops in eight chains, stitched after
+In run R9 the block holds 7,205 scan flops in eight chains, stitched after
 placement. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]`` within one
 clock domain, and no chain ends on the first stage of a synchronizer.
 ``test_mode`` is 1 for the whole test session and ``scan_en`` is 1 while
@@ -257,7 +262,7 @@ shifting, and both are 0 in operation. ``scan_out`` follows the last flop of
 its chain in both modes, so it toggles in operation.
 
 The chains are listed below with the lengths traced on the routed netlist of
-run R7, where the shift simulation passed every chain. No chain inverts its
+run R9, where the shift simulation passed every chain. No chain inverts its
 data.
 
 ======= ========== ========
@@ -278,7 +283,7 @@ A shift is run as follows.
 1. ``test_mode`` is set to 1 and held for the whole session. ``rst_comp_n``
    and ``rst_fab_n`` are held high while the chains shift.
 2. ``scan_en`` is set to 1. It opens every clock gate through its test enable
-   (all 1,504 gates of the R7 netlist), selects the scan input of the scan
+   (all 207 gates of the R9 netlist), selects the scan input of the scan
    flops and forces the macro enables low, so shifting cannot write an SRAM.
 3. Both clocks run at 40 ns (25 MHz), as in the shift constraints. Their phase
    is free because no chain crosses between them. The longest chain needs
@@ -315,17 +320,17 @@ below, as reported by ``check_lib.py``.
 View       ``clk_comp`` min    ``clk_fab`` min    Late clock to output, least,       Run
            period (ns)         period (ns)        median, greatest (ns)
 ========== =================== ================== ================================== =====
-slow       7.841               5.209              3.076, 5.472, 6.530                R7
-typ        4.935               3.297              1.979, 3.528, 4.230                R7
-fast       3.312               2.235              1.315, 2.341, 3.019                R7
+slow       7.396               3.866              3.173, 5.464, 6.449                R9
+typ        4.668               2.536              2.045, 3.545, 4.128                R9
+fast       3.148               1.780              1.365, 2.355, 2.733                R9
 ========== =================== ================== ================================== =====
 
 The SDC of each mode is self-contained and written on the routed block at the
 slow corner. Each port budget is taken from a register clock pin near the
 mean clock arrival (``-reference_pin``), so the budgets start from the clock
 as it reaches the port registers and the insertion delay is not charged to
-the top. In run R7 the port registers of ``clk_comp`` arrive within 0.180 ns
-of their mean at the slow corner, and those of ``clk_fab`` within 0.025 ns.
+the top. In run R9 the port registers of ``clk_comp`` arrive within 0.321 ns
+of their mean at the slow corner, and those of ``clk_fab`` within 0.014 ns.
 The block is closed with a ``sg13g2_buf_4`` driver on the inputs and 10 fF on
 the outputs. The budgets are given below as the time that the top uses outside
 the block. The minimum delays are 0 ns at all ports.
@@ -351,19 +356,23 @@ As a design rule, the port paths are closed with at least 30 ps of hold
 margin at all corners and in both modes, against the 0 ns minimum delays.
 The top can use this margin for the skew between its clock and the block's
 port registers. The last hold repair runs after detailed routing, on the
-extracted wires, with a margin of 0.06 ns, and run R7 holds 341 hold buffers.
-Every hold path of run R7 meets the rule.
+extracted wires, with a margin of 0.06 ns, and run R9 holds 337 hold buffers.
+Every hold path of run R9 meets the rule.
 
-The worst slacks of run R7 at sign-off are given below, in ns.
+The worst slacks of run R9 at sign-off are given below, in ns.
 
 ====== =========== ======= ======= ======= =====
 Mode   Check       slow    typ     fast    Run
 ====== =========== ======= ======= ======= =====
-func   setup       +0.493  +1.947  +2.522  R7
-func   hold        +0.319  +0.186  +0.089  R7
-shift  setup       +3.772  +5.626  +6.639  R7
-shift  hold        +0.319  +0.186  +0.089  R7
+func   setup       +0.938  +2.166  +2.635  R9
+func   hold        +0.327  +0.186  +0.075  R9
+shift  setup       +2.904  +5.005  +6.190  R9
+shift  hold        +0.327  +0.186  +0.075  R9
 ====== =========== ======= ======= ======= =====
+
+In shift mode the setup figures of run R9 are set by the recovery checks from
+``rst_comp_n`` to the register resets. The setup checks proper give +4.131,
++5.803 and +6.748 ns.
 
 
 7 Macros
@@ -386,7 +395,7 @@ Instance                         Master                             Size (um)
 
 The BIST port of the macros is not used, and the wrappers tie its pins off as
 below. The tie cells are shared, and each serves up to four macro pins along
-one pin edge or up to eight cell pins. Run R7 holds 1,504 tie cells.
+one pin edge or up to eight cell pins. Run R9 holds 1,476 tie cells.
 
 ================ ==================== ====================================================
 Pin              Tied to              Effect
@@ -406,7 +415,7 @@ read over the bus through their memory windows, and ``u_hist_x`` and
 8 Power figures
 ---------------
 
-Power was found by gate-level simulation of the final netlist of run R7 on the
+Power was found by gate-level simulation of the final netlist of run R9 on the
 testbench's workload, stepping and idle runs, at the typical corner with the
 typical extraction. The simulation is zero-delay, so glitch power is left out.
 Scanning means the exposure scan of the workload run, not scan test.
@@ -416,21 +425,21 @@ the ratios, as the specification sets them.
 =========== ================== ============== ===================== =====
 Mode        Cells (mW)         SRAMs (mW)     Cells over scanning   Run
 =========== ================== ============== ===================== =====
-scanning    14.684             3.681          100%                  R7
-stepping    7.664              2.214          52.2% (limit 70%)     R7
-idle        1.171              0.002          8.0% (limit 15%)      R7
+scanning    8.550              3.681          100%                  R9
+stepping    5.629              2.214          65.8% (limit 70%)     R9
+idle        1.070              0.002          12.5% (limit 15%)     R9
 =========== ================== ============== ===================== =====
 
-In the same run 7,181 of 7,205 flops (99.7%) sit behind a clock gate. The
-buffers and inverters of the clock tree take 6.647 mW of the scanning figure
-and the clock gates 2.642 mW, each with the switching power of the nets it
+In the same run 7,165 of 7,205 flops (99.4%) sit behind a clock gate. The
+buffers and inverters of the clock tree take 2.924 mW of the scanning figure
+and the clock gates 0.390 mW, each with the switching power of the nets it
 drives. Shift power was not measured.
 
 
 9 Known limits and open items
 -----------------------------
 
-The following limits apply to the views and figures of run R7.
+The following limits apply to the views and figures of run R9.
 
 * The timing models leave out exceptions with ``-through`` or ``-to``, so the
   crossings are timed pessimistically (section 6). There is no Liberty view
@@ -439,13 +448,13 @@ The following limits apply to the views and figures of run R7.
   SPEF with this netlist gives warnings for those instances.
   ``berm_sec_pg.v`` holds all cells, the diodes included.
 * The static IR drop is analysed with the grid fed at every TopMetal1 strap
-  (R7: 0.09% on VDD and 0.17% on VSS against 3%). The real feed comes from
+  (R9: 0.06% on VDD and 0.13% on VSS against 3%). The real feed comes from
   the chip's TopMetal2 straps and must be checked at the top, where the
   block's share of the limit is set.
 * The DRC reads the SRAMs as black boxes and does not check density.
 * Equivalence is proved with ``scan_en`` and ``test_mode`` at 0. Against the
-  RTL, 92 of 23,797 compare points rest on 20,000 random cycles.
-* The synthesized netlist has 38,939 cells against the 32,000 planned in the
+  RTL, 88 of 23,797 compare points rest on 20,000 random cycles.
+* The synthesized netlist has 37,669 cells against the 32,000 planned in the
   specification. A three-lane build (run L3) comes nearer, but its worst
   latency in the limits run is 69 cycles, over the limit of 64, so ``LANES``
   stays at 4.
