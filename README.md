@@ -96,6 +96,9 @@ of the ratios. `runs/clock_power.rst` splits the clock part by tree level.
 - The pins keep their edges and regions, but their places within a region
   follow placement and moved by up to 360 um from release 1.0. The chip must
   take the 1.1 LEF.
+- Synthesis left 13 groups of register-level gates on equal enables apart
+  (31 gates). Merging them would save about 0.03 mW in scanning
+  (`runs/clock_power.rst`, section 5).
 - Mutant 97 survives the testbench (specification, section 14.2). Mutants 14,
   18 and 108 are caught by the power-intent assertions, planted as faults,
   but the sign-off's own mutant check simulates without assertions and still
