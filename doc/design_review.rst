@@ -367,6 +367,6 @@ release run. Each is shown by a run, whose record is
      - The smaller netlist would shrink the outline that the limits and the
        chip plan hold.
      - The core outline of the frozen netlist is kept by a layout setting.
-       Utilization at the start of placement is 51.75%, within 1.5 points
+       Utilization at the start of placement is 51.64%, within 1.5 points
        of the 53% that the floorplan check holds.
      - R9 (goals), ``check-floorplan``

@@ -641,7 +641,8 @@ The die adds a 10.08 um margin at the sides and 11.34 um at the bottom and top.
 Later netlists keep this outline (``CORE_OUTLINE`` in the layout settings),
 so that the LEF outline, the die area and the pin regions stay as planned
 for the chip. A pin's place within its region follows placement. The release
-1.1 netlist has 37,669 cells and starts placement at 51.75%.
+1.1 netlist has 37,669 cells and starts placement at 51.64%, with the ties
+shared.
 
 ================================ ===================
 Item                             Value
