@@ -70,7 +70,8 @@ The release run gave ``SIGNOFF PASS`` with the release bars (32 checks
 passed, two not applicable), and every own check passed. ``make signoff``
 took 20 minutes and ``make handoff`` 14 seconds. ``tb/pending`` is
 empty. The DRC with the kit's extra rules, which the release bars leave out,
-was started once on R9's GDS, and its result is not in yet. The record is
+was run once on R9's GDS and passed with no marker in 240 minutes. The
+record is
 ``runs/r09_clock_power.rst``.
 
 1.3 Known limits

@@ -226,7 +226,12 @@ scan ports into the register file, at +0.075 ns::
 =============
 
 * The DRC with the kit's extra rules is not part of the release bars on a
-  block of this size. It was run on R9's GDS on its own, see the README.
+  block of this size. It was run on R9's GDS on its own, with
+  ``signoff run --only drc`` at two threads, and passed in 240 minutes::
+
+     PASS  drc          3 of 3 items passed, 14407 s
+             note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+             note: density was not checked
 * The register clock pin power is an estimate from Liberty at 0.1 ns of
   slew. It came to 0.967 of the tool's figure on flops whose only toggling
   pin is the clock.

@@ -45,7 +45,7 @@ side, is `runs/r09_clock_power.rst`, and its main figures are in
 | Stepping over scanning power               | < 70%                    | 65.8% (final netlist, extracted)         | R9  |
 | Flops behind clock gates                   | >= 92%                   | 99.4% (7,165 of 7,205)                   | R9  |
 | Cells                                      | about 32,000             | 37,669 after synthesis at four lanes     | R9  |
-| DRC, kit deck                              | no marker                | 0 (extra rules: see below)               | R9  |
+| DRC, kit deck                              | no marker                | 0, extra rules included (own run)        | R9  |
 | LVS                                        | clean                    | pass                                     | R9  |
 | Coverage, lines and branches               | >= 90%                   | 98.4%, 97.5%                             | R9  |
 | Mutants caught, all and control            | 26 of 30, 14 of 20       | 28 of 30, 18 of 20                       | R9  |
@@ -70,8 +70,8 @@ two not applicable), and every own check passed: the scan shift through all
 eight chains, the four-state run on the final netlist, power, clock power,
 measurement and triage. With the release bars the DRC leaves out the kit's
 extra rules on a block of over 10,000 cells. They were run once on R9's GDS,
-in a DRC run of its own (`signoff run --only drc`, two threads), whose
-result is not in yet and is listed as open.
+in a DRC run of its own (`signoff run --only drc`, two threads), which
+passed with no marker in 240 minutes.
 
 The power figures come from gate-level simulation of R9's final netlist on
 the testbench's idle, stepping and workload runs, with the fusion matrix
@@ -169,8 +169,8 @@ from an empty build folder. The layout is repeated exactly only at the same
 `PNR_CORES`. The DRC with the kit's extra rules is not part of
 `make signoff`. It is run once on a release's GDS with
 `signoff run signoff/berm_sec.toml -j 2 --only drc --out build/signoff/berm_sec.drc_extra`,
-whose run on R9's GDS had not ended when this was written (R7's took 130
-minutes).
+which took 240 minutes on R9's GDS. It ran the kit's extra rules as one
+deck on one core, where R7's run had split them and took 130 minutes.
 
 ## Documents
 
