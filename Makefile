@@ -56,6 +56,7 @@ include tools/synth.mk
 -include scripts/signoff.mk
 -include scripts/triage/triage.mk
 -include scripts/handoff/handoff.mk
+-include eco/eco.mk
 
 .PHONY: all early check-placed ci clean
 
@@ -81,6 +82,7 @@ clean::
 # ---------------------------------------------------------------------------
 
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
+CI_ECO_CHECKS     ?= design,bench
 
 ci:
 	python3 -m pytest -q -p no:cacheprovider model scripts/triage/test_triage.py scripts/power/test_power.py scripts/power/test_clock_power.py
@@ -92,3 +94,6 @@ ci:
 	$(MAKE) --no-print-directory equiv-place
 	$(MAKE) --no-print-directory scan-shift scan-shift-bad xcheck xcheck-bad
 	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory eco-sources
+	signoff run signoff/$(DESIGN_TOP)_eco.toml -j $(THREADS) --only $(CI_ECO_CHECKS) \
+	    --out $(BUILD)/signoff/$(DESIGN_TOP)_eco.ci

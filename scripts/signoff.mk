@@ -11,8 +11,14 @@ ROUTED_DB         ?= $(ROUTED_RESULTS)/6_final.odb
 ROUTED_CHECKS_DIR ?= $(BUILD)/checks-routed
 ROUTED_POWER_DIR  ?= $(BUILD)/power-routed
 
-SIGNOFF_DIR       ?= $(BUILD)/signoff/$(DESIGN_TOP)
-SIGNOFF_FAILED     = $(BUILD)/signoff/$(DESIGN_TOP).failed
+# One level of the sign-off: its configuration, its layout target, and
+# whether it owns the hand-off views
+SIGNOFF_NAME      ?= $(DESIGN_TOP)
+SIGNOFF_LAYOUT    ?= layout
+SIGNOFF_HANDOFF   ?= 1
+
+SIGNOFF_DIR       ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
+SIGNOFF_FAILED     = $(BUILD)/signoff/$(SIGNOFF_NAME).failed
 
 # The sign-off run extracts every corner itself into parasitics/. Power and
 # the measurements read those files rather than the flow's 6_final.spef, so
@@ -31,13 +37,31 @@ include tools/measure.mk
 # exits 1 on FAIL and 2 on ERROR, and 0 on OPEN.
 signoff_step = $(2) || echo "$(1) (exit $$?)" >> $(SIGNOFF_FAILED)
 
-.PHONY: signoff signoff-record measure measure-bad
+.PHONY: signoff signoff-level signoff-record signoff-record-level measure measure-bad
+
+# The frozen release 1.1 and its ECO, release 1.2, are signed off one after
+# the other, each with its own configuration, folders and own checks. Both
+# always run. The hand-off views are the ECO's.
+SIGNOFF_ECO_LEVEL = SIGNOFF_NAME=$(DESIGN_TOP)_eco SIGNOFF_LAYOUT=eco-layout SIGNOFF_HANDOFF=1 \
+                    ROUTED_RESULTS=$(ECO_RESULTS) ROUTED_CHECKS_DIR=$(BUILD)/checks-eco \
+                    ROUTED_POWER_DIR=$(BUILD)/power-eco MEASURE_DIR=$(BUILD)/measure-eco \
+                    TRIAGE_DIR=$(BUILD)/triage-eco POWER_BENCH='$(ECO_BENCH_FILES)'
+
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-level SIGNOFF_HANDOFF=0 || status=1; \
+	$(MAKE) --no-print-directory signoff-level $(SIGNOFF_ECO_LEVEL) || status=1; \
+	exit $$status
+
+signoff-record:
+	$(MAKE) --no-print-directory signoff-record-level
+	$(MAKE) --no-print-directory signoff-record-level $(SIGNOFF_ECO_LEVEL)
 
 # The hand-off views are compared with the committed ones during sign-off,
 # and their timing models read the sign-off parasitics. The parasitics are
 # therefore extracted by a run of their own first, which the whole run
 # repeats exactly.
-SIGNOFF_PARASITICS = $(BUILD)/signoff/$(DESIGN_TOP).parasitics
+SIGNOFF_PARASITICS = $(BUILD)/signoff/$(SIGNOFF_NAME).parasitics
 
 # The whole run applies the release bars, under which any open item fails,
 # and compares its main figures with runs/signoff.csv. After a change that
@@ -45,29 +69,32 @@ SIGNOFF_PARASITICS = $(BUILD)/signoff/$(DESIGN_TOP).parasitics
 # them, and it is committed with the layout that gave them.
 SIGNOFF_RECORD_CHECKS ?= bench,size,placement,routing,slack,exceptions,constrained,power
 
-signoff-record: layout
-	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --record --only $(SIGNOFF_RECORD_CHECKS) \
-	    --out $(BUILD)/signoff/$(DESIGN_TOP).record
+signoff-record-level: $(SIGNOFF_LAYOUT)
+	signoff run signoff/$(SIGNOFF_NAME).toml -j $(THREADS) --record --only $(SIGNOFF_RECORD_CHECKS) \
+	    --out $(BUILD)/signoff/$(SIGNOFF_NAME).record
 
-signoff: layout
+signoff-level: $(SIGNOFF_LAYOUT)
 	mkdir -p $(BUILD)/signoff
 	rm -f $(SIGNOFF_FAILED)
-	$(call signoff_step,parasitics,signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --only parasitics \
+	$(call signoff_step,parasitics,signoff run signoff/$(SIGNOFF_NAME).toml -j $(THREADS) --only parasitics \
 	    --out $(SIGNOFF_PARASITICS))
-	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff \
-	    HANDOFF_SPEF_DIR=$(SIGNOFF_PARASITICS)/parasitics)
-	$(call signoff_step,sign-off,signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --release \
+	$(if $(filter 1,$(SIGNOFF_HANDOFF)),$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff \
+	    HANDOFF_RESULTS=$(ROUTED_RESULTS) HANDOFF_SPEF_DIR=$(SIGNOFF_PARASITICS)/parasitics))
+	$(call signoff_step,sign-off,signoff run signoff/$(SIGNOFF_NAME).toml -j $(THREADS) --release \
 	    --out $(SIGNOFF_DIR))
 	$(call signoff_step,scan-shift,$(MAKE) --no-print-directory scan-shift \
 	    CHECKS_NETLIST=$(ROUTED_NETLIST) CHECKS_DIR=$(ROUTED_CHECKS_DIR))
 	$(call signoff_step,xcheck-placed,$(MAKE) --no-print-directory xcheck-placed \
 	    CHECKS_NETLIST=$(ROUTED_NETLIST) CHECKS_DIR=$(ROUTED_CHECKS_DIR))
 	$(call signoff_step,power,$(MAKE) --no-print-directory power \
-	    NETLIST=$(ROUTED_NETLIST) POWER_DEF= POWER_SPEF=$(SIGNOFF_SPEF_TYP) POWER_DIR=$(ROUTED_POWER_DIR))
+	    NETLIST=$(ROUTED_NETLIST) POWER_DEF= POWER_SPEF=$(SIGNOFF_SPEF_TYP) POWER_DIR=$(ROUTED_POWER_DIR) \
+	    POWER_BENCH='$(POWER_BENCH)')
 	$(call signoff_step,clock-power,$(MAKE) --no-print-directory clock-power \
 	    POWER_SPEF=$(SIGNOFF_SPEF_TYP) POWER_DIR=$(ROUTED_POWER_DIR))
-	$(call signoff_step,measure,$(MAKE) --no-print-directory measure)
-	$(call signoff_step,triage,$(MAKE) --no-print-directory triage)
+	$(call signoff_step,measure,$(MAKE) --no-print-directory measure MEASURE_DIR=$(MEASURE_DIR))
+	$(call signoff_step,triage,$(MAKE) --no-print-directory triage TRIAGE_DIR=$(TRIAGE_DIR) \
+	    TRIAGE_DB=$(ROUTED_DB) TRIAGE_SPEF_SLOW=$(SIGNOFF_SPEF_SLOW) \
+	    TRIAGE_SPEF_FAST=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef)
 	@if [ -s $(SIGNOFF_FAILED) ]; then \
 	  echo "Failed:"; sed 's/^/    /' $(SIGNOFF_FAILED); exit 1; \
 	fi
@@ -127,4 +154,5 @@ measure-bad:
 	fi
 
 clean::
-	rm -rf $(SIGNOFF_DIR) $(SIGNOFF_PARASITICS) $(BUILD)/signoff/$(DESIGN_TOP).record $(SIGNOFF_FAILED) $(ROUTED_CHECKS_DIR) $(ROUTED_POWER_DIR) $(MEASURE_DIR)
+	rm -rf $(BUILD)/signoff $(ROUTED_CHECKS_DIR) $(ROUTED_POWER_DIR) $(MEASURE_DIR) \
+	    $(BUILD)/checks-eco $(BUILD)/power-eco $(BUILD)/measure-eco

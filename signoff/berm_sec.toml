@@ -145,18 +145,5 @@ fails = "bench"
 patch = "tests/faults/mutant108_lane_zero.patch"
 fails = "bench"
 
-# ---------------------------------------------------------------------------
-# Hand-off views, built by make handoff
-# ---------------------------------------------------------------------------
-
-[[rebuilt]]
-committed = "views/berm_sec.lef"
-built     = "build/handoff/berm_sec.lef"
-
-[[rebuilt]]
-committed = "views/berm_sec_*.lib"
-built     = "build/handoff/berm_sec_*.lib"
-
-[[rebuilt]]
-committed = "views/berm_sec_*.sdc"
-built     = "build/handoff/berm_sec_*.sdc"
+# The hand-off views are those of the release 1.2 ECO, so they are compared
+# by signoff/berm_sec_eco.toml
