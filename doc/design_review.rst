@@ -370,3 +370,106 @@ release run. Each is shown by a run, whose record is
        Utilization at the start of placement is 51.64%, within 1.5 points
        of the 53% that the floorplan check holds.
      - R9 (goals), ``check-floorplan``
+
+
+5 Review of release 1.2
+-----------------------
+
+The change of release 1.2 and its ECO plan (specification, sections 2.2 and
+15, and the interface sections 4, 6.2 and 7) were reviewed before the patch
+was applied to the layout, against the requirements, the patched RTL and the
+routed 1.1 layout. The findings are listed below with the run or check that
+covers each. The ECO runs are recorded in ``runs/r10_eco_saturation.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - ER1
+     - high
+     - The AHB slave maps register indices 0 to 10 and 16 to 22 only, so a
+       read or write of 0x05C (index 23) ends with ERROR, and
+       ``CNT_ERR_SAT`` can be neither read nor cleared. The 1.1 testbench
+       expects that ERROR.
+     - The RTL patch maps index 23 in ``berm_ahb_slave.sv``, and the
+       testbench patch reads and clears the counter in place of expecting
+       the ERROR.
+     - ahb, errors, reset_comp and reset_fab runs of the patched bench
+   * - ER2
+     - high
+     - Synthesis of the patched RTL reshapes every unit (4,962 register and
+       gate-enable cones differ in structure) and numbers its gates anew,
+       so ``u_regs.clockgate$_21`` of 1.1 gates ``state[1:0]`` but gates
+       counter 7 in the new netlist. An ECO that matches cells by name
+       moves start registers to another gate.
+     - The router's functional ECO compares the signals at register,
+       macro and port inputs and keeps every start cell whose signal still
+       serves. The target netlist gives each gate the name of the start
+       gate of its registers, a new gate a name of its own, and every
+       numbered gate a name that no start cell holds. 86 inputs take
+       another signal, all in the changed cones.
+     - E2 (frozen, equiv, rtl)
+   * - ER3
+     - high
+     - The rows of R9 are full (fill included), so new cells find no free
+       site while every start cell is locked, and the cones that change
+       remove start cells, which the frozen placement check counts.
+     - Fill is removed and placed again around the new cells, and the
+       frozen check does not count fill. The 204 removed cells (the old
+       read-mux and event cones of ``u_regs`` and five repair cells on
+       them) are listed under the frozen exceptions with the reason.
+     - E2 (frozen placement, 0 start cells moved)
+   * - ER4
+     - medium
+     - The new gate brings a tree of three cells like counter 6's (one
+       ``inv_1`` and two ``inv_2``), and two start leaf nets gain a sink,
+       which "the sinks of the new registers" alone does not cover.
+     - The clock-tree exceptions name the 17 registers, the new gate and
+       its three tree cells.
+     - E2 (frozen clock tree)
+   * - ER5
+     - medium
+     - Splicing each new register behind the nearest start register puts
+       all 16 counter bits into chains 3 and 4 (1,031 against 1,015), and a
+       splice behind a chain's last register would move its tail.
+     - Each new register joins the shortest chain of its clock, behind the
+       nearest register of that chain that is not its tail. The chains
+       become 1,018 (five) and 1,017 (two) on ``clk_comp`` and 98 on
+       ``clk_fab``.
+     - E2 (``scan-shift`` on the ECO netlist)
+   * - ER6
+     - medium
+     - ``scan_en`` itself drives two buffers, so 17 more test-enable pins
+       on that net break the fan-out limit of 8.
+     - The new test enables join buffered leaf nets of ``scan_en`` near the
+       new cells, and the ECO repairs every net that it loaded past the
+       fan-out limit (30 nets before repair).
+     - E2 (electrical)
+   * - ER7
+     - medium
+     - The basis of the cells-added goal (about 240 gates) matches neither
+       an insert-only patch (about 100 cells) nor an import of whole cones
+       (the ``read_hold[15:0]`` mux alone is about 380 cells).
+     - The goal stays as set before the first run. E2 adds 373 cells:
+       296 from the patched netlist with the tree, 56 fan-out buffers and
+       18 hold buffers.
+     - E2 (goals)
+   * - ER8
+     - low
+     - ``error_clipped`` is clocked from the leaf of ``error_valid``, about
+       260 um from that leaf's buffer, while the flag is placed beside its
+       fan-in in the error datapath.
+     - No fix. The leaf meets the slew limit at every corner in E2.
+     - E2 (electrical)
+   * - ER9
+     - low
+     - The plan left out the counts that change with the ECO (191 inferred
+       gates, 7,205 flops, 207 gates and the chain table).
+     - The specification, integration notes and release notes give the
+       1.2 counts.
+     - review of the documents

@@ -116,6 +116,16 @@ contiguous group. ``ahb_htrans[0]`` is not read by the block and sits at
 without a load, with four unused macro outputs, and the extraction gives these
 nets no parasitics.
 
+The pin places of release 1.1 are the block's from then on. Release 1.1 moved
+pins by up to 360 um within their regions against release 1.0, and the chip
+plans with the 1.1 LEF. Release 1.2 is an ECO on the 1.1 database and keeps
+every pin shape, place and order, which its sign-off checks against the 1.1
+layout. A later full re-implementation keeps them as well. Its pin step reads
+each port's layer and place from the 1.1 LEF (``views/berm_sec.lef`` of commit
+ef1dd12) and places the pins there, fixed, in place of the region-based
+placement of ``flow/pins.tcl``, and its sign-off compares the pins and pin
+order with that LEF.
+
 
 2 Power
 -------

@@ -141,7 +141,7 @@ reserved bits read 0. The register map is given below.
 ======== ==================== ====== ========= ================================================
 Offset   Name                 Access Reset     Fields
 ======== ==================== ====== ========= ================================================
-0x000    ``ID``               RO     see field [31:16] 0xBE5C, [15:8] 0x01, [7:0] ``LANES``
+0x000    ``ID``               RO     see field [31:16] 0xBE5C, [15:8] 0x02, [7:0] ``LANES``
 0x004    ``CTRL``             RW     0         [0] ``LEARN_EN``
 0x008    ``IDLE_HOLDOFF``     RW     256       [15:0] cycles, writes below 16 store 16
 0x00C    ``BIN_CFG``          RW     0         [2:0] ``F_LOG``, writes above 4 store 4,
@@ -161,12 +161,21 @@ Offset   Name                 Access Reset     Fields
 0x050    ``CNT_END_IGNORED``  CNT    0         [15:0] end strobes outside a window
 0x054    ``CNT_BIN_DROP``     CNT    0         [15:0] metrics bins dropped
 0x058    ``CNT_OVERRUN``      CNT    0         [15:0] scans that complete a bin past 511
+0x05C    ``CNT_ERR_SAT``      CNT    0         [15:0] frames with a saturated error
 ======== ==================== ====== ========= ================================================
 
 A CNT register reads its count and is cleared by any write. Counters saturate
-at 0xFFFF. ``ID`` reads 0xBE5C0104 at ``LANES = 4``. ``STATUS[2]`` reads 1 in
+at 0xFFFF. ``ID`` reads 0xBE5C0204 at ``LANES = 4``. ``ID[15:8]`` is the
+release of the register map, 0x01 up to release 1.1 and 0x02 from release 1.2,
+which added ``CNT_ERR_SAT``. ``STATUS[2]`` reads 1 in
 every access, because a pending access is itself a wake term. ``STATUS[0]`` is
 the ingress window state, which changes when taken strobes act.
+
+``CNT_ERR_SAT`` counts each frame whose error saturated in x, y or rz once,
+in the cycle after the frame's count in ``CNT_FRAME`` (specification, section
+2.2). It follows the clear, read and saturation rules of the other counters in
+section 6.2, so a clear in the cycle of a saturated frame leaves 1, and a read
+in that cycle returns the count before or after it.
 
 Configuration outputs are register levels. The units take them as follows.
 
@@ -305,7 +314,10 @@ Port or state       Behaviour
 ``met_valid``
 strobes             ignored in reset, a strobe input high at release counts as one
                     rising edge
-registers           reset values, counters 0, ``ILC_PAGE`` 0
+registers           reset values, counters 0, ``ILC_PAGE`` 0, a frame whose
+                    errors are formed before the reset ends is not counted in
+                    ``CNT_ERR_SAT``, and the first frame whose errors are formed
+                    after it is counted there if one of them saturates
 macros              contents kept, except a word written in the cycle of the
                     assertion
 position            zero, so a window frame straight after reset is corrected
@@ -320,13 +332,16 @@ The compute-ready flag is set on the first ``clk_comp`` edge after release and
 crosses through four ``clk_fab`` flops, the last two reset only by
 ``rst_fab_n``. Transfers end with ERROR until it arrives, which takes about
 three ``clk_comp`` and five ``clk_fab`` cycles (125 ns) after ``rst_comp_n``
-rises.
+rises. A read of ``CNT_ERR_SAT`` in the first cycle after release therefore
+ends with ERROR like any other access, and the first read that completes
+returns the number of saturated frames since release, 0 if there were none.
 
 7.2 Fabric reset
 ~~~~~~~~~~~~~~~~
 
 The fabric reset leaves the compute domain running, so frames, bins, the
-configuration and the counters are unaffected. Its effect is given below.
+configuration and the counters, ``CNT_ERR_SAT`` among them, are unaffected and
+go on counting. Its effect is given below.
 
 =================== ===================================================================
 Port or state       Behaviour
@@ -341,3 +356,8 @@ access in flight    dropped by the compute side if not yet performed, otherwise
                     performed once, the next request waits for the acknowledge to
                     fall
 =================== ===================================================================
+
+A read of ``CNT_ERR_SAT`` held from the first cycle after ``rst_fab_n`` rises
+ends with ERROR, as above. The next read returns the count, which includes
+the saturated frames of the reset time. A clearing write caught by the reset
+may or may not have been performed, as for any access in flight.

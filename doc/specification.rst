@@ -136,6 +136,16 @@ rz     5       11
 The sum ``r + 2`` needs 33 bits at ``r = 2^31 - 1``. The 18-bit error is
 sign-extended to 32 bits on the servo stream.
 
+From release 1.2 a frame in which the error of x, y or rz saturates is counted
+once in ``CNT_ERR_SAT``, however many of the three axes saturate. An axis
+saturates where its 34-bit difference lies outside -2^17 to 2^17 - 1, so an
+exact difference of -2^17 or 2^17 - 1 is not counted. Every frame that reaches
+the error former is judged, inside and outside a scan window, and an aborted
+frame reaches it never. The error former registers a clip flag with the
+errors, and the counter takes it in the cycle in which the errors are valid,
+one cycle after the frame is counted in ``CNT_FRAME``. A saturated error means
+that the loop ran outside its linear range in that frame.
+
 2.3 Grid correction
 ~~~~~~~~~~~~~~~~~~~
 
@@ -579,6 +589,11 @@ reach the ratio.
 The flop estimate is about 7,400. Counting every always-on flop and every
 ungated fabric flop as ungated (about 215), about 97% sit behind a gate.
 
+Release 1.1 and every later release have their own power targets, set
+against release 1.0 (run R7) at the same testbench runs, windows, matrix,
+corner and extraction: scanning at most 12.48 mW (15% below R7's
+14.684 mW), and stepping and idle no higher than R7's 7.664 and 1.171 mW.
+
 The routed netlists of release 1.0 (run R7, commit 4699ed4) and release 1.1
 (run R9, commit ef1dd12) give the standard-cell power below, in mW, from the
 same runs, windows and matrix, at the typical corner with the sign-off's
@@ -902,3 +917,105 @@ Lanes   Run       Cells        Worst latency (cycles)       Decision
 4       R7        38,939       49                           kept
 3       L3        36,101       69 (limits), 63 (arrival)    not taken
 ======= ========= ============ ============================ ===========
+
+
+15 Release 1.2
+--------------
+
+Release 1.2 adds the saturated-error counter ``CNT_ERR_SAT`` (section 2.2)
+and reads 0x02 in ``ID[15:8]``. Ports, every other register and stream,
+latency and throughput are those of release 1.1. The change is made as an
+ECO on the routed database of release 1.1 (run R9, commit ef1dd12), because
+the chip already plans with that block's LEF.
+
+15.1 Logic change
+~~~~~~~~~~~~~~~~~
+
+The RTL change touches four modules, as listed below.
+
+=================== ===========================================================
+Module              Change
+=================== ===========================================================
+``u_error``         register ``error_clipped``, reset to 0, loaded in every
+                    clock of the unit with ``coord_done`` and any axis's clip
+                    flag, so it is high in exactly the cycle of
+                    ``error_valid`` of a saturated frame
+``u_regs``          counter 7 at offset 0x05C with the rules of the other six,
+                    a read-mux entry for it, and 0x02 in ``ID[15:8]``
+``u_regs.u_slave``  register index 23 is mapped, so an access to 0x05C ends
+                    with OKAY
+top                 the clip event joins the events that open the register
+                    file's branch gate, so the gate is open in the event's
+                    cycle
+=================== ===========================================================
+
+The clip flag is a register output, so the branch gate enable keeps its full
+period, as every enable term does (section 8). ``error_clipped`` has no
+enable of its own and sits behind the branch gate of ``u_error`` beside
+``error_valid``. The 16 counter registers share one register-level gate,
+which synthesis infers from the counter's enable. The block then holds 7,222
+flops and 192 inferred gates.
+
+15.2 Frozen design
+~~~~~~~~~~~~~~~~~~
+
+The RTL, layout scripts, testbench and test cases of release 1.1 are not
+edited, so ``make`` rebuilds R9's database exactly at the same thread count.
+The RTL and testbench changes are patches in ``eco/``, which ``make``
+applies to a copy in the build folder, and the locked testbench stays as it
+is.
+
+15.3 ECO steps
+~~~~~~~~~~~~~~
+
+The ECO is a scripted stage on the rebuilt 1.1 routed database, as follows.
+
+1. The patched copy is synthesized with the script and settings of 1.1.
+2. A target netlist is built from that netlist with the 1.1 test and clock
+   structure. Every register is swapped for its scan twin, every register of
+   1.1 takes its scan input of 1.1 by name, ``scan_out`` follows the last
+   register of each chain, and each macro is clocked through its copy of the
+   unit gate. Synthesis numbers its gates anew, so each gate takes the name
+   of the 1.1 gate of its registers, a new gate a name of its own, and every
+   numbered logic gate a name that no 1.1 cell holds.
+3. The router's functional ECO takes the target netlist. It compares the
+   signals at the inputs of registers, macros and ports, keeps every cell
+   whose signal still serves, and brings in the cones that changed, with
+   new cells beside their fan-in.
+4. ``error_clipped`` joins the leaf net that clocks ``error_valid``. The new
+   gate is fed from the leaf net that feeds the gate of counter 6, and gets a
+   tree of the same cells (a driver and two leaves of eight registers, the
+   library's fan-out limit).
+5. Each new register is a scan flop on a buffered leaf of ``scan_en``, and
+   joins the shortest compute chain, behind the nearest register of that
+   chain that is not its tail. The chains stay balanced.
+6. Nets that the new cones load past the fan-out limit are buffered, with
+   every start cell and every untouched net held.
+7. Every start cell is locked, fill is removed, and the new cells are
+   legalized into free sites. Fill is placed again around them.
+8. The changed nets are routed incrementally. Antennas are repaired by the
+   router, hold is repaired on the extracted wires with the margin of 1.1,
+   and the flow's report and GDS steps finish the layout.
+
+15.4 Targets
+~~~~~~~~~~~~
+
+The ECO keeps every limit of release 1.1 and has its own sign-off
+configuration. Its frozen table keeps the ports, pins, pin order, outline and
+placement of the 1.1 database, and the clock tree except for the new
+registers, their gate and its tree. The goals below were set from the plan
+before the first ECO run, and the removed cells of the changed cones are
+listed under the frozen exceptions.
+
+======================= ========== ===========================================
+Figure                  Goal       Basis
+======================= ========== ===========================================
+cells added             400 or     about 240 gates of the new cones, 2 leaf
+                        fewer      buffers, ties and up to 50 hold buffers
+nets rerouted           1,000 or   the nets of the new and changed cones and
+                        fewer      the neighbours that the router moves
+======================= ========== ===========================================
+
+The review of the plan (design review, section 5) found the first basis low
+for an import of whole cones. The run that signed off release 1.2 is given
+in section 15.5.

@@ -50,7 +50,7 @@ the two sizes differs by 0.1%.
 2 Measures and expected savings
 ===============================
 
-Each measure of the work order is given below with the saving that section 1
+Each measure considered is given below with the saving that section 1
 gives for it in the scanning run. The figures were worked out from the tables
 of section 1, which were completed while trial P1 ran, so P1's result was
 known when they were written down. The gate grouping was chosen on the count
@@ -126,7 +126,7 @@ the kit's extra rules ran beside them on two threads.
 5 Before and after
 ==================
 
-The targets of the work order are set against R7 and R9 below. Power is
+The power targets of the specification (section 10) are set against R7 and R9 below. Power is
 measured like R7's, on the same runs, windows and matrix, at the typical
 corner with the sign-off's extraction of each final netlist.
 

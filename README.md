@@ -50,9 +50,9 @@ side, is `runs/r09_clock_power.rst`, and its main figures are in
 | Coverage, lines and branches               | >= 90%                   | 98.4%, 97.5%                             | R9  |
 | Mutants caught, all and control            | 26 of 30, 14 of 20       | 28 of 30, 18 of 20                       | R9  |
 
-The power targets of release 1.1 are those of its work order: scanning at
-least 15% below R7, stepping and idle no higher than R7, at the same runs,
-windows, matrix, corner and extraction.
+The power targets from release 1.1 on are the specification's (section 10):
+scanning at least 15% below R7, stepping and idle no higher than R7, at the
+same runs, windows, matrix, corner and extraction.
 
 ## Exit criteria
 
