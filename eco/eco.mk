@@ -4,7 +4,7 @@
 
 ECO_DIR           = $(BUILD)/eco
 ECO_SRC           = $(ECO_DIR)/src
-ECO_PATCHES       = $(wildcard eco/rtl.patch eco/tb.patch)
+ECO_PATCHES       = eco/rtl.patch eco/tb.patch
 ECO_SOURCES_STAMP = $(ECO_SRC)/patched
 ECO_RTL_FILES     = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 ECO_DESIGN        = $(ECO_DIR)/design.json
@@ -17,7 +17,7 @@ CLOCK_ROOT_GATE  ?= u_clock.u_root_gate.u_cell
 
 include tools/eco.mk
 
-.PHONY: eco-sources eco-layout eco-final eco-bench
+.PHONY: eco-sources eco-layout eco-final eco-bench eco-saturation
 
 # ---------------------------------------------------------------------------
 # Patched copy
@@ -44,6 +44,12 @@ eco-sources: $(ECO_SOURCES_STAMP)
 # The bench of the copy, run as tb/bench.mk runs the frozen one
 eco-bench: $(ECO_SOURCES_STAMP)
 	$(MAKE) --no-print-directory -f $(ECO_SRC)/tb/bench.mk bench BUILD=$(ECO_DIR) PDK_ROOT=$(PDK_ROOT)
+
+# Counters at 0xFFFF take 65,535 frames, past the sign-off's time for a run,
+# so the run is the ECO level's own check
+eco-saturation: $(ECO_SOURCES_STAMP)
+	$(MAKE) --no-print-directory -f $(ECO_SRC)/tb/bench.mk bench BUILD=$(ECO_DIR) PDK_ROOT=$(PDK_ROOT) \
+	    BENCH_TESTS=saturation
 
 # ---------------------------------------------------------------------------
 # Layout

@@ -18,3 +18,22 @@ berm_sec,setup_slack_ns,0.937769
 berm_sec,synth_cells,37669
 berm_sec,timed_endpoints,31566
 berm_sec,wire_length_um,2.95905e+06
+berm_sec_eco,bench_activity_end_ns,173760
+berm_sec_eco,bench_activity_start_ns,92388
+berm_sec_eco,bench_frame_cycles,80
+berm_sec_eco,bench_idle_end_ns,83172
+berm_sec_eco,bench_idle_start_ns,49840
+berm_sec_eco,bench_latency_cycles,47
+berm_sec_eco,cell_area_um2,829428
+berm_sec_eco,core_area_um2,3.38445e+06
+berm_sec_eco,die_area_um2,3.46699e+06
+berm_sec_eco,excepted_endpoints,1982
+berm_sec_eco,exceptions,16
+berm_sec_eco,hold_slack_ns,0.095036
+berm_sec_eco,max_delays_ns,8.333
+berm_sec_eco,period_ns,8.333
+berm_sec_eco,power_mw,6.17573
+berm_sec_eco,setup_slack_ns,0.579973
+berm_sec_eco,synth_cells,37688
+berm_sec_eco,timed_endpoints,31670
+berm_sec_eco,wire_length_um,2.99329e+06

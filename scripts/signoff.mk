@@ -16,6 +16,7 @@ ROUTED_POWER_DIR  ?= $(BUILD)/power-routed
 SIGNOFF_NAME      ?= $(DESIGN_TOP)
 SIGNOFF_LAYOUT    ?= layout
 SIGNOFF_HANDOFF   ?= 1
+SIGNOFF_EXTRA     ?=
 
 SIGNOFF_DIR       ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
 SIGNOFF_FAILED     = $(BUILD)/signoff/$(SIGNOFF_NAME).failed
@@ -45,7 +46,8 @@ signoff_step = $(2) || echo "$(1) (exit $$?)" >> $(SIGNOFF_FAILED)
 SIGNOFF_ECO_LEVEL = SIGNOFF_NAME=$(DESIGN_TOP)_eco SIGNOFF_LAYOUT=eco-layout SIGNOFF_HANDOFF=1 \
                     ROUTED_RESULTS=$(ECO_RESULTS) ROUTED_CHECKS_DIR=$(BUILD)/checks-eco \
                     ROUTED_POWER_DIR=$(BUILD)/power-eco MEASURE_DIR=$(BUILD)/measure-eco \
-                    TRIAGE_DIR=$(BUILD)/triage-eco POWER_BENCH='$(ECO_BENCH_FILES)'
+                    TRIAGE_DIR=$(BUILD)/triage-eco POWER_BENCH='$(ECO_BENCH_FILES)' \
+                    SIGNOFF_EXTRA=eco-saturation
 
 signoff:
 	status=0; \
@@ -92,6 +94,7 @@ signoff-level: $(SIGNOFF_LAYOUT)
 	$(call signoff_step,clock-power,$(MAKE) --no-print-directory clock-power \
 	    POWER_SPEF=$(SIGNOFF_SPEF_TYP) POWER_DIR=$(ROUTED_POWER_DIR))
 	$(call signoff_step,measure,$(MAKE) --no-print-directory measure MEASURE_DIR=$(MEASURE_DIR))
+	$(if $(SIGNOFF_EXTRA),$(call signoff_step,$(SIGNOFF_EXTRA),$(MAKE) --no-print-directory $(SIGNOFF_EXTRA)))
 	$(call signoff_step,triage,$(MAKE) --no-print-directory triage TRIAGE_DIR=$(TRIAGE_DIR) \
 	    TRIAGE_DB=$(ROUTED_DB) TRIAGE_SPEF_SLOW=$(SIGNOFF_SPEF_SLOW) \
 	    TRIAGE_SPEF_FAST=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef)
