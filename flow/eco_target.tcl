@@ -92,7 +92,7 @@ foreach inst [$block getInsts] {
 # Synthesis numbers its gates anew, so a new gate can take the name of a
 # start gate and the layout would then move that gate's registers. Each gate
 # takes the name of the start gate of its registers, and a new gate a name
-# of its own.
+# of its own in the same pattern, which the clock power report reads.
 set renames [dict create]
 set new_gates {}
 foreach inst [$block getInsts] {
@@ -134,7 +134,7 @@ foreach inst [$block getInsts] {
 set index 0
 foreach inst $new_gates {
   set stem [regsub {\.[^.]*$} [$inst getName] ""]
-  set name "$stem.eco_clockgate_$index"
+  set name "$stem.clockgate\$_eco$index"
   puts "New gate $name"
   $inst rename $name
   incr index

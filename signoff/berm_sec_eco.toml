@@ -141,7 +141,7 @@ start  = "build/final/berm_sec.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.2 is a functional ECO on the routed database of release 1.1: the clock tree gains the new registers, their gate and its three tree cells, and the cones that the patched netlist replaced are removed"
 except = [
-  "clkbuf_0_eco_0", "clkbuf_leaf_0_eco_0", "clkbuf_leaf_1_eco_0", "u_regs.eco_clockgate_0", "u_error.error_clipped$_DFF_PP0_",
+  "clkbuf_0_eco_0", "clkbuf_leaf_0_eco_0", "clkbuf_leaf_1_eco_0", "u_regs.clockgate$_eco0", "u_error.error_clipped$_DFF_PP0_",
   "u_regs.counter[7][0]$_DFFE_PP0P_", "u_regs.counter[7][1]$_DFFE_PP0P_", "u_regs.counter[7][2]$_DFFE_PP0P_", "u_regs.counter[7][3]$_DFFE_PP0P_",
   "u_regs.counter[7][4]$_DFFE_PP0P_", "u_regs.counter[7][5]$_DFFE_PP0P_", "u_regs.counter[7][6]$_DFFE_PP0P_", "u_regs.counter[7][7]$_DFFE_PP0P_",
   "u_regs.counter[7][8]$_DFFE_PP0P_", "u_regs.counter[7][9]$_DFFE_PP0P_", "u_regs.counter[7][10]$_DFFE_PP0P_", "u_regs.counter[7][11]$_DFFE_PP0P_",
