@@ -455,9 +455,9 @@ covers each. The ECO runs are recorded in ``runs/r10_eco_saturation.rst``.
      - The basis of the cells-added goal (about 240 gates) matches neither
        an insert-only patch (about 100 cells) nor an import of whole cones
        (the ``read_hold[15:0]`` mux alone is about 380 cells).
-     - The goal stays as set before the first run. E2 adds 373 cells:
-       296 from the patched netlist with the tree, 56 fan-out buffers and
-       18 hold buffers.
+     - The goal stays as set before the first run. E2 adds 372 cells:
+       296 with the patched netlist, 3 tree cells, 56 fan-out buffers and
+       17 hold buffers.
      - E2 (goals)
    * - ER8
      - low

@@ -13,7 +13,12 @@ berm-sec Integration
 
 berm-sec is delivered as one hard block, ``berm_sec``, for IHP SG13G2. It holds
 seven SRAM macros and, in run R9, 37,669 standard cells from synthesis, which
-grow to 47,586 placed cells besides fill and decap. The block runs on a single
+grow to 47,586 placed cells besides fill and decap. Release 1.2 (run E2) is
+an ECO on that layout that adds 372 cells and removes 204, with the pins,
+outline and every placed cell of R9 kept, and the views in ``views/`` are
+those of E2. The figures below are R9's where E2 is not named. The clock, outline,
+power and view figures of E2 lie within 1% of them, and
+``runs/r10_eco_saturation.rst`` sets both runs side by side. The block runs on a single
 supply and on two asynchronous clocks, ``clk_comp`` at 120 MHz and ``clk_fab``
 at 50 MHz. Its function and ports are given in *berm-sec Specification* and
 *berm-sec Interface*. ``make handoff`` writes the views below into
@@ -264,40 +269,41 @@ In the constraints the reset ports are bounded by one compute period
 5 Test
 ------
 
-In run R9 the block holds 7,205 scan flops in eight chains, stitched after
-placement. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]`` within one
+Release 1.2 (run E2) holds 7,222 scan flops in eight chains, stitched after
+placement in release 1.1 and extended by the ECO, which put each of its 17
+registers into the shortest compute chain. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]`` within one
 clock domain, and no chain ends on the first stage of a synchronizer.
 ``test_mode`` is 1 for the whole test session and ``scan_en`` is 1 while
 shifting, and both are 0 in operation. ``scan_out`` follows the last flop of
 its chain in both modes, so it toggles in operation.
 
-The chains are listed below with the lengths traced on the routed netlist of
-run R9, where the shift simulation passed every chain. No chain inverts its
-data.
+The chains are listed below with the lengths traced on the routed netlists of
+runs R9 and E2, where the shift simulation passed every chain. No chain
+inverts its data.
 
-======= ========== ========
-Chain   Clock      Length
-======= ========== ========
-0       clk_comp   1,015
-1       clk_comp   1,015
-2       clk_comp   1,015
-3       clk_comp   1,016
-4       clk_comp   1,015
-5       clk_comp   1,015
-6       clk_comp   1,016
-7       clk_fab    98
-======= ========== ========
+======= ========== ============ ============
+Chain   Clock      Length, R9   Length, E2
+======= ========== ============ ============
+0       clk_comp   1,015        1,018
+1       clk_comp   1,015        1,018
+2       clk_comp   1,015        1,018
+3       clk_comp   1,016        1,018
+4       clk_comp   1,015        1,018
+5       clk_comp   1,015        1,017
+6       clk_comp   1,016        1,017
+7       clk_fab    98           98
+======= ========== ============ ============
 
 A shift is run as follows.
 
 1. ``test_mode`` is set to 1 and held for the whole session. ``rst_comp_n``
    and ``rst_fab_n`` are held high while the chains shift.
 2. ``scan_en`` is set to 1. It opens every clock gate through its test enable
-   (all 207 gates of the R9 netlist), selects the scan input of the scan
+   (all 208 gates of the E2 netlist), selects the scan input of the scan
    flops and forces the macro enables low, so shifting cannot write an SRAM.
 3. Both clocks run at 40 ns (25 MHz), as in the shift constraints. Their phase
    is free because no chain crosses between them. The longest chain needs
-   1,016 clocks to load.
+   1,018 clocks to load.
 4. ``scan_en`` is set to 0 for capture, with ``test_mode`` still 1.
 
 
@@ -369,7 +375,8 @@ port registers. The last hold repair runs after detailed routing, on the
 extracted wires, with a margin of 0.06 ns, and run R9 holds 337 hold buffers.
 Every hold path of run R9 meets the rule.
 
-The worst slacks of run R9 at sign-off are given below, in ns.
+The worst slacks of runs R9 (release 1.1) and E2 (release 1.2) at sign-off
+are given below, in ns. The ECO added 17 hold buffers.
 
 ====== =========== ======= ======= ======= =====
 Mode   Check       slow    typ     fast    Run
@@ -378,6 +385,10 @@ func   setup       +0.938  +2.166  +2.635  R9
 func   hold        +0.327  +0.186  +0.075  R9
 shift  setup       +2.904  +5.005  +6.190  R9
 shift  hold        +0.327  +0.186  +0.075  R9
+func   setup       +0.580  +2.164  +2.634  E2
+func   hold        +0.327  +0.186  +0.095  E2
+shift  setup       +2.774  +4.900  +6.143  E2
+shift  hold        +0.327  +0.186  +0.095  E2
 ====== =========== ======= ======= ======= =====
 
 In shift mode the setup figures of run R9 are set by the recovery checks from

@@ -7,7 +7,110 @@
 berm-sec Release Notes
 =========================
 
-1 Release 1.1
+1 Release 1.2
+-------------
+
+Release 1.2 is the ``berm_sec`` block of run E2, an ECO on the routed
+database of release 1.1, built and signed off from a clean clone of commit
+9ae45e9 with an empty build folder by ``make signoff`` at the default eight
+threads. That run rebuilt release 1.1 exactly, signed it off again, applied
+the ECO and signed the result off with its own configuration.
+
+1.1 What changed
+~~~~~~~~~~~~~~~~
+
+The servo side needs to know how often the error former clips, because a
+clipped error means that the loop ran outside its linear range in that
+frame. Release 1.2 counts such frames in ``CNT_ERR_SAT`` at offset 0x05C,
+once per frame however many of x, y and rz saturated, with the access,
+reset, clear and saturation rules of the other counters. ``ID[15:8]`` reads
+0x02 (``ID`` = 0xBE5C0204), so software can tell 1.2 from 1.1. The ports,
+every other register and stream, latency and throughput are those of 1.1.
+At the bus, the only difference is that 0x05C answers OKAY where 1.1 ended
+the transfer with ERROR.
+
+The change was made as an ECO, because the chip already plans with the 1.1
+LEF. The frozen RTL, scripts, testbench and cases are not edited. The RTL and
+testbench changes are patches in ``eco/``, applied to a copy in the build
+folder, and the ECO stage (``make eco-final``) works on the rebuilt 1.1
+database (specification, section 15). No pin, outline or placed cell of 1.1
+moved. The LEF holds the pins and outline of 1.1, and only the antenna
+figures of three ``ahb_haddr`` pins differ. The hand-off views in ``views/``
+are those of 1.2.
+
+1.2 Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table below sets release 1.1 (R9) beside release 1.2 (E2), both from the
+sign-off and own checks of their level.
+
+============================================ ================ ================
+Figure                                       R9, 1.1          E2, 1.2
+============================================ ================ ================
+Setup slack, slow corner, 5% OCV             +0.938 ns        +0.580 ns
+Hold slack, fast, typical, slow              +0.075, +0.186,  +0.095, +0.186,
+                                             +0.327 ns        +0.327 ns
+``clk_comp`` register skew, slow             0.486 ns         0.488 ns
+Port register skew                           0.321 ns         0.324 ns
+SRAM early clock (target 0.9 ns)             1.004 to 1.188   1.001 to 1.186
+Root gate enable setup slack                 +5.033 ns        +5.049 ns
+Static IR drop, worst rail                   0.133%           0.134%
+Latency, arrival run and worst               48 and 49        48 and 49
+Frame throughput, workload                   80.00 cycles     80.00 cycles
+Standard-cell power, scanning                8.550 mW         8.558 mW
+Standard-cell power, stepping                5.630 mW         5.635 mW
+Standard-cell power, idle                    1.070 mW         1.072 mW
+Idle and stepping over scanning              12.5% and 65.8%  12.5% and 65.8%
+Flops behind clock gates                     7,165 of 7,205   7,182 of 7,222
+Register-level clock gates                   191              192
+Clock tree buffers, ``clk_comp``             1,733            1,736
+Cells after synthesis                        37,669           37,688
+Utilization, routed                          52.54%           52.61%
+Die                                          3,466,986 um2    3,466,986 um2
+Coverage, lines and branches                 98.44%, 97.54%   98.45%, 97.55%
+Mutants caught, all and control              28 of 30, 18/20  28 of 30, 18/20
+============================================ ================ ================
+
+The release run gave ``SIGNOFF PASS`` with the release bars for both
+levels, and every own check of both passed. ``tb/pending`` is empty. The
+record is ``runs/r10_eco_saturation.rst``.
+
+1.3 Known limits
+~~~~~~~~~~~~~~~~
+
+The limits of release 1.1 (section 2.3) still hold, with these changes:
+
+* Setup slack is +0.580 ns, down from +0.938 ns, on the new clip flag's path
+  through the error former.
+* The ECO rerouted 992 nets against a goal of 1,000.
+* The counters at 0xFFFF are tested by a run of the patched testbench that
+  the sign-off does not run (``make eco-saturation``).
+
+1.4 Contents and rebuilding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release holds the items of release 1.1, the ECO's patches and scripts
+(``eco/``, ``flow/eco*.tcl``), its configuration
+``signoff/berm_sec_eco.toml`` and the 1.2 views. From a clean clone of commit
+9ae45e9, with ``build`` a link to an empty folder outside the checkout::
+
+   ln -s /var/cache/berm-sec/build build
+   make signoff
+
+``make signoff`` builds and signs off release 1.1 and then release 1.2. The
+1.2 layout alone is ``make eco-layout``, and ``build/final/berm_sec_eco.def``
+and ``.gds`` are its results. The DRC with the kit's extra rules is run on
+its own::
+
+   signoff run signoff/berm_sec_eco.toml -j 4 --only drc --out build/signoff/berm_sec_eco.drc_extra
+
+Release 1.1 stays buildable from commit ef1dd12 as section 2.4 gives, and
+release 1.0 from commit 4699ed4 as section 3.4 gives. ``make layout`` of this
+commit also rebuilds the 1.1 database exactly, since the frozen design is
+unchanged.
+
+
+2 Release 1.1
 -------------
 
 Release 1.1 is the routed ``berm_sec`` block of run R9, built from a clean
@@ -16,7 +119,7 @@ then ``make handoff``, at the default eight threads. The RTL, the
 testbench, the constraints and the limits are those of release 1.0, and the
 function does not change. The release recovers clock power.
 
-1.1 What changed
+2.1 What changed
 ~~~~~~~~~~~~~~~~
 
 Synthesis runs with a weight on power. It then puts every register of one
@@ -35,7 +138,7 @@ and the root gate enable's slack, ``make clock-power`` splits a power run's
 clock power by tree level, the triage names the corner of each report, and
 the open items stand in ``tb/pending``. The runs default to eight threads.
 
-1.2 Figures before and after
+2.2 Figures before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table below sets R7 beside R9. Power is standard-cell power at the
@@ -74,10 +177,10 @@ was run once on R9's GDS and passed with no marker in 240 minutes. The
 record is
 ``runs/r09_clock_power.rst``.
 
-1.3 Known limits
+2.3 Known limits
 ~~~~~~~~~~~~~~~~
 
-The limits of release 1.0 (section 2.3) still hold, with these changes:
+The limits of release 1.0 (section 3.3) still hold, with these changes:
 
 * The idle and stepping ratios are nearer their limits (12.5% of 15% and
   65.8% of 70%), because the recovered power was mostly that of the
@@ -89,10 +192,10 @@ The limits of release 1.0 (section 2.3) still hold, with these changes:
 * The RTL equivalence rests 88 of 23,797 compare points on 20,000
   random cycles instead of a proof.
 
-1.4 Contents and rebuilding
+2.4 Contents and rebuilding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The release holds the items of section 2.1, with the views rebuilt by the
+The release holds the items of section 3.1, with the views rebuilt by the
 release run, and adds the clock power report ``runs/clock_power.rst``. From a
 clean clone of commit ef1dd12, with ``build`` a link to an empty folder
 outside the checkout::
@@ -105,9 +208,9 @@ The DRC with the kit's extra rules is run on its own after ``make signoff``::
 
    signoff run signoff/berm_sec.toml -j 2 --only drc --out build/signoff/berm_sec.drc_extra
 
-Release 1.0 stays buildable from commit 4699ed4, as section 2.4 gives.
+Release 1.0 stays buildable from commit 4699ed4, as section 3.4 gives.
 
-2 Release 1.0
+3 Release 1.0
 -------------
 
 Release 1.0 is the routed ``berm_sec`` block of run R7, built from a clean
@@ -121,7 +224,7 @@ passed, two not applicable), and every own check passed. ``make signoff``
 took 21 minutes and ``make handoff`` 15 seconds. Nothing is open in
 ``signoff/pending``.
 
-2.1 Contents
+3.1 Contents
 ~~~~~~~~~~~~
 
 The release holds the sources, the flow and the views below. The views in
@@ -144,7 +247,7 @@ Power report, three runs        ``runs/power_report.rst``
 Integration notes               *berm-sec Integration*
 =============================== ======================================================
 
-2.2 Figures
+3.2 Figures
 ~~~~~~~~~~~
 
 The figures below are from the release run R7. Its record is
@@ -171,7 +274,7 @@ Coverage, lines and branches                 98.4% and 97.5%
 Mutants caught, all and control              28 of 30, 18 of 20
 ============================================ ======================================
 
-2.3 Known limits
+3.3 Known limits
 ~~~~~~~~~~~~~~~~
 
 * The lane count stays 4, so the block has 38,939 cells against the planned
@@ -190,7 +293,7 @@ Mutants caught, all and control              28 of 30, 18 of 20
 * The insertion delay of ``clk_comp`` is 2.85 ns at the slow corner, held up
   by the SRAMs' early clock.
 
-2.4 Rebuilding
+3.4 Rebuilding
 ~~~~~~~~~~~~~~
 
 From a clean clone of commit 4699ed4, with ``build`` a link to an empty

@@ -594,8 +594,9 @@ against release 1.0 (run R7) at the same testbench runs, windows, matrix,
 corner and extraction: scanning at most 12.48 mW (15% below R7's
 14.684 mW), and stepping and idle no higher than R7's 7.664 and 1.171 mW.
 
-The routed netlists of release 1.0 (run R7, commit 4699ed4) and release 1.1
-(run R9, commit ef1dd12) give the standard-cell power below, in mW, from the
+The routed netlists of release 1.0 (run R7, commit 4699ed4), release 1.1
+(run R9, commit ef1dd12) and release 1.2 (run E2, commit 9ae45e9) give the
+standard-cell power below, in mW, from the
 same runs, windows and matrix, at the typical corner with the sign-off's
 extraction.
 
@@ -604,6 +605,7 @@ Run                 Scanning  Stepping  Idle      Gated
 =================== ========= ========= ========= =========
 R7, release 1.0     14.684    7.664     1.171     99.7%
 R9, release 1.1     8.550     5.629     1.070     99.4%
+E2, release 1.2     8.558     5.635     1.072     99.4%
 =================== ========= ========= ========= =========
 
 In R9 idle is 12.5% and stepping 65.8% of scanning, and 7,165 of the 7,205
@@ -1019,3 +1021,27 @@ nets rerouted           1,000 or   the nets of the new and changed cones and
 The review of the plan (design review, section 5) found the first basis low
 for an import of whole cones. The run that signed off release 1.2 is given
 in section 15.5.
+
+15.5 Result
+~~~~~~~~~~~
+
+Release 1.2 is run E2, ``make signoff`` from a clean clone of commit 9ae45e9,
+which gave ``SIGNOFF PASS`` for release 1.1 rebuilt and for the ECO, with
+every own check of both. The ECO's figures are given below against the
+goals of section 15.4.
+
+======================= ========== ==================================
+Figure                  E2         Goal
+======================= ========== ==================================
+cells added             372        400 or fewer
+nets rerouted           992        1,000 or fewer
+cells removed           204        listed under the frozen exceptions
+cells moved or resized  0          none
+======================= ========== ==================================
+
+Setup slack is +0.580 ns at the slow corner, on the path into
+``error_clipped``, and hold slack +0.095 ns at the fast corner. Power is
+8.558, 5.635 and 1.072 mW in the scanning, stepping and idle runs. The
+compute chains hold 1,018 (chains 0 to 4) and 1,017 (chains 5 and 6)
+registers. The run record is ``runs/r10_eco_saturation.rst``.
+
