@@ -57,6 +57,7 @@ include tools/synth.mk
 -include scripts/triage/triage.mk
 -include scripts/handoff/handoff.mk
 -include eco/eco.mk
+-include spare/spare.mk
 
 .PHONY: all early check-placed ci clean
 

@@ -1045,3 +1045,181 @@ Setup slack is +0.580 ns at the slow corner, on the path into
 compute chains hold 1,018 (chains 0 to 4) and 1,017 (chains 5 and 6)
 registers. The run record is ``runs/r10_eco_saturation.rst``.
 
+
+
+16 Release 1.3
+--------------
+
+Release 1.3 puts spare cells into the base layers of release 1.2, so that a
+fix found after the masks are made can be made in metal only. Function,
+ports, pins, outline and every placed cell of 1.2 stay as they are. The
+spares are placed on free sites of the routed 1.2 database (run E2, commit
+9ae45e9), which the same run rebuilds. The plan below was fixed before the
+first run of the stage. Its script is ``scripts/spares/plan.py``, which
+``make spare-plan`` runs on the rebuilt 1.2 layout, and its output is the
+committed plan ``flow/spare_plan.tsv``.
+
+16.1 Kinds
+~~~~~~~~~~
+
+The kinds follow the logic of the block and what the 1.2 change needed.
+Most logic cells of 1.2 are NAND, NOR, AND-OR-invert and OR-AND-invert
+gates, XNOR and inverters (``make cells``), and the 1.2 change added about
+240 such gates, two flops and a clock gate. Every group has one flop, so
+that a new register can be made near any logic, and a buffer strong enough
+to drive a long ECO wire. A dense group adds a second flop, a clock gate, a
+mux and the second of the AND-OR and OR-AND gates. Neighbouring groups
+alternate between ``a21oi`` and ``o21ai``, which the table lists as group
+variants A and B.
+
+=================== ================ ================ ========================
+Cell                Standard group   Dense group      Inputs each
+=================== ================ ================ ========================
+``sg13g2_inv_1``    1                1                1
+``sg13g2_buf_8``    1                1                1
+``sg13g2_nand2_1``  1                1                2
+``sg13g2_nor2_1``   1                1                2
+``sg13g2_a21oi_1``  1 (variant A)    1                3
+``sg13g2_o21ai_1``  1 (variant B)    1                3
+``sg13g2_xnor2_1``  1                1                2
+``sg13g2_mux2_1``   0                1                3
+``sg13g2_sdfrbp_1`` 1                2                5
+``sg13g2_slgcp_1``  0                1                3
+spares              7                11
+tied inputs         16               30
+``sg13g2_tielo``    2                4                0
+cells in all        9                15
+=================== ================ ================ ========================
+
+16.2 Groups
+~~~~~~~~~~~
+
+A group's centre lies on a 20 um grid inside the core. It stays outside
+every macro and its 40 um halo, and outside the channel in front of each
+macro's pin edge, which is taken as 15 um past the halo (the flow's own
+soft blockage there is 10 um deep). It also stays 20 um further from these
+keep-outs, which is the allowance for the group's own extent, and needs 30%
+free area within 20 um of it.
+
+A greedy cover picks the centre that brings the most logic cells within
+180 um (the reach of 200 um less the allowance), until every logic cell of
+1.2 is covered, and then drops any group whose cells are all covered by
+others. Logic cells are all placed cells but fill, antenna diodes and
+macros (45,320 in 1.2). The cells of a group are then placed on the free
+sites nearest its centre, widest first, each one site clear of its
+neighbours. A group reaches a cell when its farthest member lies within
+200 um of the cell, centre to centre. Where a placed group spread further
+than the allowance, a group is added for the cells that it left beyond
+200 um.
+
+The units where a fix is likeliest are the register file (``u_regs``), the
+error former (``u_error``), the control of metrics (``u_metrics``),
+learning (``u_ilc``) and ingress (``u_ingress``). The register file and the
+error former take every change of the bus map and of the error rules, as the
+1.2 change did. The others hold the control state machines of scans, bins,
+learning and framing, where a late fix of a corner case would land. The
+covering groups that serve most cells of these units become dense groups,
+one at a time, until at least 85% of each unit's cells are reached by a
+placed dense group.
+
+The plan has 68 groups, 50 standard and 18 dense. Three were added for
+spread, and one was made dense after placement. Every logic cell is reached
+by a complete group within 198.5 um. The share of each unit's cells that a
+dense group reaches is given below.
+
+============== ========== ==========================================
+Unit           Cells      Cells reached by a dense group
+============== ========== ==========================================
+``u_regs``     1,655      87.2%
+``u_error``    714        98.5%
+``u_metrics``  8,589      87.2%
+``u_ilc``      4,362      88.0%
+``u_ingress``  1,764      86.8%
+============== ========== ==========================================
+
+16.3 Count
+~~~~~~~~~~
+
+The plan holds 720 cells, as follows.
+
+=================== ========== ========== ==========
+Group               Groups     Cells      Ties
+=================== ========== ========== ==========
+standard            50         450        100
+dense               18         270        72
+in all              68         720        172
+=================== ========== ========== ==========
+
+These are 548 spares and 172 ties. Against the 37,688 cells of the 1.2
+synthesis they are 1.91%, and against the 45,320 placed logic cells of 1.2,
+1.59%.
+
+16.4 Tie-off
+~~~~~~~~~~~~
+
+Every signal input of a spare is tied low to an ``sg13g2_tielo`` of its
+group, and a tie serves at most eight inputs, as the tie rule of 1.1 has it.
+Low keeps every spare static. A flop is held in reset (``RESET_B`` low) with
+clock, data, scan enable and scan input low, and a clock gate has enable,
+test enable and clock low, so its gated clock stays low. Outputs are left
+unconnected. No spare is a clock sink, a member of a scan chain or a load
+of a net of 1.2. Spares and ties are named ``spare_g<group>_<kind>_<n>`` and
+``spare_g<group>_tie_<n>``, and their nets ``spare_g<group>_tie_<n>_lo``.
+The stage marks every spare and tie do-not-touch in the database, so no
+later step can remove or resize it.
+
+16.5 Leakage
+~~~~~~~~~~~~
+
+The leakage of the plan's cells from the typical Liberty is 0.18 uW, of
+which the flops take 71 nW and the buffers 47 nW. That is 0.02% of the idle
+power of 1.2 (1.072 mW in run E2) and less in the other runs. The measured
+figures of 1.3 are given in section 16.9.
+
+16.6 Stage and goals
+~~~~~~~~~~~~~~~~~~~~
+
+The stage (``make spare-final``) runs on the rebuilt 1.2 routed database.
+It removes fill, creates the plan's cells on the plan's sites with every
+start cell where it was, connects the tie nets, places fill again, routes
+the tie nets incrementally, checks antennas (and repairs them only if the
+check finds a violation), and ends with the flow's report and GDS steps.
+The script fails if any start cell has moved, changed its master or gone.
+
+The sign-off configuration of 1.3 (``signoff/berm_sec_spare.toml``) keeps
+ports, pins, pin order, outline, placement, clock tree and logic of the 1.2
+database. Its goals were set from the plan as follows.
+
+======================= ========== ============================================
+Figure                  Goal       Basis
+======================= ========== ============================================
+cells added             750 or     the plan's 720 cells, and the top of the
+                        fewer      planned 1.5 to 2% of the standard cells
+nets rerouted           350 or     the plan's 172 tie nets, and start nets whose
+                        fewer      wires the router moves to reach the spares'
+                                   pins, at most one for every three spares
+======================= ========== ============================================
+
+16.7 Metal-only changes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A later fix that the spares can carry is made as a stage of its own on the
+routed 1.3 database. It disconnects the spares that it uses from their tie
+nets, connects them and the changed start nets as the new netlist needs,
+removes the wires of every net whose pins changed, and routes those nets
+incrementally, followed by the flow's report and GDS steps. No cell is
+added, removed, moved or resized, fill included. Only Metal1 to Metal5 and
+their vias (Via1 to Via4) may change. TopMetal1, TopMetal2 and their vias
+carry the supply grid and the pins and stay as they are. A tie whose
+inputs all leave it stays placed with its output unloaded.
+
+Its frozen table keeps ``base_layers`` (every cell, fill included, with the
+same master and place), ``ports``, ``pins``, ``pin_order`` and ``outline``,
+and names the top layers and their vias under ``layers``. The logic and the
+clock tree are left out of the table, because the fix changes them. It
+reports the spares used by kind and group, and the figures
+``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved``,
+all of which must be 0, and ``nets_rerouted``. A flop taken from the spares
+joins the clock tree at the nearest leaf net of its clock or behind a spare
+clock gate, and joins a scan chain as the 1.2 change did. Its scripts come
+with the first metal-only change.

@@ -40,24 +40,32 @@ signoff_step = $(2) || echo "$(1) (exit $$?)" >> $(SIGNOFF_FAILED)
 
 .PHONY: signoff signoff-level signoff-record signoff-record-level measure measure-bad
 
-# The frozen release 1.1 and its ECO, release 1.2, are signed off one after
-# the other, each with its own configuration, folders and own checks. Both
-# always run. The hand-off views are the ECO's.
-SIGNOFF_ECO_LEVEL = SIGNOFF_NAME=$(DESIGN_TOP)_eco SIGNOFF_LAYOUT=eco-layout SIGNOFF_HANDOFF=1 \
+# The frozen release 1.1, its ECO (release 1.2) and the spare cells on that
+# (release 1.3) are signed off one after the other, each with its own
+# configuration, folders and own checks. All three always run. The hand-off
+# views are those of 1.3.
+SIGNOFF_ECO_LEVEL = SIGNOFF_NAME=$(DESIGN_TOP)_eco SIGNOFF_LAYOUT=eco-layout SIGNOFF_HANDOFF=0 \
                     ROUTED_RESULTS=$(ECO_RESULTS) ROUTED_CHECKS_DIR=$(BUILD)/checks-eco \
                     ROUTED_POWER_DIR=$(BUILD)/power-eco MEASURE_DIR=$(BUILD)/measure-eco \
                     TRIAGE_DIR=$(BUILD)/triage-eco POWER_BENCH='$(ECO_BENCH_FILES)' \
                     SIGNOFF_EXTRA=eco-saturation
+SIGNOFF_SPARE_LEVEL = SIGNOFF_NAME=$(DESIGN_TOP)_spare SIGNOFF_LAYOUT=spare-layout SIGNOFF_HANDOFF=1 \
+                    ROUTED_RESULTS=$(SPARE_RESULTS) ROUTED_CHECKS_DIR=$(BUILD)/checks-spare \
+                    ROUTED_POWER_DIR=$(BUILD)/power-spare MEASURE_DIR=$(BUILD)/measure-spare \
+                    TRIAGE_DIR=$(BUILD)/triage-spare POWER_BENCH='$(ECO_BENCH_FILES)' \
+                    SIGNOFF_EXTRA=spares
 
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-level SIGNOFF_HANDOFF=0 || status=1; \
 	$(MAKE) --no-print-directory signoff-level $(SIGNOFF_ECO_LEVEL) || status=1; \
+	$(MAKE) --no-print-directory signoff-level $(SIGNOFF_SPARE_LEVEL) || status=1; \
 	exit $$status
 
 signoff-record:
 	$(MAKE) --no-print-directory signoff-record-level
 	$(MAKE) --no-print-directory signoff-record-level $(SIGNOFF_ECO_LEVEL)
+	$(MAKE) --no-print-directory signoff-record-level $(SIGNOFF_SPARE_LEVEL)
 
 # The hand-off views are compared with the committed ones during sign-off,
 # and their timing models read the sign-off parasitics. The parasitics are
@@ -158,4 +166,5 @@ measure-bad:
 
 clean::
 	rm -rf $(BUILD)/signoff $(ROUTED_CHECKS_DIR) $(ROUTED_POWER_DIR) $(MEASURE_DIR) \
-	    $(BUILD)/checks-eco $(BUILD)/power-eco $(BUILD)/measure-eco
+	    $(BUILD)/checks-eco $(BUILD)/power-eco $(BUILD)/measure-eco \
+	    $(BUILD)/checks-spare $(BUILD)/power-spare $(BUILD)/measure-spare

@@ -228,19 +228,3 @@ fails = "bench"
 [[fault]]
 patch = "eco/faults/mutant108_lane_zero.patch"
 fails = "bench"
-
-# ---------------------------------------------------------------------------
-# Hand-off views, built by make handoff from the ECO's layout
-# ---------------------------------------------------------------------------
-
-[[rebuilt]]
-committed = "views/berm_sec.lef"
-built     = "build/handoff/berm_sec.lef"
-
-[[rebuilt]]
-committed = "views/berm_sec_*.lib"
-built     = "build/handoff/berm_sec_*.lib"
-
-[[rebuilt]]
-committed = "views/berm_sec_*.sdc"
-built     = "build/handoff/berm_sec_*.sdc"

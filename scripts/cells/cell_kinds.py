@@ -13,6 +13,8 @@ SYNTHESIZED = re.compile(r"(^|\.)_\d+_$|\$|^([A-Za-z]\w*(\\\[\d+\\\])?\.)+u_\w+$
 RULES = [
     ("fill", "master sg13g2_fill_* or sg13g2_decap_*",
      lambda name, master: re.match(r"sg13g2_(fill|decap)_", master)),
+    ("spares and ties", "name spare_gN_* (release 1.3)",
+     lambda name, master: re.match(r"spare_g\d+_", name)),
     ("antenna diodes", "master sg13g2_antenna*",
      lambda name, master: master.startswith("sg13g2_antenna")),
     ("taps", "master *tap* or *endcap* (the kit has none)",
@@ -33,6 +35,8 @@ RULES = [
      "wireN, cloneN or remapN",
      lambda name, master: re.fullmatch(
          r"(rebuffer|split|fanout|load_slew|max_cap|max_length|wire|clone|remap)\d+", name)),
+    ("ECO logic", "name ecoN or *.eco_N_, cells that the 1.2 ECO brought in",
+     lambda name, master: re.fullmatch(r"eco\d+|(.+\.)?eco_\d+_", name)),
     ("scan flops", "master sg13g2_sdf* under a synthesized name",
      lambda name, master: master.startswith("sg13g2_sdf") and SYNTHESIZED.search(name)),
     ("clock gates", "master sg13g2_slgcp_* or sg13g2_lgcp_* under a synthesized name",

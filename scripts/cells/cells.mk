@@ -13,11 +13,11 @@ cells:
 # A logic cell under a name that no flow step gives must fail the count
 cells-bad:
 	mkdir -p $(dir $(CELLS_RENAMED))
-	sed -e '0,/^    - _[0-9]*_ /s//    - spare_cell /' -e '/^END COMPONENTS/q' $(CELLS_DEF) > $(CELLS_RENAMED)
+	sed -e '0,/^    - _[0-9]*_ /s//    - stray_cell /' -e '/^END COMPONENTS/q' $(CELLS_DEF) > $(CELLS_RENAMED)
 	if output=$$(python3 scripts/cells/cell_kinds.py $(CELLS_RENAMED) 2>&1); then \
 	  echo "cell_kinds.py passed a renamed cell"; exit 1; \
-	elif echo "$$output" | grep -q 'spare_cell'; then \
-	  echo "$$output" | grep -B1 'spare_cell'; \
+	elif echo "$$output" | grep -q 'stray_cell'; then \
+	  echo "$$output" | grep -B1 'stray_cell'; \
 	  echo "cell_kinds.py failed the renamed cell, as it must"; \
 	else \
 	  echo "$$output"; echo "cell_kinds.py failed for another reason"; exit 1; \
