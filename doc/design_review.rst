@@ -354,7 +354,8 @@ release run. Each is shown by a run, whose record is
        behind a small gate, so the spread of the port registers grows
        towards the 0.5 ns that the sign-off allows with macros.
      - The port registers stay within 0.321 ns of the mean, and the
-       ``clk_comp`` skew is 0.51 ns. Listed as an open item.
+       ``clk_comp`` skew is 0.51 ns (``make measure``). Listed as an open
+       item.
      - R9 (clocks)
    * - PR4
      - Each merged gate still carries ``scan_en`` on its test enable. A gate
@@ -472,4 +473,131 @@ covers each. The ECO runs are recorded in ``runs/r10_eco_saturation.rst``.
        gates, 7,205 flops, 207 gates and the chain table).
      - The specification, integration notes and release notes give the
        1.2 counts.
+     - review of the documents
+
+
+6 Review of release 1.3
+-----------------------
+
+The spare-cell plan of release 1.3 (specification, section 16), its script,
+the stage and the sign-off configuration were reviewed before the release
+run, against the requirements, the routed 1.2 layout and a trial layout with
+the first plan's 714 cells. The findings are listed below with the fix and
+the run or check that covers each. Findings SR1, SR2 and SR7 changed the
+plan to the 729 cells of section 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - SR1
+     - high
+     - A fix of about 20 gates and 2 flops rarely finds them within 200 um.
+       In the first plan only 8.5% of logic cells had 20 logic spares and
+       2 flops within 200 um, and 644 cells at the east and west ends of
+       the macro rows lacked them within 400 um, for example
+       ``u_metrics.hist_old_x[0]`` at (20, 255) with 10 logic spares, 2
+       flops and no clock gate. 21% of cells had no spare clock gate within
+       400 um.
+     - The plan adds groups until every logic cell has 20 logic spares and
+       2 flops within 450 um (6 groups). The 2% bound on the count leaves
+       200 um out of reach, which would need about 260 groups. A fix at
+       the block's ends drives its wires with the ``buf_8`` of variant A.
+       A new register without a spare clock gate within reach joins a
+       gated leaf net with room, as ``error_clipped`` did in 1.2.
+       Open: 20.5% of logic cells have no spare clock gate within 400 um.
+     - ``make spares`` (supply: 16.7%, 90.2%, 99.9% and 100% of cells
+       within 200, 300, 400 and 450 um)
+   * - SR2
+     - high
+     - The kinds miss the block's most common complex gate, ``a22oi``
+       (4,358 cells), and the 1.2 change added 94 ``a22oi``, 33 ``nand3``
+       and ``nand4``, 17 flops and 17 hold buffers, not the two flops that
+       the plan said.
+     - Variant B groups hold an ``a22oi_1`` and a ``dlygate4sd3_1`` in
+       place of the ``buf_8``, ``nor2_1`` and ``xnor2_1`` of variant A, and
+       section 16.1 gives the cells that 1.2 added. No ``nand3`` or
+       ``nand4`` was added within the count (an ``a22oi`` or an ``o21ai``
+       stands in for them).
+     - ``make spares`` (kinds)
+   * - SR3
+     - high
+     - The frozen check fails on the trial: ``clock_tree`` counts the 85
+       spare flops and 17 spare clock gates as new, ``logic`` the flops.
+     - The two kinds are excepted by name pattern in
+       ``signoff/berm_sec_spare.toml``, with the reason. ``clock_tree`` and
+       ``logic`` stay in the table for every start cell.
+     - 1.3 sign-off (frozen)
+   * - SR4
+     - medium
+     - Every spare is do-not-touch, and the database refuses to connect or
+       disconnect a pin of such a cell, so a metal-only change would stop
+       at its first reconnection.
+     - Section 16.7 clears the mark on each spare that a fix uses before
+       it is reconnected, and on nothing else.
+     - the first metal-only change (not yet run)
+   * - SR5
+     - medium
+     - A metal-only fix can add no hold or fan-out buffer, and 1.2 needed
+       17 hold and 56 fan-out buffers. 628 of 1,048 clock leaves and 664
+       of 1,113 scan-enable nets are at the fan-out limit of 8.
+     - Variant B groups hold a delay cell (36 in all), variant A groups a
+       ``buf_8`` (37). Section 16.7 says that a new load joins only a net
+       below the limit or a spare buffer.
+     - the first metal-only change (hold and electrical)
+   * - SR6
+     - medium
+     - Antenna repair that inserts diodes adds cells, which the frozen
+       ``base_layers`` item of a metal-only change forbids.
+     - Section 16.7 repairs antennas with jumpers only and takes a
+       violation that jumpers cannot clear as a failed fix.
+     - the first metal-only change (antenna, frozen)
+   * - SR7
+     - medium
+     - The dense-group shares were measured from group centres, although
+       37 of 68 groups spread more than 20 um. From the placed cells,
+       ``u_ilc`` had 82.0%, below the planned 85%.
+     - The plan measures the shares on the placed groups and makes more
+       groups dense until each hot unit reaches 85%.
+     - ``make spares`` (units)
+   * - SR8
+     - low
+     - Every spare input is tied low, and 6,419 of 7,222 flops have
+       ``RESET_B`` tied high, so a new register needs a logic 1.
+     - No change. Section 16.7 takes the 1 from the group's inverter on its
+       tie net, or from a tie-high cell of 1.2 with room (902 of 1,222).
+     - the first metal-only change
+   * - SR9
+     - low
+     - Five groups (g04, g39, g42, g43 and g50 of the first plan) sit in
+       areas that the congestion picture of R9 shows as crowded.
+     - No change. The tie nets routed with no violation and 320 start nets
+       rerouted, within the goal. A fix that uses those groups competes for
+       the same tracks.
+     - 1.3 sign-off (routing, goals)
+   * - SR10
+     - low
+     - The stage's antenna repair ran after its check of the start cells
+       and could add diodes outside the plan without failing.
+     - The stage stops on any antenna violation instead of repairing it.
+     - 1.3 stage log (FLW-0978), sign-off antenna and frozen checks
+   * - SR11
+     - low
+     - The trial moved the wires of 134 start nets, 10 of them clock
+       nets, and timing was not run on it.
+     - Section 16.6 says that wires of start nets can move, and the 1.3
+       sign-off times the layout at every corner.
+     - 1.3 sign-off (slack, clocks)
+   * - SR12
+     - low
+     - Section 16 referred to a section 16.9 that did not exist, left out
+       the 3 um edge margin and the hot share, called the variants
+       alternating by neighbour where they follow the group number, and the
+       basis of the nets goal gave 351.
+     - Corrected in section 16, and the plan's header gives every setting.
      - review of the documents

@@ -50,7 +50,8 @@ Figure                                       R9, 1.1          E2, 1.2
 Setup slack, slow corner, 5% OCV             +0.938 ns        +0.580 ns
 Hold slack, fast, typical, slow              +0.075, +0.186,  +0.095, +0.186,
                                              +0.327 ns        +0.327 ns
-``clk_comp`` register skew, slow             0.486 ns         0.488 ns
+``clk_comp`` skew, slow, ``make measure``    0.510 ns         0.512 ns
+``clk_comp`` skew, slow, sign-off figure     0.486 ns         0.488 ns
 Port register skew                           0.321 ns         0.324 ns
 SRAM early clock (target 0.9 ns)             1.004 to 1.188   1.001 to 1.186
 Root gate enable setup slack                 +5.033 ns        +5.049 ns
@@ -160,7 +161,7 @@ Cells after synthesis                        38,939           37,669
 Setup slack, slow corner, 5% OCV             +0.493 ns        +0.938 ns
 Hold slack, worst mode and corner            +0.089 ns        +0.075 ns
 Port register skew                           0.180 ns         0.321 ns
-``clk_comp`` register skew, slow             0.36 ns          0.51 ns
+``clk_comp`` skew, slow, ``make measure``    0.36 ns          0.51 ns
 SRAM early clock (target 0.9 ns)             1.085 to 1.278   1.004 to 1.188
 Root gate enable setup slack                 +4.63 ns         +5.03 ns
 Static IR drop, VDD and VSS                  0.09% and 0.17%  0.06% and 0.13%
@@ -185,7 +186,8 @@ The limits of release 1.0 (section 3.3) still hold, with these changes:
 * The idle and stepping ratios are nearer their limits (12.5% of 15% and
   65.8% of 70%), because the recovered power was mostly that of the
   scanning-only units.
-* The ``clk_comp`` register skew is 0.51 ns at the slow corner and the port
+* The ``clk_comp`` register skew is 0.51 ns at the slow corner (``make
+  measure``, with the 5% derate, or 0.49 ns by the sign-off's figure) and the port
   registers arrive within 0.32 ns of the mean, against 0.5 ns allowed.
 * The pins moved within their regions by up to 360 um, so the chip must take
   the 1.1 LEF.

@@ -828,7 +828,18 @@ The root gate's enable, registered in ``u_clock``, reaches the gate with 5.03
 ns of setup slack at the slow corner in R9, so the gate opens ahead of the
 whole tree. The skew of ``clk_comp`` grew in R9, because a gate's registers
 now sit one or two levels below it and the tree builder balances such
-branches coarsely. The port registers stay within 0.32 ns of the mean, inside
+branches coarsely.
+
+Skew is given by two measures, which differ only by the derate. Both take
+the rising-edge arrivals at the clock pins of the ``clk_comp`` registers
+(7,107 in R9, 7,124 in E2 and 1.3) at the slow corner, on the slow
+extraction of the sign-off run, and give the spread between the earliest
+and the latest. ``make measure`` (``scripts/measure``) takes the late
+arrivals with the 5% derate of the sign-off's setup analysis, and is the
+measure of the table above and of the README (0.510 ns in R9, 0.512 ns in
+E2). The sign-off command's clocks check reports its own figure
+(``clock_skew_ns``) without the derate (0.486 ns in R9, 0.488 ns in E2).
+The release notes and run records name the measure beside each figure. The port registers stay within 0.32 ns of the mean, inside
 the 0.5 ns that the sign-off allows with macros.
 
 
@@ -1055,104 +1066,137 @@ fix found after the masks are made can be made in metal only. Function,
 ports, pins, outline and every placed cell of 1.2 stay as they are. The
 spares are placed on free sites of the routed 1.2 database (run E2, commit
 9ae45e9), which the same run rebuilds. The plan below was fixed before the
-first run of the stage. Its script is ``scripts/spares/plan.py``, which
+release run. Its script is ``scripts/spares/plan.py``, which
 ``make spare-plan`` runs on the rebuilt 1.2 layout, and its output is the
-committed plan ``flow/spare_plan.tsv``.
+committed plan ``flow/spare_plan.tsv``. Distances are Manhattan, from cell
+centre to cell centre.
 
 16.1 Kinds
 ~~~~~~~~~~
 
-The kinds follow the logic of the block and what the 1.2 change needed.
-Most logic cells of 1.2 are NAND, NOR, AND-OR-invert and OR-AND-invert
-gates, XNOR and inverters (``make cells``), and the 1.2 change added about
-240 such gates, two flops and a clock gate. Every group has one flop, so
-that a new register can be made near any logic, and a buffer strong enough
-to drive a long ECO wire. A dense group adds a second flop, a clock gate, a
-mux and the second of the AND-OR and OR-AND gates. Neighbouring groups
-alternate between ``a21oi`` and ``o21ai``, which the table lists as group
-variants A and B.
+The kinds follow the logic of the block and what the 1.2 change needed. Most
+logic cells of 1.2 are ``a22oi``, NAND, NOR, ``a21oi``, ``o21ai``, XNOR and
+inverters (``make cells``). The 1.2 change added 17 flops, one clock gate,
+94 ``a22oi``, 40 ``nand2``, 33 ``nand3`` and ``nand4``, 40 NOR gates, 19
+inverters, 73 buffers and 17 hold buffers, among others. Every group has
+one scan flop with reset, so that a new register can be made near any
+logic. Groups come in two variants by the parity of their number. Variant A
+holds a ``buf_8`` strong enough to drive a long ECO wire, a NOR, an XNOR and
+an ``a21oi``. Variant B holds an ``a22oi``, an ``o21ai`` and a delay cell
+for hold in their place. A dense group adds a second flop, a clock gate, a
+mux and the other of ``a21oi`` and ``o21ai``. The content of each group is
+given below.
 
-=================== ================ ================ ========================
-Cell                Standard group   Dense group      Inputs each
-=================== ================ ================ ========================
-``sg13g2_inv_1``    1                1                1
-``sg13g2_buf_8``    1                1                1
-``sg13g2_nand2_1``  1                1                2
-``sg13g2_nor2_1``   1                1                2
-``sg13g2_a21oi_1``  1 (variant A)    1                3
-``sg13g2_o21ai_1``  1 (variant B)    1                3
-``sg13g2_xnor2_1``  1                1                2
-``sg13g2_mux2_1``   0                1                3
-``sg13g2_sdfrbp_1`` 1                2                5
-``sg13g2_slgcp_1``  0                1                3
-spares              7                11
-tied inputs         16               30
-``sg13g2_tielo``    2                4                0
-cells in all        9                15
-=================== ================ ================ ========================
+======================== ====== ====== ======= ======= =======
+Cell                     A      B      dense A dense B Inputs
+======================== ====== ====== ======= ======= =======
+``sg13g2_inv_1``         1      1      1       1       1
+``sg13g2_buf_8``         1      0      1       0       1
+``sg13g2_dlygate4sd3_1`` 0      1      0       1       1
+``sg13g2_nand2_1``       1      1      1       1       2
+``sg13g2_nor2_1``        1      0      1       0       2
+``sg13g2_a21oi_1``       1      0      1       1       3
+``sg13g2_o21ai_1``       0      1      1       1       3
+``sg13g2_a22oi_1``       0      1      0       1       4
+``sg13g2_xnor2_1``       1      0      1       0       2
+``sg13g2_mux2_1``        0      0      1       1       3
+``sg13g2_sdfrbp_1``      1      1      2       2       5
+``sg13g2_slgcp_1``       0      0      1       1       3
+spares                   7      6      11      10
+tied inputs              16     16     30      30
+``sg13g2_tielo``         2      2      4       4       0
+cells in all             9      8      15      14
+======================== ====== ====== ======= ======= =======
 
 16.2 Groups
 ~~~~~~~~~~~
 
-A group's centre lies on a 20 um grid inside the core. It stays outside
-every macro and its 40 um halo, and outside the channel in front of each
-macro's pin edge, which is taken as 15 um past the halo (the flow's own
-soft blockage there is 10 um deep). It also stays 20 um further from these
-keep-outs, which is the allowance for the group's own extent, and needs 30%
-free area within 20 um of it.
+A group's centre lies on a 20 um grid inside the core, at least 23 um from
+its edges. It stays outside every macro and its 40 um halo, and outside the
+channel in front of each macro's pin edge, which is taken as 15 um past the
+halo (the flow's own soft blockage there is 10 um deep), each widened by
+3 um. It also stays 20 um further from these keep-outs, which is the
+allowance for the group's own extent, and needs 30% free area within 20 um
+of it.
 
-A greedy cover picks the centre that brings the most logic cells within
-180 um (the reach of 200 um less the allowance), until every logic cell of
-1.2 is covered, and then drops any group whose cells are all covered by
-others. Logic cells are all placed cells but fill, antenna diodes and
-macros (45,320 in 1.2). The cells of a group are then placed on the free
-sites nearest its centre, widest first, each one site clear of its
-neighbours. A group reaches a cell when its farthest member lies within
-200 um of the cell, centre to centre. Where a placed group spread further
-than the allowance, a group is added for the cells that it left beyond
-200 um.
+Logic cells are all placed cells but fill, antenna diodes and macros (45,320
+in 1.2). A greedy cover picks the centre that brings the most logic cells
+within 180 um (the reach of 200 um less the allowance), until every logic
+cell is covered, and then drops any group whose cells are all covered by
+others. The cells of each group are placed on the free sites nearest its
+centre, widest first, each one site clear of its neighbours. A group reaches
+a cell when its farthest member lies within 200 um of the cell. The
+following rules are then applied to the placed groups, and a group is added
+or changed until all of them hold.
+
+1. Every logic cell is reached by a complete group. Where a placed group
+   spread further than the allowance, a group is added for the cells left
+   out.
+2. Every logic cell has 20 logic spares and 2 spare flops within 450 um,
+   enough for a fix of about 20 gates and 2 flops. Groups are added where
+   cells fall short.
+3. At least 85% of the cells of each unit where a fix is likeliest are
+   reached by a dense group. The standard group that reaches most of the
+   missing cells is made dense and placed again.
 
 The units where a fix is likeliest are the register file (``u_regs``), the
 error former (``u_error``), the control of metrics (``u_metrics``),
 learning (``u_ilc``) and ingress (``u_ingress``). The register file and the
 error former take every change of the bus map and of the error rules, as the
 1.2 change did. The others hold the control state machines of scans, bins,
-learning and framing, where a late fix of a corner case would land. The
-covering groups that serve most cells of these units become dense groups,
-one at a time, until at least 85% of each unit's cells are reached by a
-placed dense group.
+learning and framing, where a late fix of a corner case would land.
 
-The plan has 68 groups, 50 standard and 18 dense. Three were added for
-spread, and one was made dense after placement. Every logic cell is reached
-by a complete group within 198.5 um. The share of each unit's cells that a
-dense group reaches is given below.
+The cover gave 65 groups. Two were added for spread and six for the supply
+of a fix, and one was made dense after placement, which gives 73 groups, 55
+standard and 18 dense. Every logic cell is reached by a complete group
+within 199.6 um. The largest spread of a group is 46.9 um from its
+centroid. The share of each unit's cells that a dense group reaches is given
+below.
 
 ============== ========== ==========================================
 Unit           Cells      Cells reached by a dense group
 ============== ========== ==========================================
-``u_regs``     1,655      87.2%
+``u_regs``     1,655      87.4%
 ``u_error``    714        98.5%
 ``u_metrics``  8,589      87.2%
 ``u_ilc``      4,362      88.0%
-``u_ingress``  1,764      86.8%
+``u_ingress``  1,764      86.9%
 ============== ========== ==========================================
+
+The table below gives the share of logic cells that have 20 logic spares and
+2 spare flops within each distance.
+
+============== ==========
+Distance       Cells
+============== ==========
+200 um         16.7%
+300 um         90.2%
+400 um         99.9%
+450 um         100%
+============== ==========
+
+A spare clock gate lies within 400 um of 79.5% of the logic cells. Elsewhere
+a new register joins a gated leaf net that has room, as ``error_clipped``
+did in release 1.2.
 
 16.3 Count
 ~~~~~~~~~~
 
-The plan holds 720 cells, as follows.
+The plan holds 729 cells, as follows.
 
 =================== ========== ========== ==========
 Group               Groups     Cells      Ties
 =================== ========== ========== ==========
-standard            50         450        100
-dense               18         270        72
-in all              68         720        172
+standard A          30         270        60
+standard B          25         200        50
+dense A             7          105        28
+dense B             11         154        44
+in all              73         729        182
 =================== ========== ========== ==========
 
-These are 548 spares and 172 ties. Against the 37,688 cells of the 1.2
-synthesis they are 1.91%, and against the 45,320 placed logic cells of 1.2,
-1.59%.
+These are 547 spares and 182 ties. Against the 37,688 cells of the 1.2
+synthesis they are 1.93%, and against the 45,320 placed logic cells of 1.2,
+1.61%.
 
 16.4 Tie-off
 ~~~~~~~~~~~~
@@ -1171,55 +1215,68 @@ later step can remove or resize it.
 16.5 Leakage
 ~~~~~~~~~~~~
 
-The leakage of the plan's cells from the typical Liberty is 0.18 uW, of
-which the flops take 71 nW and the buffers 47 nW. That is 0.02% of the idle
-power of 1.2 (1.072 mW in run E2) and less in the other runs. The measured
-figures of 1.3 are given in section 16.9.
+The leakage of the plan's cells from the typical Liberty is 0.17 uW, of
+which the flops take 75 nW and the ``buf_8`` 26 nW. That is 0.02% of the
+idle power of 1.2 (1.072 mW in run E2) and less in the other runs. The
+measured power of 1.3 is given in section 16.8.
 
 16.6 Stage and goals
 ~~~~~~~~~~~~~~~~~~~~
 
 The stage (``make spare-final``) runs on the rebuilt 1.2 routed database.
 It removes fill, creates the plan's cells on the plan's sites with every
-start cell where it was, connects the tie nets, places fill again, routes
-the tie nets incrementally, checks antennas (and repairs them only if the
-check finds a violation), and ends with the flow's report and GDS steps.
-The script fails if any start cell has moved, changed its master or gone.
+start cell where it was, connects the tie nets, places fill again, and
+routes the tie nets incrementally. The router may move the wires of start
+nets, clock nets included, to reach the spares' pins. The stage stops if
+any start cell has moved, changed its master or gone, or if the antenna
+check finds a violation, and the flow's report and GDS steps end it.
 
 The sign-off configuration of 1.3 (``signoff/berm_sec_spare.toml``) keeps
 ports, pins, pin order, outline, placement, clock tree and logic of the 1.2
-database. Its goals were set from the plan as follows.
+database. The frozen check counts the spare flops as new registers and
+clock sinks, and the spare clock gates as new clock cells, although their
+clock pins are tied low, so those two kinds are excepted by name. The goals
+were set from the plan as follows.
 
 ======================= ========== ============================================
 Figure                  Goal       Basis
 ======================= ========== ============================================
-cells added             750 or     the plan's 720 cells, and the top of the
+cells added             750 or     the plan's cells, within the top of the
                         fewer      planned 1.5 to 2% of the standard cells
-nets rerouted           350 or     the plan's 172 tie nets, and start nets whose
-                        fewer      wires the router moves to reach the spares'
-                                   pins, at most one for every three spares
+nets rerouted           350 or     the plan's tie nets, and about one start
+                        fewer      net for every three spares whose wires the
+                                   router moves to reach the spares' pins
 ======================= ========== ============================================
 
 16.7 Metal-only changes
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A later fix that the spares can carry is made as a stage of its own on the
-routed 1.3 database. It disconnects the spares that it uses from their tie
-nets, connects them and the changed start nets as the new netlist needs,
-removes the wires of every net whose pins changed, and routes those nets
+routed 1.3 database. It clears the do-not-touch mark of each spare that it
+uses and of nothing else, disconnects those spares from their tie nets,
+connects them and the changed start nets as the new netlist needs, removes
+the wires of every net whose pins changed, and routes those nets
 incrementally, followed by the flow's report and GDS steps. No cell is
-added, removed, moved or resized, fill included. Only Metal1 to Metal5 and
-their vias (Via1 to Via4) may change. TopMetal1, TopMetal2 and their vias
-carry the supply grid and the pins and stay as they are. A tie whose
-inputs all leave it stays placed with its output unloaded.
+added, removed, moved or resized, fill included. Antennas are repaired with
+jumpers only, and a violation that jumpers cannot clear fails the fix.
+Only Metal1 to Metal5 and their vias (Via1 to Via4) may change. TopMetal1,
+TopMetal2 and their vias carry the supply grid and the pins, and no signal
+of 1.3 is routed on them.
+
+A new load joins only a net below the fan-out limit of 8 or a spare buffer.
+Hold is met with the spare delay cells or a longer route. A logic 1 comes
+from the group's inverter on its tie net, or from a tie-high cell of 1.2
+that serves fewer than eight inputs (902 of 1,222). A flop taken from the
+spares joins the nearest gated leaf net of its clock that has room, or a
+spare clock gate, and joins a scan chain on a leaf of ``scan_en`` that has
+room. A tie whose inputs all leave it stays placed with its output
+unloaded.
 
 Its frozen table keeps ``base_layers`` (every cell, fill included, with the
 same master and place), ``ports``, ``pins``, ``pin_order`` and ``outline``,
-and names the top layers and their vias under ``layers``. The logic and the
-clock tree are left out of the table, because the fix changes them. It
-reports the spares used by kind and group, and the figures
-``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved``,
-all of which must be 0, and ``nets_rerouted``. A flop taken from the spares
-joins the clock tree at the nearest leaf net of its clock or behind a spare
-clock gate, and joins a scan chain as the 1.2 change did. Its scripts come
-with the first metal-only change.
+and names TopMetal1, TopMetal2 and their vias under ``layers``. The logic
+and the clock tree are left out of the table, because the fix changes them.
+It reports the spares used by kind and group, the figures ``cells_added``,
+``cells_removed``, ``cells_resized`` and ``cells_moved``, all of which must
+be 0, and ``nets_rerouted``. Its scripts come with the first metal-only
+change.

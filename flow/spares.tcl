@@ -142,19 +142,13 @@ global_route -start_incremental
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/7_spare_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
 
-# A tie net drives gates only, over a few microns. Antenna repair runs only
-# if the check finds a violation, and the router then runs once more.
+# A tie net drives gates only, over a few microns, so no antenna repair is
+# planned. Diodes would be cells outside the plan, so a violation stops the
+# stage instead.
 set violations [check_antennas -report_file $::env(REPORTS_DIR)/7_spare_antennas.log]
 utl::info FLW 978 "Antenna check after the tie nets: $violations violations."
 if { $violations > 0 } {
-  remove_fillers
-  repair_antennas
-  check_placement -verbose
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  detailed_route -output_drc $::env(REPORTS_DIR)/7_spare_antenna_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
-  set violations [check_antennas -report_file $::env(REPORTS_DIR)/7_spare_antennas.log]
-  utl::info FLW 978 "Antenna check after repair: $violations violations."
+  utl::error FLW 979 "$violations antenna violations after the tie nets."
 }
 
 # ---------------------------------------------------------------------------

@@ -188,6 +188,8 @@ Port register skew (ns)       0.180            0.321
 Clock slew, typical (ps)      108              96
 ============================  ===============  ===============
 
+Skew here is that of ``make measure``, from the late arrivals with the 5%
+derate. The sign-off's own figure, without the derate, is 0.486 ns for R9.
 The skew rose because a gate's registers now sit one or two levels below it,
 and the tree builder balances such branches coarsely. The port registers
 stay inside the 0.5 ns that the sign-off allows with macros.

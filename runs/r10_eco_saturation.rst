@@ -99,7 +99,8 @@ Figure                                       R9, 1.1          E2, 1.2
 Setup slack, slow corner, 5% OCV             +0.938 ns        +0.580 ns
 Hold slack, fast, typical, slow              +0.075, +0.186,  +0.095, +0.186,
                                              +0.327 ns        +0.327 ns
-``clk_comp`` register skew, slow             0.486 ns         0.488 ns
+``clk_comp`` skew, slow, sign-off figure     0.486 ns         0.488 ns
+``clk_comp`` skew, slow, ``make measure``    0.510 ns         0.512 ns
 Port register skew                           0.321 ns         0.324 ns
 SRAM early clock (target 0.9 ns)             1.004 to 1.188   1.001 to 1.186
 Root gate enable setup slack                 +5.033 ns        +5.049 ns

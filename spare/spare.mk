@@ -9,7 +9,7 @@ SPARE_LEFS    = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
                 $(foreach macro,$(DESIGN_MACROS),$(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(macro).lef)
 
 # Settings of the plan (specification, section 16)
-SPARE_PLAN_ARGS = --reach 200 --spread 20 --pin-channel 15 --edge 3 --grid 20 \
+SPARE_PLAN_ARGS = --reach 200 --spread 20 --pin-channel 15 --edge 3 --grid 20 --fix-gates 20 --fix-flops 2 --fix-reach 450 \
                   --hot u_regs u_error u_metrics u_ilc u_ingress --hot-share 0.85
 
 include tools/spare.mk
@@ -57,7 +57,8 @@ SPARE_CHECK_LEFS    = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 SPARE_CHECK         = python3 scripts/spares/check_spares.py --lef $(SPARE_CHECK_LEFS) --plan $(SPARE_PLAN) \
                       --toggles $(foreach run,idle stepping scanning,$(SPARE_CHECK_POWER)/$(run)/net_toggles.tsv) \
                       --clock-nets $(SPARE_CHECK_POWER)/scanning/clock_nets.tsv \
-                      --reach 200 --count-min 550 --count-max 750 --tie-loads 8
+                      --reach 200 --count-min 550 --count-max 750 --tie-loads 8 \
+                      --fix-gates 20 --fix-flops 2 --fix-reach 450
 
 # The layout, the plan and the power runs are read, never made here
 spares:

@@ -304,6 +304,9 @@ def main():
     parser.add_argument("--count-min", type=int, default=550, help="fewest spares and ties")
     parser.add_argument("--count-max", type=int, default=750, help="most spares and ties")
     parser.add_argument("--tie-loads", type=int, default=8, help="most inputs on one tie")
+    parser.add_argument("--fix-gates", type=int, default=20, help="logic spares that a fix needs")
+    parser.add_argument("--fix-flops", type=int, default=2, help="spare flops that a fix needs")
+    parser.add_argument("--fix-reach", type=float, default=450.0, help="reach of a fix's spares, um")
     parser.add_argument("--hot", nargs="+", default=["u_regs", "u_error", "u_metrics", "u_ilc", "u_ingress"],
                         help="units where a fix is likeliest")
     parser.add_argument("--out", required=True, help="directory of report.txt and summary.json")
@@ -534,6 +537,29 @@ def main():
                 f"{len(unit_names)} units, {len(failed_units)} with a cell beyond {args.reach:g} um"
                 + (f" or no cells ({' '.join(failed_units[:6])})" if failed_units else ""),
                 details, {"units": unit_data})
+
+    # -----------------------------------------------------------------------
+    # Supply for a fix
+    # -----------------------------------------------------------------------
+    logic_xy = spare_xy[spare_role == "logic"]
+    flop_xy = spare_xy[spare_role == "flop"]
+    radii = sorted({200.0, 300.0, 400.0, args.fix_reach})
+    enough = {radius: np.zeros(len(points), dtype=bool) for radius in radii}
+    for start in range(0, len(points), 4096):
+        chunk = points[start:start + 4096]
+        to_logic = np.abs(chunk[:, None, 0] - logic_xy[None, :, 0]) + np.abs(chunk[:, None, 1] - logic_xy[None, :, 1])
+        to_flop = np.abs(chunk[:, None, 0] - flop_xy[None, :, 0]) + np.abs(chunk[:, None, 1] - flop_xy[None, :, 1])
+        for radius in radii:
+            enough[radius][start:start + 4096] = (((to_logic <= radius).sum(axis=1) >= args.fix_gates) &
+                                                  ((to_flop <= radius).sum(axis=1) >= args.fix_flops))
+    short = np.where(~enough[args.fix_reach])[0]
+    details = [f"within {radius:g} um: {enough[radius].mean() * 100:.1f}% of the logic cells" for radius in radii]
+    details += [f"short: {names[index]} at ({points[index][0]:.1f}, {points[index][1]:.1f})" for index in short[:8]]
+    report.item("supply", len(points) > 0 and len(short) == 0,
+                f"{args.fix_gates} logic spares and {args.fix_flops} flops within {args.fix_reach:g} um of"
+                f" {len(points) - len(short):,} of {len(points):,} logic cells", details,
+                {"fix_reach_um": args.fix_reach, "short": len(short),
+                 "share_within": {f"{radius:g}": round(float(enough[radius].mean()), 4) for radius in radii}})
 
     # -----------------------------------------------------------------------
     # Ties

@@ -21,19 +21,28 @@ STANDARD_A = [
     ("xnor2_1", "sg13g2_xnor2_1"),
     ("sdfrbp_1", "sg13g2_sdfrbp_1"),
 ]
-# Neighbouring groups alternate the AND-OR and the OR-AND gate
-STANDARD_B = [("o21ai_1", "sg13g2_o21ai_1") if tag == "a21oi_1" else (tag, master)
-              for tag, master in STANDARD_A]
-# A dense group adds the other of the two, a second scan flop, a clock gate
-# and a mux
+# Variant B gives the block's most common complex gate and a delay cell for
+# hold in place of the strong buffer, NOR and XNOR of its neighbours
+STANDARD_B = [
+    ("inv_1", "sg13g2_inv_1"),
+    ("dlygate4sd3_1", "sg13g2_dlygate4sd3_1"),
+    ("nand2_1", "sg13g2_nand2_1"),
+    ("o21ai_1", "sg13g2_o21ai_1"),
+    ("a22oi_1", "sg13g2_a22oi_1"),
+    ("sdfrbp_1", "sg13g2_sdfrbp_1"),
+]
 DENSE_EXTRA_A = [
     ("o21ai_1", "sg13g2_o21ai_1"),
     ("sdfrbp_1", "sg13g2_sdfrbp_1"),
     ("slgcp_1", "sg13g2_slgcp_1"),
     ("mux2_1", "sg13g2_mux2_1"),
 ]
-DENSE_EXTRA_B = [("a21oi_1", "sg13g2_a21oi_1") if tag == "o21ai_1" else (tag, master)
-                 for tag, master in DENSE_EXTRA_A]
+DENSE_EXTRA_B = [
+    ("a21oi_1", "sg13g2_a21oi_1"),
+    ("sdfrbp_1", "sg13g2_sdfrbp_1"),
+    ("slgcp_1", "sg13g2_slgcp_1"),
+    ("mux2_1", "sg13g2_mux2_1"),
+]
 TIE_MASTER = "sg13g2_tielo"
 TIE_LOADS = 8          # the tie rule of release 1.1
 FLOP_MASTERS = ("sg13g2_sdfrbp_1",)
@@ -129,8 +138,11 @@ def main():
     parser.add_argument("--free-share", type=float, default=0.30, help="least free share of the window")
     parser.add_argument("--hot", nargs="+", default=["u_regs", "u_error", "u_metrics", "u_ilc", "u_ingress"],
                         help="units where a fix is likeliest")
-    parser.add_argument("--hot-share", type=float, default=0.9,
+    parser.add_argument("--hot-share", type=float, default=0.85,
                         help="share of each hot unit's cells with a dense group within reach")
+    parser.add_argument("--fix-gates", type=int, default=20, help="logic spares for a fix")
+    parser.add_argument("--fix-flops", type=int, default=2, help="spare flops for a fix")
+    parser.add_argument("--fix-reach", type=float, default=400.0, help="reach of a fix's spares, um")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -340,7 +352,9 @@ def main():
             lines.append((group, kind, tie_name, TIE_MASTER, "", "", "", "L", net))
             for name, pin in pins[tie * TIE_LOADS:(tie + 1) * TIE_LOADS]:
                 lines.append((group, kind, name, "", "", "", "", pin, net))
-        return {"index": index, "kind": kind, "lines": lines, "xy": np.array(xy), "sites": sites}
+        masters = [master for name, master in named + tie_cells]
+        return {"index": index, "kind": kind, "lines": lines, "xy": np.array(xy), "sites": sites,
+                "masters": masters}
 
     def farthest(xy):
         return np.max(np.abs(pts[:, None, 0] - xy[None, :, 0]) + np.abs(pts[:, None, 1] - xy[None, :, 1]), axis=1)
@@ -354,7 +368,22 @@ def main():
     # the cells left beyond the reach, and where a hot unit falls short of
     # its share, the standard group that serves most of its cells is made
     # dense and placed again.
+    # A fix of the size that the plan is made for needs this many logic
+    # spares and flops within the fix reach of the cell that it changes
+    def fix_supply(groups):
+        gates = np.zeros(len(pts), dtype=int)
+        flops = np.zeros(len(pts), dtype=int)
+        for group in groups:
+            for (x, y), master in zip(group["xy"], group["masters"]):
+                near = (np.abs(pts[:, 0] - x) + np.abs(pts[:, 1] - y)) <= args.fix_reach
+                if master in FLOP_MASTERS:
+                    flops += near
+                elif master not in GATE_MASTERS and master != TIE_MASTER:
+                    gates += near
+        return (gates < args.fix_gates) | (flops < args.fix_flops)
+
     added = 0
+    added_fix = 0
     upgraded = 0
     while True:
         far = np.array([farthest(group["xy"]) for group in groups])
@@ -369,6 +398,17 @@ def main():
                 sys.exit("plan.py: no candidate serves the cells beyond the reach")
             groups.append(make_group(len(groups), best, "standard"))
             added += 1
+            continue
+        supply = fix_supply(groups)
+        if supply.any():
+            gain = cover[supply].sum(axis=0)
+            for group in groups:
+                gain[group["index"]] = -1
+            best = int(np.argmax(gain))
+            if gain[best] <= 0:
+                sys.exit("plan.py: no candidate serves the cells short of spares for a fix")
+            groups.append(make_group(len(groups), best, "standard"))
+            added_fix += 1
             continue
         dense = np.array([group["kind"] == "dense" for group in groups])
         served = (far[dense] <= args.reach).any(axis=0)
@@ -393,15 +433,19 @@ def main():
               f" within {args.reach:.0f} um")
     kinds = {group["index"]: group["kind"] for group in groups}
     totals = collections.Counter(line[3] for line in lines if line[4] != "")
-    print(f"Placed: {added} groups added for spread, {upgraded} made dense for the hot units; every logic cell has a complete group within"
+    print(f"Placed: {added} groups added for spread, {added_fix} for the supply of a fix,"
+          f" {upgraded} made dense for the hot units; every logic cell has a complete group within"
           f" {worst.max():.1f} um (cell {logic[int(np.argmax(worst))]['name']})")
 
     with open(args.out, "w") as out:
         out.write("# Generated by make spare-plan (scripts/spares/plan.py) from the routed DEF of\n")
         out.write("# release 1.2. One line per spare cell or tie (master and place given) and one\n")
         out.write("# per tied input (pin given, L for a tie's output) with the tie net it is on.\n")
-        out.write(f"# reach {args.reach} um, spread {args.spread} um, pin channel {args.pin_channel} um,"
-                  f" grid {args.grid} um, hot units {' '.join(args.hot)}\n")
+        out.write(f"# reach {args.reach:g} um, spread {args.spread:g} um, pin channel {args.pin_channel:g} um,"
+                  f" edge {args.edge:g} um, grid {args.grid:g} um, free share {args.free_share:g} within"
+                  f" {args.window:g} um\n")
+        out.write(f"# fix {args.fix_gates} logic spares and {args.fix_flops} flops within {args.fix_reach:g} um,"
+                  f" hot units {' '.join(args.hot)} at {args.hot_share:g}\n")
         out.write("group\tkind\tinstance\tmaster\tx_um\ty_um\torient\tpin\tnet\n")
         for line in lines:
             out.write("\t".join(str(v) for v in line) + "\n")

@@ -110,8 +110,9 @@ give R9's power in detail, which E2's matches within 0.01 mW.
   because release 1.1 removed mostly clock power of the scanning-only units.
   Both stay inside their limits, with less margin than in 1.0.
 - The skew of the `clk_comp` registers rose from 0.36 to 0.51 ns at the slow
-  corner, and the port registers arrive within 0.32 ns of the mean (limit
-  0.5 ns). A register now sits one or two levels below its gate, and the
+  corner (`make measure`, late arrivals with the 5% derate; the sign-off's
+  own figure, without the derate, is 0.49 ns), and the port registers arrive
+  within 0.32 ns of the mean (limit 0.5 ns). A register now sits one or two levels below its gate, and the
   tree builder balances such branches coarsely.
 - The pins keep their edges and regions, but their places within a region
   follow placement and moved by up to 360 um from release 1.0. The chip plans
