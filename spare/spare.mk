@@ -89,3 +89,16 @@ spares-bad:
 	grep -q '^outputs  *FAIL' $(SPARE_BAD)/loaded/report.txt \
 	  || { echo "check_spares.py failed the loaded output, but not on outputs"; exit 1; }
 	echo "check_spares.py failed both bad layouts, as it must"
+
+# ---------------------------------------------------------------------------
+# Pictures
+# ---------------------------------------------------------------------------
+
+SPARE_PICTURE        ?= $(SPARE_DIR)/spare_die.png
+SPARE_PICTURE_DETAIL ?= $(SPARE_DIR)/spare_detail.png
+SPARE_PICTURE_GROUP  ?= spare_g25_
+
+picture-spare:
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PNR_LEFS)" PICTURE_DEF=$(SPARE_FINAL).def \
+	  PICTURE_GROUP=$(SPARE_PICTURE_GROUP) PICTURE_PNG=$(SPARE_PICTURE) \
+	  PICTURE_DETAIL_PNG=$(SPARE_PICTURE_DETAIL) $(PNR_VIEWER) -gui -no_splash -exit flow/picture_spares.tcl

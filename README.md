@@ -178,10 +178,14 @@ Make `build` a link to a folder outside the checkout first, for example
 | `make clock-power` | the clock part of a power run by tree level, gate opening and enable |
 | `make scan-shift`  | a shift simulation through all eight scan chains           |
 | `make xcheck`      | a four-state simulation with no unknown control output     |
-| `make signoff`     | release 1.1 to GDS and its whole sign-off, then the ECO of release 1.2 on it, its hand-off views and its whole sign-off, each with the release bars and the scan, four-state, power, clock power, measurement and triage scripts |
+| `make signoff`     | release 1.1 to GDS and its whole sign-off, the ECO of release 1.2 on it and its whole sign-off, then the spare cells of release 1.3 on that, its hand-off views and its whole sign-off, each with the release bars and the scan, four-state, power, clock power, measurement and triage scripts |
 | `make eco-layout`  | the 1.1 layout and the ECO on it, `build/final/berm_sec_eco.def` and `.gds` |
 | `make eco-bench`   | the testbench runs of the patched copy on the patched RTL    |
 | `make picture-eco` | pictures of the ECO's cells on its layout                  |
+| `make spare-layout` | the 1.1 and 1.2 layouts and the spare cells on 1.2, `build/final/berm_sec_spare.def` and `.gds` |
+| `make spare-plan`  | the spare plan `flow/spare_plan.tsv` from the rebuilt 1.2 layout |
+| `make spares`      | the spare cells of the 1.3 layout against the plan, their reach, ties and activity |
+| `make picture-spare` | pictures of the spare cells on the 1.3 layout           |
 | `make signoff-record` | the checks that give the main figures, written to `runs/signoff.csv` |
 | `make handoff`     | GDS, LEF, netlists, SDC, SPEF and Liberty views in `build/handoff/` |
 | `make triage`      | the worst setup and hold paths grouped by unit, clock and depth |
@@ -205,5 +209,5 @@ R9's.
 - `doc/interface.rst`: ports, registers, memory windows and collisions.
 - `doc/design_review.rst`: the review findings and the tests that cover them.
 - `doc/integration.rst`: integration notes for the chip.
-- `doc/release_notes.rst`: what releases 1.0, 1.1 and 1.2 hold and how to rebuild them.
+- `doc/release_notes.rst`: what releases 1.0 to 1.3 hold and how to rebuild them.
 - `runs/`: the table of layout runs and a record of each run that decided something.
