@@ -23,6 +23,7 @@ from power import (MODES, UNITS, PowerError, fail, need_file, number, read_insta
 ROOT_GATE     = "u_clock.u_root_gate.u_cell"
 RTL_GATE      = re.compile(r"^u_clock\.u_\w+_gate\.u_cell$|^u_\w+_clock_gate$")
 REGISTER_GATE = "clockgate$"
+SPARE         = re.compile(r"^spare_g\d+_")
 GATE_CLOCK    = "CLK"
 GATE_ENABLE   = "GATE"
 
@@ -535,6 +536,16 @@ class Tree:
         self.gates = [name for name, cell in self.cells.items() if cell["class"] == "clock_gate"]
         self.tree_cells = [name for name, cell in self.cells.items() if cell["class"] == "clock_tree"]
         self.registers = [name for name, cell in self.cells.items() if cell["class"] == "register"]
+
+        # Spare flops and gates of release 1.3 have their clock tied low and
+        # are left out, once it is seen that a tie drives each clock pin
+        self.spares = [name for name in self.gates + self.registers if SPARE.match(name)]
+        for name in self.spares:
+            driver = self.driver.get(self.pin_net.get((name, GATE_CLOCK)))
+            if driver is None or not self.cells[driver[0]]["ref"].startswith("sg13g2_tie"):
+                fail(f"spare {name} has its clock pin on a net that no tie drives")
+        self.gates = [name for name in self.gates if not SPARE.match(name)]
+        self.registers = [name for name in self.registers if not SPARE.match(name)]
         self.clock_pin = {}
         for name in self.gates + self.registers:
             if len(clock_pins[name]) != 1:
@@ -892,6 +903,10 @@ def analyse(args):
         if missing:
             fail(f"{mode}: {len(missing)} cells have no power row, {missing[0]} among them")
         power, loads, nets = level_power(tree, rows, toggles, caps, wires, energy, window_s, voltage)
+
+        # The power run counts the spare gates with the clock gates
+        spare_gates_mw = sum(sum(rows[name]) for name in tree.spares
+                             if tree.cells[name]["class"] == "clock_gate") * 1e3
         port_nets = [net for net, source in tree.sources.items() if source == "port"]
         port_mw = sum(0.5 * (caps[net]["pins"] + wires[net]) * 1e-12 * voltage ** 2 * toggles[net] / window_s
                       for net in port_nets) * 1e3
@@ -904,7 +919,9 @@ def analyse(args):
             "nets": nets,
             "ports_mw": port_mw,
             "quiet": quiet_registers(tree, rows, toggles, energy, window_s),
-            "tool_clock_mw": summary["classes_mw"][mode]["clock tree"] + summary["classes_mw"][mode]["clock gates"],
+            "tool_clock_mw": summary["classes_mw"][mode]["clock tree"] + summary["classes_mw"][mode]["clock gates"]
+                             - spare_gates_mw,
+            "spare_gates_mw": spare_gates_mw,
         }
 
     records = gate_records(tree, activity)

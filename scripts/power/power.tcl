@@ -56,7 +56,7 @@ proc trace_clock {pin gate_cells} {
     global tree
     for {set depth 0} {$depth < 64} {incr depth} {
         set net [get_nets -quiet -of_objects $pin]
-        if {$net eq ""} {
+        if {$net eq "" || $net eq "NULL"} {
             return [list 0 "unconnected"]
         }
         set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -136,8 +136,9 @@ if {[info exists ::env(POWER_STRUCTURE)] && $::env(POWER_STRUCTURE) ne ""} {
         }
         puts $cells "$name\t$reference\t$class"
         foreach pin [get_pins -of_objects $cell] {
+            # An unconnected pin, as on a spare cell, can give NULL
             set net [get_nets -quiet -of_objects $pin]
-            if {$net ne ""} {
+            if {$net ne "" && $net ne "NULL"} {
                 puts $pins "$name\t[get_property $pin lib_pin_name]\t[get_property $pin direction]\t[get_full_name $net]\t[get_property $pin is_clock]"
             }
         }
@@ -149,7 +150,7 @@ if {[info exists ::env(POWER_STRUCTURE)] && $::env(POWER_STRUCTURE) ne ""} {
     set stream [open $out/ports.tsv w]
     foreach port [get_ports *] {
         set net [get_nets -quiet -of_objects $port]
-        puts $stream "[get_full_name $port]\t[get_property $port direction]\t[expr {$net eq "" ? "" : [get_full_name $net]}]"
+        puts $stream "[get_full_name $port]\t[get_property $port direction]\t[expr {$net in {"" NULL} ? "" : [get_full_name $net]}]"
     }
     close $stream
 

@@ -19,6 +19,7 @@ SCAN_FLOP   = re.compile(r"^sg13g2_sdfrbpq?_\d+$")
 BUFFER      = re.compile(r"^sg13g2_(buf|dlygate\w*)_\d+$")
 INVERTER    = re.compile(r"^sg13g2_inv_\d+$")
 CLOCK_GATE  = re.compile(r"^sg13g2_s?lgcp_\d+$")
+SPARE       = re.compile(r"^spare_g\d+_")
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO"}
 
 
@@ -133,6 +134,15 @@ def trace_chain(netlist, index, flop_limit):
 
 def trace_all(netlist, count):
     flops = netlist.scan_flops()
+
+    # Spare flops of release 1.3 join no chain, and none may take a clock
+    spares = [flop for flop in flops if SPARE.match(flop)]
+    clocked = [flop for flop in spares if netlist.clock_root(netlist.pin(flop, "CLK")) is not None]
+    if clocked:
+        fail(f"{len(clocked)} spare flops are clocked, first {clocked[0]}")
+    if spares:
+        print(f"{len(spares)} spare flops left out of the chains, none clocked")
+    flops = [flop for flop in flops if not SPARE.match(flop)]
     chains = []
     for index in range(count):
         chain, error = trace_chain(netlist, index, len(flops))

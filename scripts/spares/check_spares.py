@@ -652,13 +652,19 @@ def main():
     except Unreadable as error:
         clock_problem = str(error)
     matched = len(clock_nets & set(nets))
-    clock_all = (clock_nets & set(nets)) | layout["clock_nets"]
+    tie_driven = {net for net, entries in nets.items()
+                  if any(inst and is_tie(inst) and pin == TIE_OUTPUT for inst, pin in entries)}
+
+    # The power run lists every net with a clock pin, so a tie net that holds
+    # a spare's tied clock pin is listed too. Such a net is no clock net when
+    # its only cells are its tie and spares, which the ties item checks.
+    tied_clocks = {net for net in clock_nets & tie_driven
+                   if all(inst in spares for inst, pin in nets[net] if inst)}
+    clock_all = ((clock_nets & set(nets)) | layout["clock_nets"]) - tied_clocks
     scan_nets = {net for net, entries in nets.items()
                  if any(inst and inst not in spares and pin in SCAN_PINS for inst, pin in entries)}
     on_clock = sorted(f"{inst}/{pin} on {net}" for (inst, pin), net in pin_net.items() if net in clock_all)
     on_scan = sorted(f"{inst}/{pin} on {net}" for (inst, pin), net in pin_net.items() if net in scan_nets)
-    tie_driven = {net for net, entries in nets.items()
-                  if any(inst and is_tie(inst) and pin == TIE_OUTPUT for inst, pin in entries)}
     flop_pins = 0
     joined = []
     for name in spare_names:
@@ -678,6 +684,7 @@ def main():
     details += [f"on a clock net: {entry}" for entry in on_clock[:8]]
     details += [f"on a scan net: {entry}" for entry in on_scan[:8]]
     details += [f"joins a start net: {entry}" for entry in joined[:8]]
+    details.append(f"{len(tied_clocks)} tie nets listed as clock nets for the spares' tied clock pins alone")
     details.append(f"{len(clock_nets)} clock nets read, {matched} of them in the layout,"
                    f" {len(layout['clock_nets'])} nets of the layout marked clock, {len(scan_nets)} nets"
                    " with a start cell's SCD or SCE")
