@@ -37,3 +37,22 @@ berm_sec_eco,setup_slack_ns,0.579973
 berm_sec_eco,synth_cells,37688
 berm_sec_eco,timed_endpoints,31670
 berm_sec_eco,wire_length_um,2.99329e+06
+berm_sec_spare,bench_activity_end_ns,173760
+berm_sec_spare,bench_activity_start_ns,92388
+berm_sec_spare,bench_frame_cycles,80
+berm_sec_spare,bench_idle_end_ns,83172
+berm_sec_spare,bench_idle_start_ns,49840
+berm_sec_spare,bench_latency_cycles,47
+berm_sec_spare,cell_area_um2,842315
+berm_sec_spare,core_area_um2,3.38445e+06
+berm_sec_spare,die_area_um2,3.46699e+06
+berm_sec_spare,excepted_endpoints,1982
+berm_sec_spare,exceptions,16
+berm_sec_spare,hold_slack_ns,0.095044
+berm_sec_spare,max_delays_ns,8.333
+berm_sec_spare,period_ns,8.333
+berm_sec_spare,power_mw,6.17631
+berm_sec_spare,setup_slack_ns,0.580062
+berm_sec_spare,synth_cells,37688
+berm_sec_spare,timed_endpoints,31670
+berm_sec_spare,wire_length_um,3.00019e+06
