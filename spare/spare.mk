@@ -14,7 +14,7 @@ SPARE_PLAN_ARGS = --reach 200 --spread 20 --pin-channel 15 --edge 3 --grid 20 --
 
 include tools/spare.mk
 
-.PHONY: spare-plan spare-layout spare-final spares spares-bad picture-spare
+.PHONY: spare-plan spare-layout spare-final spares spares-bad picture-spare spare-views
 
 # ---------------------------------------------------------------------------
 # Plan
@@ -102,3 +102,13 @@ picture-spare:
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PNR_LEFS)" PICTURE_DEF=$(SPARE_FINAL).def \
 	  PICTURE_GROUP=$(SPARE_PICTURE_GROUP) PICTURE_PNG=$(SPARE_PICTURE) \
 	  PICTURE_DETAIL_PNG=$(SPARE_PICTURE_DETAIL) $(PNR_VIEWER) -gui -no_splash -exit flow/picture_spares.tcl
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# The committed views are those of 1.3. A plain make views takes the 1.1
+# layout, so the views of a new 1.3 layout are copied with this target.
+spare-views:
+	$(MAKE) --no-print-directory views HANDOFF_RESULTS=$(SPARE_RESULTS) \
+	    HANDOFF_SPEF_DIR=$(BUILD)/signoff/$(DESIGN_TOP)_spare.parasitics/parasitics
