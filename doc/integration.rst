@@ -15,10 +15,13 @@ berm-sec is delivered as one hard block, ``berm_sec``, for IHP SG13G2. It holds
 seven SRAM macros and, in run R9, 37,669 standard cells from synthesis, which
 grow to 47,586 placed cells besides fill and decap. Release 1.2 (run E2) is
 an ECO on that layout that adds 372 cells and removes 204, with the pins,
-outline and every placed cell of R9 kept, and the views in ``views/`` are
-those of E2. The figures below are R9's where E2 is not named. The clock, outline,
-power and view figures of E2 lie within 1% of them, and
-``runs/r10_eco_saturation.rst`` sets both runs side by side. The block runs on a single
+outline and every placed cell of R9 kept. Release 1.3 (run S4) adds 729
+spare cells and ties on free sites of E2, with every pin, net and placed
+cell of E2 kept, and the views in ``views/`` are those of S4. The figures
+below are R9's where E2 or S4 is not named. The clock, outline, power and
+view figures of E2 and S4 lie within 1% of them, and
+``runs/r10_eco_saturation.rst`` and ``runs/r11_spare_cells.rst`` set the
+runs side by side. The block runs on a single
 supply and on two asynchronous clocks, ``clk_comp`` at 120 MHz and ``clk_fab``
 at 50 MHz. Its function and ports are given in *berm-sec Specification* and
 *berm-sec Interface*. ``make handoff`` writes the views below into
@@ -123,9 +126,11 @@ nets no parasitics.
 
 The pin places of release 1.1 are the block's from then on. Release 1.1 moved
 pins by up to 360 um within their regions against release 1.0, and the chip
-plans with the 1.1 LEF. Release 1.2 is an ECO on the 1.1 database and keeps
-every pin shape, place and order, which its sign-off checks against the 1.1
-layout. A later full re-implementation keeps them as well. Its pin step reads
+plans with the 1.1 LEF. Releases 1.2 and 1.3 are changes of the 1.1
+database and keep every pin shape, place and order, which their sign-off
+checks against the layout before them. The 1.3 LEF equals the 1.2 LEF, which
+has the pins and outline of the 1.1 LEF and differs from it only in the
+antenna figures of ``ahb_haddr[5]``. A later full re-implementation keeps them as well. Its pin step reads
 each port's layer and place from the 1.1 LEF (``views/berm_sec.lef`` of commit
 ef1dd12) and places the pins there, fixed, in place of the region-based
 placement of ``flow/pins.tcl``, and its sign-off compares the pins and pin
@@ -455,6 +460,16 @@ In the same run 7,165 of 7,205 flops (99.4%) sit behind a clock gate. The
 buffers and inverters of the clock tree take 2.924 mW of the scanning figure
 and the clock gates 0.390 mW, each with the switching power of the nets it
 drives. Shift power was not measured.
+
+Release 1.3 (run S4) gives 8.560, 5.635 and 1.072 mW, within 2 uW of
+release 1.2. Its spare cells and ties add about 0.17 uW of leakage at the
+typical corner, which the timing views carry in their leakage figures. The
+spares are static (every input tied low, every output open) and draw no
+switching power. For the chip nothing changes at the pins. The timing views
+are those of the 1.3 layout, where the setup and hold constraints of a few
+``ahb_haddr`` inputs moved by some picoseconds, because the router moved
+their wires (4 ps at most among the entries that the sign-off's comparison
+with the 1.2 views printed).
 
 
 9 Known limits and open items

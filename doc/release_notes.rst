@@ -7,7 +7,105 @@
 berm-sec Release Notes
 =========================
 
-1 Release 1.2
+1 Release 1.3
+-------------
+
+Release 1.3 is the ``berm_sec`` block of run S4, the release 1.2 layout with
+spare cells in its base layers, built and signed off from a clean clone of
+commit 0d4c70d with an empty build folder by ``make signoff`` at the default
+eight threads. That run rebuilt releases 1.1 and 1.2 exactly, signed both off
+again, placed the spares on the 1.2 database and signed the result off with
+its own configuration.
+
+1.1 What changed
+~~~~~~~~~~~~~~~~
+
+The block is built for the scanner's long supply life, so a fix found after
+the masks are made should cost metal masks only. Release 1.3 puts 547 spare
+cells and their 182 ties into 73 groups over the standard-cell area, so that
+such a fix can be made by rewiring them (specification, section 16). Every
+logic cell is reached by a complete group within 200 um and has the spares
+of a fix of 20 gates and 2 flops within 450 um. Every spare input is tied
+low, every output is open, and no spare is on a clock, a scan chain or a net
+of 1.2. Function, ports, pins, outline and every placed cell and net of 1.2
+are unchanged, and the views in ``views/`` are those of 1.3. The LEF equals
+that of 1.2, and the timing views differ from those of 1.2 at a few
+``ahb_haddr`` inputs, whose wires the router moved.
+
+1.2 Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table below sets release 1.2 (E2) beside release 1.3 (S4), both from
+the sign-off and own checks of their level.
+
+============================================ ================ ================
+Figure                                       E2, 1.2          S4, 1.3
+============================================ ================ ================
+Setup slack, slow corner, 5% OCV             +0.580 ns        +0.580 ns
+Hold slack, fast, typical, slow              +0.095, +0.186,  +0.095, +0.186,
+                                             +0.327 ns        +0.327 ns
+``clk_comp`` skew, slow, ``make measure``    0.512 ns         0.512 ns
+``clk_comp`` skew, slow, sign-off figure     0.488 ns         0.488 ns
+Port register skew                           0.324 ns         0.324 ns
+Static IR drop, worst rail                   0.134%           0.134%
+Latency, arrival run and worst               48 and 49        48 and 49
+Frame throughput, workload                   80.00 cycles     80.00 cycles
+Standard-cell power, scanning                8.558 mW         8.560 mW
+Idle and stepping over scanning              12.5% and 65.8%  12.5% and 65.8%
+Flops behind clock gates                     7,182 of 7,222   7,182 of 7,313
+Placed cells besides fill                    47,754           48,483
+Utilization, routed                          52.61%           52.99%
+Cells added, goal                            372 (400)        729 (750)
+Nets rerouted, goal                          992 (1,000)      320 (350)
+============================================ ================ ================
+
+The release run gave ``SIGNOFF PASS`` with the release bars for the three
+levels, and every own check of the three passed. ``tb/pending`` is empty.
+The record is ``runs/r11_spare_cells.rst``.
+
+1.3 Known limits
+~~~~~~~~~~~~~~~~
+
+The limits of release 1.2 (section 2.3) still hold, with these changes:
+
+* The gated share of the power script counts the 91 spare flops as
+  registers behind no gate (98.2%). The clocked registers are gated as in
+  1.2.
+* 20.5% of logic cells have no spare clock gate within 400 um.
+* The metal-only change that the spares serve has no script yet
+  (specification, section 16.7).
+
+1.4 Contents and rebuilding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release holds the items of release 1.2, the spare plan and its script
+(``flow/spare_plan.tsv``, ``scripts/spares/``), the stage
+(``flow/spares.tcl``, ``spare/spare.mk``), its configuration
+``signoff/berm_sec_spare.toml`` and the 1.3 views. From a clean clone of
+commit 0d4c70d, with ``build`` a link to an empty folder outside the
+checkout::
+
+   ln -s /var/cache/berm-sec/build build
+   make signoff
+
+``make signoff`` builds and signs off release 1.1, then release 1.2 and then
+release 1.3. The 1.3 layout alone is ``make spare-layout``, and
+``build/final/berm_sec_spare.def`` and ``.gds`` are its results. S4 took
+90 minutes on the release run's machine. The time varies between
+machines of the same kind, and a run of 1.2's ``make signoff`` elsewhere has
+taken twice as long as on the release machine. The DRC with the kit's extra
+rules is run on its own::
+
+   signoff run signoff/berm_sec_spare.toml -j 4 --only drc --out build/signoff/berm_sec_spare.drc_extra
+
+Release 1.2 stays buildable from commit 9ae45e9 as section 2.4 gives,
+release 1.1 from commit ef1dd12 as section 3.4 gives, and release 1.0 from
+commit 4699ed4 as section 4.4 gives. ``make eco-layout`` of this commit also
+rebuilds the 1.1 and 1.2 databases exactly, since the frozen designs and
+their scripts are unchanged.
+
+
+2 Release 1.2
 -------------
 
 Release 1.2 is the ``berm_sec`` block of run E2, an ECO on the routed
@@ -16,7 +114,7 @@ database of release 1.1, built and signed off from a clean clone of commit
 threads. That run rebuilt release 1.1 exactly, signed it off again, applied
 the ECO and signed the result off with its own configuration.
 
-1.1 What changed
+2.1 What changed
 ~~~~~~~~~~~~~~~~
 
 The servo side needs to know how often the error former clips, because a
@@ -38,7 +136,7 @@ moved. The LEF holds the pins and outline of 1.1, and only the antenna
 figures of three ``ahb_haddr`` pins differ. The hand-off views in ``views/``
 are those of 1.2.
 
-1.2 Figures before and after
+2.2 Figures before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table below sets release 1.1 (R9) beside release 1.2 (E2), both from the
@@ -76,10 +174,10 @@ The release run gave ``SIGNOFF PASS`` with the release bars for both
 levels, and every own check of both passed. ``tb/pending`` is empty. The
 record is ``runs/r10_eco_saturation.rst``.
 
-1.3 Known limits
+2.3 Known limits
 ~~~~~~~~~~~~~~~~
 
-The limits of release 1.1 (section 2.3) still hold, with these changes:
+The limits of release 1.1 (section 3.3) still hold, with these changes:
 
 * Setup slack is +0.580 ns, down from +0.938 ns, on the new clip flag's path
   through the error former.
@@ -87,7 +185,7 @@ The limits of release 1.1 (section 2.3) still hold, with these changes:
 * The counters at 0xFFFF are tested by a run of the patched testbench that
   the sign-off does not run (``make eco-saturation``).
 
-1.4 Contents and rebuilding
+2.4 Contents and rebuilding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The release holds the items of release 1.1, the ECO's patches and scripts
@@ -105,13 +203,13 @@ its own::
 
    signoff run signoff/berm_sec_eco.toml -j 4 --only drc --out build/signoff/berm_sec_eco.drc_extra
 
-Release 1.1 stays buildable from commit ef1dd12 as section 2.4 gives, and
-release 1.0 from commit 4699ed4 as section 3.4 gives. ``make layout`` of this
+Release 1.1 stays buildable from commit ef1dd12 as section 3.4 gives, and
+release 1.0 from commit 4699ed4 as section 4.4 gives. ``make layout`` of this
 commit also rebuilds the 1.1 database exactly, since the frozen design is
 unchanged.
 
 
-2 Release 1.1
+3 Release 1.1
 -------------
 
 Release 1.1 is the routed ``berm_sec`` block of run R9, built from a clean
@@ -120,7 +218,7 @@ then ``make handoff``, at the default eight threads. The RTL, the
 testbench, the constraints and the limits are those of release 1.0, and the
 function does not change. The release recovers clock power.
 
-2.1 What changed
+3.1 What changed
 ~~~~~~~~~~~~~~~~
 
 Synthesis runs with a weight on power. It then puts every register of one
@@ -139,7 +237,7 @@ and the root gate enable's slack, ``make clock-power`` splits a power run's
 clock power by tree level, the triage names the corner of each report, and
 the open items stand in ``tb/pending``. The runs default to eight threads.
 
-2.2 Figures before and after
+3.2 Figures before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table below sets R7 beside R9. Power is standard-cell power at the
@@ -178,10 +276,10 @@ was run once on R9's GDS and passed with no marker in 240 minutes. The
 record is
 ``runs/r09_clock_power.rst``.
 
-2.3 Known limits
+3.3 Known limits
 ~~~~~~~~~~~~~~~~
 
-The limits of release 1.0 (section 3.3) still hold, with these changes:
+The limits of release 1.0 (section 4.3) still hold, with these changes:
 
 * The idle and stepping ratios are nearer their limits (12.5% of 15% and
   65.8% of 70%), because the recovered power was mostly that of the
@@ -194,10 +292,10 @@ The limits of release 1.0 (section 3.3) still hold, with these changes:
 * The RTL equivalence rests 88 of 23,797 compare points on 20,000
   random cycles instead of a proof.
 
-2.4 Contents and rebuilding
+3.4 Contents and rebuilding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The release holds the items of section 3.1, with the views rebuilt by the
+The release holds the items of section 4.1, with the views rebuilt by the
 release run, and adds the clock power report ``runs/clock_power.rst``. From a
 clean clone of commit ef1dd12, with ``build`` a link to an empty folder
 outside the checkout::
@@ -210,9 +308,9 @@ The DRC with the kit's extra rules is run on its own after ``make signoff``::
 
    signoff run signoff/berm_sec.toml -j 2 --only drc --out build/signoff/berm_sec.drc_extra
 
-Release 1.0 stays buildable from commit 4699ed4, as section 3.4 gives.
+Release 1.0 stays buildable from commit 4699ed4, as section 4.4 gives.
 
-3 Release 1.0
+4 Release 1.0
 -------------
 
 Release 1.0 is the routed ``berm_sec`` block of run R7, built from a clean
@@ -226,7 +324,7 @@ passed, two not applicable), and every own check passed. ``make signoff``
 took 21 minutes and ``make handoff`` 15 seconds. Nothing is open in
 ``signoff/pending``.
 
-3.1 Contents
+4.1 Contents
 ~~~~~~~~~~~~
 
 The release holds the sources, the flow and the views below. The views in
@@ -249,7 +347,7 @@ Power report, three runs        ``runs/power_report.rst``
 Integration notes               *berm-sec Integration*
 =============================== ======================================================
 
-3.2 Figures
+4.2 Figures
 ~~~~~~~~~~~
 
 The figures below are from the release run R7. Its record is
@@ -276,7 +374,7 @@ Coverage, lines and branches                 98.4% and 97.5%
 Mutants caught, all and control              28 of 30, 18 of 20
 ============================================ ======================================
 
-3.3 Known limits
+4.3 Known limits
 ~~~~~~~~~~~~~~~~
 
 * The lane count stays 4, so the block has 38,939 cells against the planned
@@ -295,7 +393,7 @@ Mutants caught, all and control              28 of 30, 18 of 20
 * The insertion delay of ``clk_comp`` is 2.85 ns at the slow corner, held up
   by the SRAMs' early clock.
 
-3.4 Rebuilding
+4.4 Rebuilding
 ~~~~~~~~~~~~~~
 
 From a clean clone of commit 4699ed4, with ``build`` a link to an empty

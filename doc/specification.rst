@@ -1280,3 +1280,28 @@ It reports the spares used by kind and group, the figures ``cells_added``,
 ``cells_removed``, ``cells_resized`` and ``cells_moved``, all of which must
 be 0, and ``nets_rerouted``. Its scripts come with the first metal-only
 change.
+
+16.8 Result
+~~~~~~~~~~~
+
+Release 1.3 is run S4, ``make signoff`` from a clean clone of commit
+0d4c70d, which gave ``SIGNOFF PASS`` for releases 1.1, 1.2 and 1.3, with
+every own check of the three. The stage's figures are given below against
+the goals of section 16.6.
+
+======================= ========== ==================================
+Figure                  S4         Goal
+======================= ========== ==================================
+cells added             729        750 or fewer
+nets rerouted           320        350 or fewer
+cells removed           0          none
+cells moved or resized  0          none
+======================= ========== ==================================
+
+The nets rerouted are the 182 tie nets and 138 start nets whose wires the
+router moved. Timing is that of 1.2: setup slack +0.580 ns at the slow
+corner and hold slack +0.095 ns at the fast corner. Power is 8.560, 5.635
+and 1.072 mW in the scanning, stepping and idle runs, within 2 uW of 1.2.
+``make spares`` finds every logic cell reached by a complete group within
+199.6 um, every spare input tied, no spare output loaded and no tie net
+toggling. The run record is ``runs/r11_spare_cells.rst``.

@@ -58,7 +58,7 @@ takes synthesis's pattern (``clockgate$_eco0``).
 E2 is the release run: ``make signoff`` from a clean clone of commit
 9ae45e9 with an empty build folder at eight threads, which rebuilt 1.1,
 signed it off, applied the ECO and signed that off, with every own check of
-both levels. It took 46 minutes.
+both levels. It took 46 minutes on the release run's machine, a time that varies between machines of the same kind.
 
 3 Cells and nets
 ================

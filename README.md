@@ -10,52 +10,57 @@ deviation figures, and plays back and learns a feedforward trajectory. It is
 one flat block on IHP SG13G2 with a 120 MHz compute clock, a 50 MHz AHB-Lite
 fabric clock, about 38,000 standard cells and seven SRAM macros.
 
-Release 1.2 is the routed block of run E2, built and signed off by
-`make signoff` from a clean clone of commit 9ae45e9. It adds one register,
-`CNT_ERR_SAT` at 0x05C, which counts the frames in which the error former
-saturated x, y or rz, and reads 0x02 in `ID[15:8]`. It was made as an ECO
-on the routed database of release 1.1 (run R9, commit ef1dd12), which the
-same run rebuilt exactly and signed off again. No pin, outline or placed cell
-of 1.1 moved. The frozen RTL and scripts are unchanged, and the RTL and
-testbench changes are patches in `eco/` that the build applies to a copy.
-The hand-off views in `views/` are those of 1.2, and
+Release 1.3 is the routed block of run S4, built and signed off by
+`make signoff` from a clean clone of commit 0d4c70d. It is release 1.2 with
+547 spare cells and 182 ties in its base layers, in 73 groups over the
+standard-cell area, so that a fix found after the masks are made can be made
+in metal only. Every logic cell is reached by a complete group within 200 um.
+Function, ports, pins, outline and every placed cell and net of 1.2 are
+unchanged, and the same run rebuilt releases 1.1 (run R9, commit ef1dd12)
+and 1.2 (run E2, commit 9ae45e9) exactly and signed both off again.
+Release 1.2 added `CNT_ERR_SAT` at 0x05C as an ECO on the routed 1.1
+database. The frozen RTL and scripts of 1.1 are unchanged, and the RTL and
+testbench changes of 1.2 are patches in `eco/` that the build applies to a
+copy. The hand-off views in `views/` are those of 1.3, and
 `doc/release_notes.rst` says what each release holds. The RTL of 1.1 is
 frozen as of commit 3570b3f, with later RTL commits adding only assertions
 (specification, section 14.1).
 
-![Routed berm_sec of run E2, with the ECO's cells highlighted](runs/berm_sec_eco_cells.png)
+![Routed berm_sec of run S4, with the spare cells (green) and their ties highlighted](runs/berm_sec_spare_cells.png)
 
 ## Targets and results
 
 Each figure names the run that gave it. The runs are described in
-`runs/README.rst`. E2's record, with release 1.1 beside it, is
-`runs/r10_eco_saturation.rst`, and the main figures of both levels are in
+`runs/README.rst`. S4's record, with release 1.2 beside it, is
+`runs/r11_spare_cells.rst`, and the main figures of the three levels are in
 `runs/signoff.csv`.
 
 | Target (specification)                     | Limit                    | Result                                   | Run |
 |--------------------------------------------|--------------------------|------------------------------------------|-----|
-| Setup, clk_comp 120 MHz, slow, 5% OCV      | slack >= 0               | +0.580 ns routed, sign-off (R9 +0.938)   | E2  |
-| Setup and hold, both modes, all corners    | slack >= 0               | all 39 items pass                        | E2  |
-| Hold margin, every mode and corner         | >= 30 ps                 | +0.095 ns (fast), +0.186 (typical), +0.327 (slow) | E2  |
-| Latency, last word to coordinate 11        | <= 64 cycles             | 48 in the arrival run, 49 worst over all runs, on the final netlist | E2  |
-| Frame throughput, workload                 | <= 80 cycles             | 80.00 cycles on the final netlist        | E2  |
-| Outline                                    | 1.6:1 at 53%, die <= 3,470,000 um2 | 1.598:1, 3,466,986 um2 (the 1.1 outline), 52.61% routed | E2  |
-| Port registers, clock arrival              | 3% of the period or 0.5 ns from the mean | 0.324 ns                  | E2  |
-| SRAM early clock, slow corner              | 0.9 ns target            | 1.001 to 1.186 ns                        | E2  |
-| Static IR drop per rail                    | <= 3%                    | 0.13% worst rail (fed at every strap)    | E2  |
-| Standard-cell power, scanning              | <= 12.48 mW (15% below R7) | 8.558 mW (R9 8.550, R7 14.684)         | E2  |
-| Standard-cell power, stepping and idle     | <= 7.664 and 1.171 mW (R7) | 5.635 and 1.072 mW                     | E2  |
-| Idle over scanning power                   | < 15%                    | 12.5% (final netlist, extracted)         | E2  |
-| Stepping over scanning power               | < 70%                    | 65.8% (final netlist, extracted)         | E2  |
-| Flops behind clock gates                   | >= 92%                   | 99.4% (7,182 of 7,222)                   | E2  |
-| ECO, cells added                           | <= 400 (section 15.4)    | 372, and 204 removed, 0 moved            | E2  |
-| ECO, nets rerouted                         | <= 1,000 (section 15.4)  | 992                                      | E2  |
-| ECO, frozen pins, order, outline, placement, clock tree | kept    | pass, with the listed exceptions         | E2  |
-| Cells                                      | about 32,000             | 37,688 after synthesis at four lanes     | E2  |
-| DRC, kit deck                              | no marker                | 0, extra rules included (own run)        | E2  |
-| LVS                                        | clean                    | pass                                     | E2  |
-| Coverage, lines and branches               | >= 90%                   | 98.4%, 97.5%                             | E2  |
-| Mutants caught, all and control            | 26 of 30, 14 of 20       | 28 of 30, 18 of 20                       | E2  |
+| Setup, clk_comp 120 MHz, slow, 5% OCV      | slack >= 0               | +0.580 ns routed, sign-off (E2 +0.580, R9 +0.938) | S4  |
+| Setup and hold, both modes, all corners    | slack >= 0               | all 39 items pass                        | S4  |
+| Hold margin, every mode and corner         | >= 30 ps                 | +0.095 ns (fast), +0.186 (typical), +0.327 (slow) | S4  |
+| Latency, last word to coordinate 11        | <= 64 cycles             | 48 in the arrival run, 49 worst over all runs, on the final netlist | S4  |
+| Frame throughput, workload                 | <= 80 cycles             | 80.00 cycles on the final netlist        | S4  |
+| Outline                                    | 1.6:1 at 53%, die <= 3,470,000 um2 | 1.598:1, 3,466,986 um2 (the 1.1 outline), 52.99% routed | S4  |
+| Port registers, clock arrival              | 3% of the period or 0.5 ns from the mean | 0.324 ns                  | S4  |
+| SRAM early clock, slow corner              | 0.9 ns target            | 1.001 to 1.186 ns                        | S4  |
+| Static IR drop per rail                    | <= 3%                    | 0.13% worst rail (fed at every strap)    | S4  |
+| Standard-cell power, scanning              | <= 12.48 mW (15% below R7) | 8.560 mW (E2 8.558, R9 8.550, R7 14.684) | S4  |
+| Standard-cell power, stepping and idle     | <= 7.664 and 1.171 mW (R7) | 5.635 and 1.072 mW                     | S4  |
+| Idle over scanning power                   | < 15%                    | 12.5% (final netlist, extracted)         | S4  |
+| Stepping over scanning power               | < 70%                    | 65.8% (final netlist, extracted)         | S4  |
+| Flops behind clock gates                   | >= 92%                   | 98.2% (7,182 of 7,313, the 91 spare flops counted as ungated) | S4  |
+| Spares, count (section 16.3)               | 550 to 750 cells, ties included | 729 (547 spares, 182 ties)        | S4  |
+| Spares, reach (section 16.2)               | a complete group within 200 um of every logic cell | 199.6 um at most | S4  |
+| Spares, cells added and nets rerouted (section 16.6) | <= 750 and <= 350 | 729 and 320, 0 removed, 0 moved  | S4  |
+| Spares, frozen ports, pins, order, outline, placement, clock tree, logic | kept | pass, spare flops and gates excepted | S4  |
+| ECO of 1.2, cells added and nets rerouted (section 15.4) | <= 400 and <= 1,000 | 372 and 992, 204 removed   | E2  |
+| Cells                                      | about 32,000             | 37,688 after synthesis at four lanes     | S4  |
+| DRC, kit deck                              | no marker                | 0, extra rules included (own run)        | S4  |
+| LVS                                        | clean                    | pass                                     | S4  |
+| Coverage, lines and branches               | >= 90%                   | 98.4%, 97.5%                             | S4  |
+| Mutants caught, all and control            | 26 of 30, 14 of 20       | 28 of 30, 18 of 20                       | S4  |
 
 The power targets from release 1.1 on are the specification's (section 10):
 scanning at least 15% below R7, stepping and idle no higher than R7, at the
@@ -65,33 +70,48 @@ same runs, windows, matrix, corner and extraction.
 
 | Exit criterion                                         | Answer                                                        | Run, commit |
 |--------------------------------------------------------|---------------------------------------------------------------|-------------|
-| 1. Requirement 4 is met at sign-off                    | `SIGNOFF PASS` with the release bars for release 1.1 rebuilt (31 passed) and for the ECO (33 passed): both modes at every corner, port budgets and skew, outline, layers, IR drop, power ratios and the frozen table | E2, 9ae45e9 |
-| 2. Requirement 3 measured on the routed netlist        | 48 cycles in the arrival run and 49 at worst, from the sign-off's gate-level runs of every testbench run on the ECO's final netlist | E2, 9ae45e9 |
-| 3. Power ratios and gated share, with their activity   | idle 12.5%, stepping 65.8%, 99.4% gated, from the power script on the ECO's final netlist with the patched testbench's runs | E2, 9ae45e9 |
+| 1. Requirement 4 is met at sign-off                    | `SIGNOFF PASS` with the release bars for release 1.1 rebuilt (31 passed), release 1.2 rebuilt (32 passed) and release 1.3 (33 passed): both modes at every corner, port budgets and skew, outline, layers, IR drop, power ratios and the frozen tables | S4, 0d4c70d |
+| 2. Requirement 3 measured on the routed netlist        | 48 cycles in the arrival run and 49 at worst, from the sign-off's gate-level runs of every testbench run on the 1.3 final netlist | S4, 0d4c70d |
+| 3. Power ratios and gated share, with their activity   | idle 12.5%, stepping 65.8%, 98.2% gated (99.4% of the clocked registers), from the power script on the 1.3 final netlist with the patched testbench's runs | S4, 0d4c70d |
 
-E2 started from an empty build folder and took 46 minutes for
-`make signoff` at the default eight threads: the 1.1 layout, its sign-off and
-own checks, then the ECO, its hand-off views, its sign-off and own checks.
-Both levels ended with `SIGNOFF PASS` (release 1.1: 31 passed, frozen,
-rebuilt and levels not applicable; release 1.2: 33 passed, levels not
-applicable), and every own check of both passed: the scan shift through all
-eight chains, the four-state run on the final netlist, power, clock power,
-measurement and triage, and for the ECO the run of the counters at 0xFFFF.
-With the release bars the DRC leaves out the kit's extra rules on a block of
-over 10,000 cells. They were run once on the ECO's GDS in a DRC run of their
-own (`signoff run --only drc`, four threads), which passed with no marker in
-89 minutes.
+S4 started from an empty build folder and took 90 minutes for
+`make signoff` at the default eight threads on the release run's machine
+(S3, the first release run of 1.3 on the same machine, took 71), so the
+sign-off of 1.1 stays in `make signoff`:
+the 1.1 layout, its sign-off and own checks, the ECO of 1.2, its sign-off
+and own checks, then the spare cells of 1.3, its hand-off views, its
+sign-off and own checks. The time varies between machines of the same kind,
+and a run of the 1.2 release elsewhere took about twice as long as on the
+release machine. The three levels ended with `SIGNOFF PASS` (1.1: 31 passed,
+frozen, rebuilt and levels not applicable; 1.2: 32 passed, rebuilt and
+levels not applicable; 1.3: 33 passed, levels not applicable), and every own
+check of the three passed: the scan shift through all eight chains, the
+four-state run on the final netlist, power, clock power, measurement and
+triage, for 1.2 the run of the counters at 0xFFFF, and for 1.3 the spare
+cells against their plan (`make spares`). With the release bars the DRC
+leaves out the kit's extra rules on a block of over 10,000 cells. They were
+run once on the 1.3 GDS in a DRC run of their own (`signoff run --only drc`,
+four threads), which passed with no marker in 98 minutes.
 
-The power figures come from gate-level simulation of E2's final netlist on
+The power figures come from gate-level simulation of S4's final netlist on
 the patched testbench's idle, stepping and workload runs, with the fusion
 matrix `tests/cases/coef_lanes4.hex`, typical Liberty and the sign-off
 command's typical extraction. Standard-cell power is 8.56 mW scanning,
 5.64 mW stepping and 1.07 mW idle, clock tree included. The SRAM macros are
 left out of the ratios. `runs/power_report.rst` and `runs/clock_power.rst`
-give R9's power in detail, which E2's matches within 0.01 mW.
+give R9's power in detail, which S4's matches within 0.01 mW.
 
 ## Open items
 
+- The spares are placed and tied, but the metal-only change that would use
+  them has no script yet (specification, section 16.7). 20.5% of logic cells
+  have no spare clock gate within 400 um, and 20 logic spares and 2 flops lie
+  within 200 um of only 16.7% of them (within 450 um of all).
+- The power script counts the 91 spare flops, whose clock is tied low, as
+  registers behind no gate, so the gated share reads 98.2%.
+- The frozen check of 1.3 passes its clock-tree and logic items only with
+  the spare flops and clock gates excepted by name pattern, since it counts
+  them as registers and clock cells although their clocks are tied.
 - The ECO cost 0.36 ns of setup slack: the worst path now ends at the new
   clip flag, through the error former's 34-bit difference (+0.580 ns).
 - The ECO rerouted 992 nets against its goal of 1,000, and removed 204 start
@@ -127,17 +147,19 @@ give R9's power in detail, which E2's matches within 0.01 mW.
 - The timing models leave out path exceptions with `-through` or `-to`, so
   they are pessimistic on the clock-domain crossings.
 
-The sign-off command notes what each check leaves out. E2's notes, the same
-as R9's, are listed below.
+The sign-off command notes what each check leaves out. S4's notes, which
+are E2's but for the frozen exceptions and the compare points, are listed
+below.
 
 - Equivalence (equiv and rtl) compares only with `scan_en` and `test_mode`
   at 0, and leaves out the eight `scan_out` ports. The shift mode is covered
   by the scan shift simulation.
-- The RTL equivalence is not a full proof: 89 of 23,848 compare points of
-  the ECO (88 of 23,797 of 1.1) rest on 20,000 random cycles
+- The RTL equivalence is not a full proof: 87 of 23,848 compare points of
+  1.3 (89 of 1.2, 88 of 23,797 of 1.1) rest on 20,000 random cycles
   (`u_grid.rise[10]` among them).
-- The frozen check allows the 204 removed and 21 added cells that its
-  configuration names.
+- The frozen check of 1.2 allows the 204 removed and 21 added cells that its
+  configuration names, and that of 1.3 the 109 clock-tree and 91 logic
+  changes of the spare flops and clock gates.
 - IR drop is static, with ideal supplies, and fed over the 93 TopMetal1 pin
   shapes of each rail, since the chip's feed points are not known.
 - The DRC and LVS read the SRAMs as black boxes. The DRC does not check
@@ -195,13 +217,14 @@ Make `build` a link to a folder outside the checkout first, for example
 `make ci` is what `.ci/run` calls. Only `SIGNOFF PASS` from the sign-off
 command counts as signed off. `THREADS` (sign-off, synthesis and checks) and
 `PNR_CORES` (layout) are 8 by default, as in the release runs. At these
-settings the release run of 1.2 took 46 minutes for `make signoff`
-from an empty build folder. The layout is repeated exactly only at the same
-`PNR_CORES`. The DRC with the kit's extra rules is not part of
+settings the release run of 1.3 took 90 minutes for `make signoff`
+from an empty build folder on the release run's machine, a time that varies
+between machines of the same kind. The layout is repeated exactly only at
+the same `PNR_CORES`. The DRC with the kit's extra rules is not part of
 `make signoff`. It is run once on a release's GDS with
-`signoff run signoff/berm_sec_eco.toml -j 4 --only drc --out build/signoff/berm_sec_eco.drc_extra`,
-which took 89 minutes on the ECO's GDS, and 240 minutes at two threads on
-R9's.
+`signoff run signoff/berm_sec_spare.toml -j 4 --only drc --out build/signoff/berm_sec_spare.drc_extra`,
+which took 98 minutes on the 1.3 GDS (89 on the 1.2 GDS, and 240 minutes at
+two threads on R9's).
 
 ## Documents
 
