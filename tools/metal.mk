@@ -27,3 +27,22 @@ $(METAL_RESULTS)/6_1_fill.odb: $(METAL_DIR)/stamps/stage.sha256
 
 $(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_1_fill.odb
 	$(METAL_MAKE) do-6_report do-gds > $(METAL_DIR)/finish.log 2>&1 || { tail -20 $(METAL_DIR)/finish.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Paths through the change
+# ---------------------------------------------------------------------------
+
+METAL_PATHS_THREADS ?= 4
+METAL_PATHS_STA      = laypnr -no_splash -no_init -threads $(METAL_PATHS_THREADS) -exit
+
+# $(1) folder, $(2) max or min, $(3) Liberty files, $(4) SPEF; one corner a session
+define metal_paths_corner
+$(1)/slack.tsv: FORCE
+	mkdir -p $(1)
+	METAL_PATHS_OUT='$(1)' METAL_PATHS_SIDE='$(2)' METAL_PATHS_LIBERTY='$(3)' \
+	METAL_PATHS_DB='$(METAL_RESULTS)/6_final.odb' METAL_PATHS_SPEF='$(4)' METAL_PATHS_SDC='$(FUNC_SDC)' \
+	METAL_CHANGE='$(METAL_CHANGE)' \
+	$(METAL_PATHS_STA) scripts/metal/paths.tcl > $(1)/paths.log 2>&1 \
+	    && grep -q '^METAL PATHS DONE' $(1)/paths.log && ! grep -q '^\[ERROR\|METAL PATHS ERROR' $(1)/paths.log \
+	    || { tail -20 $(1)/paths.log; rm -f $$@; exit 1; }
+endef
