@@ -58,6 +58,7 @@ include tools/synth.mk
 -include scripts/handoff/handoff.mk
 -include eco/eco.mk
 -include spare/spare.mk
+-include metal/metal.mk
 
 .PHONY: all early check-placed ci clean
 
