@@ -8,6 +8,7 @@
 # changed are routed again, on Metal2 to Metal5.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(METAL_HOOKS)
 load_design 6_0_start.odb 6_0_start.sdc
 
 set block [ord::get_db_block]
@@ -45,6 +46,13 @@ if { [llength $changes] == 0 } {
 # Spares taken into use
 # ---------------------------------------------------------------------------
 
+set marked_before 0
+foreach inst [$block getInsts] {
+  if { [string match spare_g* [$inst getName]] && [$inst isDoNotTouch] } {
+    incr marked_before
+  }
+}
+
 set used [dict create]
 foreach change $changes {
   set name [lindex $change 0]
@@ -69,6 +77,9 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 983 "Spares used: [dict size $used]; spares still marked do-not-touch: $marked."
+if { $marked != $marked_before - [dict size $used] } {
+  utl::error FLW 993 "$marked spares still marked, $marked_before before less [dict size $used] used expected."
+}
 
 # ---------------------------------------------------------------------------
 # Connections
@@ -129,12 +140,11 @@ dict for {net_name net} $touched {
 utl::info FLW 988 "Connections: [llength $changes] pins on [dict size $touched] nets, $created new nets."
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/7_metal_drc.rpt -or_seed $::env(OR_SEED) \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -bridge_antennas -verbose 1
+repair_antennas -jumper_only
+berm_metal_route $::env(REPORTS_DIR)/7_metal_drc.rpt
 
-# Bridges are the only antenna repair that adds no cell, so any violation
-# left stops the stage
+# Jumpers and bridges are the only antenna repairs that add no cell, so any
+# violation left stops the stage
 set violations [check_antennas -report_file $::env(REPORTS_DIR)/7_metal_antennas.log]
 utl::info FLW 989 "Antenna check after the change: $violations violations."
 if { $violations > 0 } {

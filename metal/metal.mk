@@ -147,19 +147,20 @@ METAL_LIB_SLOW     = $(METAL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
 METAL_LIB_FAST     = $(METAL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
                      $(foreach macro,$(DESIGN_MACROS),$(METAL_LIB_DIR)/$(macro)_fast_1p32V_m55C.lib)
 
-$(eval $(call metal_paths_corner,$(METAL_PATHS_DIR)/setup,max,$(METAL_LIB_SLOW),$(METAL_PATHS_SPEF)/slow_1p08V_125C.spef))
-$(eval $(call metal_paths_corner,$(METAL_PATHS_DIR)/hold,min,$(METAL_LIB_FAST),$(METAL_PATHS_SPEF)/fast_1p32V_m40C.spef))
+$(eval $(call metal_paths_corner,$(METAL_PATHS_DIR)/setup,max,$(METAL_LIB_SLOW),$(METAL_PATHS_SPEF)/slow_1p08V_125C.spef,$(FUNC_SDC)))
+$(eval $(call metal_paths_corner,$(METAL_PATHS_DIR)/hold,min,$(METAL_LIB_FAST),$(METAL_PATHS_SPEF)/fast_1p32V_m40C.spef,$(FUNC_SDC)))
+$(eval $(call metal_paths_corner,$(METAL_PATHS_DIR)/hold-shift,min,$(METAL_LIB_FAST),$(METAL_PATHS_SPEF)/fast_1p32V_m40C.spef,$(SHIFT_SDC)))
 
 # A pin fails with a slack under its bound, or with no constrained path
 METAL_PATHS_JUDGE = awk -F'\t' -v bound=$(2) 'NR > 1 { n++; if ($$2 == "unconstrained" || $$2 + 0 < bound) { bad++; print "  " $$0 } } \
                       END { printf "%s: %d pins, %d under %s ns\n", FILENAME, n, bad, bound; exit (n == 0 || bad > 0) }' $(1)
 
-metal-paths: $(METAL_PATHS_DIR)/setup/slack.tsv $(METAL_PATHS_DIR)/hold/slack.tsv
-	column -t -s "$$(printf '\t')" $(METAL_PATHS_DIR)/setup/slack.tsv
-	column -t -s "$$(printf '\t')" $(METAL_PATHS_DIR)/hold/slack.tsv
+metal-paths: $(METAL_PATHS_DIR)/setup/slack.tsv $(METAL_PATHS_DIR)/hold/slack.tsv $(METAL_PATHS_DIR)/hold-shift/slack.tsv
+	for side in setup hold hold-shift; do echo "$$side"; column -t -s "$$(printf '\t')" $(METAL_PATHS_DIR)/$$side/slack.tsv; done
 	status=0; \
 	$(call METAL_PATHS_JUDGE,$(METAL_PATHS_DIR)/setup/slack.tsv,0) || status=1; \
 	$(call METAL_PATHS_JUDGE,$(METAL_PATHS_DIR)/hold/slack.tsv,$(METAL_HOLD_MARGIN)) || status=1; \
+	$(call METAL_PATHS_JUDGE,$(METAL_PATHS_DIR)/hold-shift/slack.tsv,$(METAL_HOLD_MARGIN)) || status=1; \
 	exit $$status
 
 # The judgement must fail a bound that no path meets
@@ -194,4 +195,4 @@ picture-metal:
 # The committed views are those of 1.4
 metal-views:
 	$(MAKE) --no-print-directory views HANDOFF_RESULTS=$(METAL_RESULTS) \
-	    HANDOFF_SPEF_DIR=$(BUILD)/signoff/$(DESIGN_TOP)_metal.parasitics/parasitics
+	    HANDOFF_SPEF_DIR=$(METAL_PATHS_SPEF)

@@ -163,12 +163,12 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# The change table moves pins on 22 start nets (8 of them the tie nets of
-# the two groups) and makes 13 new nets, 35 in all. The allowance is one
+# The change table moves pins on 23 start nets (8 of them the tie nets of
+# the two groups) and makes 13 new nets, 36 in all. The allowance is one
 # more net for each of those, for wires that the router moves aside.
 [[goal]]
 figure = "nets_rerouted"
-max    = 70
+max    = 72
 
 # ---------------------------------------------------------------------------
 # Faults

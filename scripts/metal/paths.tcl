@@ -22,8 +22,9 @@ read_sdc $::env(METAL_PATHS_SDC)
 # Paths
 # ---------------------------------------------------------------------------
 
-# One line for each output pin of a used spare, and for each start pin that
-# the change moved, with the worst path through it
+# One line for each pin of the change table, with the worst path through it.
+# Recovery and removal are timed, so the flag's reset pin has its path too.
+set sta_recovery_removal_checks_enabled 1
 set table [open $::env(METAL_CHANGE) r]
 set pins {}
 while { [gets $table line] >= 0 } {
@@ -36,10 +37,7 @@ while { [gets $table line] >= 0 } {
         puts "METAL PATHS ERROR no cell $name"
         continue
     }
-    set direction [get_property [get_pins -of_objects $inst -filter "name == $pin"] direction]
-    if { [string match spare_g* $name] ? $direction eq "output" : $direction eq "input" } {
-        lappend pins "$name/$pin"
-    }
+    lappend pins "$name/$pin"
 }
 close $table
 
