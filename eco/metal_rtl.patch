@@ -1,6 +1,5 @@
 # ---------------------------------------------------------------------------
-# metal_rtl.patch    STATUS[3] ERR_SAT_SEEN and register map 0x03 (release
-#                    1.4), on the patched copy of release 1.2
+# metal_rtl.patch    STATUS[3] ERR_SAT_SEEN and register map 0x03
 # ---------------------------------------------------------------------------
 
 --- a/rtl/berm_regs.sv

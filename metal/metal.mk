@@ -46,7 +46,7 @@ metal-sources: $(METAL_SOURCES_STAMP)
 # The bench of the copy, run as tb/bench.mk runs the frozen one
 metal-bench: $(METAL_SOURCES_STAMP)
 	$(MAKE) --no-print-directory -f $(METAL_SRC)/tb/bench.mk bench BUILD=$(METAL_DIR) PDK_ROOT=$(PDK_ROOT) \
-	    BENCH_TESTS='$$(BENCH_TESTS) $(METAL_BENCH_TEST)'
+	    BENCH_TESTS='$(BENCH_TESTS) $(METAL_BENCH_TEST)'
 
 # The counter at 0xFFFF takes 65,535 frames, past the sign-off's time for a
 # run, so the flag at a saturated count is the 1.4 level's own check
@@ -151,21 +151,28 @@ $(eval $(call metal_paths_corner,$(METAL_PATHS_DIR)/setup,max,$(METAL_LIB_SLOW),
 $(eval $(call metal_paths_corner,$(METAL_PATHS_DIR)/hold,min,$(METAL_LIB_FAST),$(METAL_PATHS_SPEF)/fast_1p32V_m40C.spef,$(FUNC_SDC)))
 $(eval $(call metal_paths_corner,$(METAL_PATHS_DIR)/hold-shift,min,$(METAL_LIB_FAST),$(METAL_PATHS_SPEF)/fast_1p32V_m40C.spef,$(SHIFT_SDC)))
 
-# A pin fails with a slack under its bound, or with no constrained path
-METAL_PATHS_JUDGE = awk -F'\t' -v bound=$(2) 'NR > 1 { n++; if ($$2 == "unconstrained" || $$2 + 0 < bound) { bad++; print "  " $$0 } } \
-                      END { printf "%s: %d pins, %d under %s ns\n", FILENAME, n, bad, bound; exit (n == 0 || bad > 0) }' $(1)
+# A pin fails with a slack under its bound, or with no path unless case
+# analysis holds it or it is listed below for that mode. The shift mode
+# declares no hold check from the reset ports, which drive the flag's reset
+# there.
+METAL_UNTIMED_hold-shift = spare_g37_sdfrbp_1_0/RESET_B
+METAL_PATHS_JUDGE = awk -F'\t' -v bound=$(2) -v untimed='$(METAL_UNTIMED_$(3))' \
+                      'BEGIN { split(untimed, list, " "); for (i in list) allowed[list[i]] = 1 } \
+                       NR > 1 { n++; if ($$2 ~ /^constant_/) next; \
+                                if ($$2 == "unconstrained" ? !($$1 in allowed) : $$2 + 0 < bound) { bad++; print "  " $$0 } } \
+                       END { printf "%s: %d pins, %d failed at %s ns\n", FILENAME, n, bad, bound; exit (n == 0 || bad > 0) }' $(1)
 
 metal-paths: $(METAL_PATHS_DIR)/setup/slack.tsv $(METAL_PATHS_DIR)/hold/slack.tsv $(METAL_PATHS_DIR)/hold-shift/slack.tsv
 	for side in setup hold hold-shift; do echo "$$side"; column -t -s "$$(printf '\t')" $(METAL_PATHS_DIR)/$$side/slack.tsv; done
 	status=0; \
-	$(call METAL_PATHS_JUDGE,$(METAL_PATHS_DIR)/setup/slack.tsv,0) || status=1; \
-	$(call METAL_PATHS_JUDGE,$(METAL_PATHS_DIR)/hold/slack.tsv,$(METAL_HOLD_MARGIN)) || status=1; \
-	$(call METAL_PATHS_JUDGE,$(METAL_PATHS_DIR)/hold-shift/slack.tsv,$(METAL_HOLD_MARGIN)) || status=1; \
+	$(call METAL_PATHS_JUDGE,$(METAL_PATHS_DIR)/setup/slack.tsv,0,setup) || status=1; \
+	$(call METAL_PATHS_JUDGE,$(METAL_PATHS_DIR)/hold/slack.tsv,$(METAL_HOLD_MARGIN),hold) || status=1; \
+	$(call METAL_PATHS_JUDGE,$(METAL_PATHS_DIR)/hold-shift/slack.tsv,$(METAL_HOLD_MARGIN),hold-shift) || status=1; \
 	exit $$status
 
 # The judgement must fail a bound that no path meets
 metal-paths-bad:
-	if $(call METAL_PATHS_JUDGE,$(METAL_PATHS_DIR)/hold/slack.tsv,9.0); then \
+	if $(call METAL_PATHS_JUDGE,$(METAL_PATHS_DIR)/hold/slack.tsv,9.0,hold); then \
 	  echo "the path check passed a hold bound of 9 ns"; exit 1; \
 	fi
 	echo "the path check failed a hold bound of 9 ns, as it must"
