@@ -134,15 +134,6 @@ def trace_chain(netlist, index, flop_limit):
 
 def trace_all(netlist, count):
     flops = netlist.scan_flops()
-
-    # Spare flops of release 1.3 join no chain, and none may take a clock
-    spares = [flop for flop in flops if SPARE.match(flop)]
-    clocked = [flop for flop in spares if netlist.clock_root(netlist.pin(flop, "CLK")) is not None]
-    if clocked:
-        fail(f"{len(clocked)} spare flops are clocked, first {clocked[0]}")
-    if spares:
-        print(f"{len(spares)} spare flops left out of the chains, none clocked")
-    flops = [flop for flop in flops if not SPARE.match(flop)]
     chains = []
     for index in range(count):
         chain, error = trace_chain(netlist, index, len(flops))
@@ -160,6 +151,18 @@ def trace_all(netlist, count):
             if flop in seen:
                 fail(f"{flop} is on chains {seen[flop]} and {chain['index']}")
             seen[flop] = chain["index"]
+
+    # A spare flop that a metal-only change took into use is on a chain like
+    # any register. Every other spare flop joins no chain and takes no clock.
+    spares = [flop for flop in flops if SPARE.match(flop)]
+    used = [flop for flop in spares if flop in seen]
+    idle = [flop for flop in spares if flop not in seen]
+    clocked = [flop for flop in idle if netlist.clock_root(netlist.pin(flop, "CLK")) is not None]
+    if clocked:
+        fail(f"{len(clocked)} spare flops on no chain are clocked, first {clocked[0]}")
+    if spares:
+        print(f"{len(used)} spare flops on the chains, {len(idle)} left out of them, none of those clocked")
+    flops = [flop for flop in flops if flop in seen or not SPARE.match(flop)]
     missing = sorted(set(flops) - set(seen))
     if missing:
         fail(f"{len(missing)} scan registers are on no chain, first {missing[0]}")

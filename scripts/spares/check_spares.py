@@ -309,6 +309,7 @@ def main():
     parser.add_argument("--fix-reach", type=float, default=450.0, help="reach of a fix's spares, um")
     parser.add_argument("--hot", nargs="+", default=["u_regs", "u_error", "u_metrics", "u_ilc", "u_ingress"],
                         help="units where a fix is likeliest")
+    parser.add_argument("--change", help="change table of a metal-only change (flow/metal_change.tsv)")
     parser.add_argument("--out", required=True, help="directory of report.txt and summary.json")
     args = parser.parse_args()
 
@@ -328,6 +329,8 @@ def main():
 
     inputs = [("layout", args.def_path), ("plan", args.plan), ("LEF", " ".join(args.lef)),
               ("toggles", " ".join(args.toggles)), ("clock nets", args.clock_nets)]
+    if args.change:
+        inputs.append(("change", args.change))
 
     # Inputs
     problems = []
@@ -353,10 +356,29 @@ def main():
             width, height = height, width
         return x / units + width / 2, y / units + height / 2
 
-    # Spares of the layout and their connections
-    spares = {name: comp for name, comp in comps.items() if name.startswith("spare_")}
+    # Spares of the layout and their connections. The spares that a
+    # metal-only change uses are counted with the plan, and left out of the
+    # rules for idle spares.
+    changes = []
+    if args.change:
+        try:
+            with open_text(args.change) as handle:
+                for line in handle:
+                    fields = line.rstrip("\n").split("\t")
+                    if not line.strip() or line.startswith("#") or fields[0] == "instance":
+                        continue
+                    if len(fields) < 3:
+                        raise Unreadable(f"{args.change}: line not understood: {line.strip()[:120]}")
+                    changes.append((fields[0], fields[1], fields[2]))
+        except Unreadable as error:
+            report.item("inputs", False, str(error))
+            return finish(2)
+    used = {name for name, _, _ in changes if name.startswith("spare_")}
+    changed_pins = {(name, pin) for name, pin, _ in changes}
+    spares_all = {name: comp for name, comp in comps.items() if name.startswith("spare_")}
+    spares = {name: comp for name, comp in spares_all.items() if name not in used}
     group_of = {}
-    for name in spares:
+    for name in spares_all:
         match = SPARE.match(name)
         group_of[name] = match.group(1) if match else None
     pin_net = {}
@@ -375,17 +397,17 @@ def main():
     # -----------------------------------------------------------------------
     # Count
     # -----------------------------------------------------------------------
-    by_master = collections.Counter(comp[0] for comp in spares.values())
+    by_master = collections.Counter(comp[0] for comp in spares_all.values())
     plan_by_master = collections.Counter(cell["master"] for cell in plan_cells.values())
-    by_kind = collections.Counter(plan_kinds.get(group_of[name], "unplanned") for name in spares)
+    by_kind = collections.Counter(plan_kinds.get(group_of[name], "unplanned") for name in spares_all)
     plan_by_kind = collections.Counter(cell["kind"] for cell in plan_cells.values())
-    ties = sum(1 for name in spares if is_tie(name))
-    missing = sorted(set(plan_cells) - set(spares))
-    extra = sorted(set(spares) - set(plan_cells))
+    ties = sum(1 for name in spares_all if is_tie(name))
+    missing = sorted(set(plan_cells) - set(spares_all))
+    extra = sorted(set(spares_all) - set(plan_cells))
     misplaced = []
-    for name in sorted(set(plan_cells) & set(spares)):
+    for name in sorted(set(plan_cells) & set(spares_all)):
         cell = plan_cells[name]
-        master, x, y, orient = spares[name]
+        master, x, y, orient = spares_all[name]
         if master != cell["master"]:
             misplaced.append(f"{name}: master {master}, plan {cell['master']}")
         elif abs(x - cell["x"] * units) > 0.5 or abs(y - cell["y"] * units) > 0.5 or orient != cell["orient"]:
@@ -400,19 +422,19 @@ def main():
     details += [f"missing from the layout: {name}" for name in missing[:8]]
     details += [f"not in the plan: {name}" for name in extra[:8]]
     details += [f"unlike the plan: {entry}" for entry in misplaced[:8]]
-    in_range = args.count_min <= len(spares) <= args.count_max
-    report.item("count", in_range and len(spares) == len(plan_cells) and not (missing or extra or misplaced),
-                f"{len(spares)} cells ({len(spares) - ties} spares, {ties} ties), plan {len(plan_cells)},"
+    in_range = args.count_min <= len(spares_all) <= args.count_max
+    report.item("count", in_range and len(spares_all) == len(plan_cells) and not (missing or extra or misplaced),
+                f"{len(spares_all)} cells ({len(spares_all) - ties} spares, {ties} ties), plan {len(plan_cells)},"
                 f" range {args.count_min}..{args.count_max}, {len(missing)} missing, {len(extra)} unplanned,"
                 f" {len(misplaced)} unlike the plan", details,
-                {"cells": len(spares), "spares": len(spares) - ties, "ties": ties, "plan": len(plan_cells),
+                {"cells": len(spares_all), "spares": len(spares_all) - ties, "ties": ties, "plan": len(plan_cells),
                  "missing": len(missing), "unplanned": len(extra), "unlike_plan": len(misplaced),
                  "by_master": dict(by_master), "by_group_kind": dict(by_kind)})
 
     # -----------------------------------------------------------------------
     # Kinds
     # -----------------------------------------------------------------------
-    layout_kinds = collections.Counter(kind_of(comp[0]) for comp in spares.values())
+    layout_kinds = collections.Counter(kind_of(comp[0]) for comp in spares_all.values())
     planned_kinds = collections.Counter(kind_of(cell["master"]) for cell in plan_cells.values())
     absent = [kind for kind in KINDS if not layout_kinds[kind] or not planned_kinds[kind]
               or layout_kinds[kind] != planned_kinds[kind]]
@@ -431,29 +453,34 @@ def main():
     for name, cell in plan_cells.items():
         plan_members[cell["group"]].add(name)
     members = collections.defaultdict(list)
-    for name, comp in spares.items():
+    for name, comp in spares_all.items():
         if group_of[name]:
             members[group_of[name]].append(name)
     groups = {}
     for group in sorted(set(plan_members) | set(members)):
         names = sorted(members.get(group, []))
-        complete = bool(names) and set(names) == plan_members.get(group, set()) and all(
-            spares[name][0] == plan_cells[name]["master"] for name in names)
-        xy = np.array([centre(*spares[name]) for name in names]).reshape(-1, 2)
+        present = bool(names) and set(names) == plan_members.get(group, set()) and all(
+            spares_all[name][0] == plan_cells[name]["master"] for name in names)
+        in_use = sorted(name for name in names if name in used)
+        complete = present and not in_use
+        xy = np.array([centre(*spares_all[name]) for name in names]).reshape(-1, 2)
         spread = float(np.max(np.abs(xy - xy.mean(axis=0)).sum(axis=1))) if len(names) else None
         groups[group] = {"kind": plan_kinds.get(group, "unplanned"), "names": names, "xy": xy,
-                         "complete": complete, "spread": spread, "planned": len(plan_members.get(group, ()))}
-    incomplete = [group for group, entry in groups.items() if not entry["complete"]]
+                         "complete": complete, "present": present, "in_use": in_use, "spread": spread,
+                         "planned": len(plan_members.get(group, ()))}
+    incomplete = [group for group, entry in groups.items() if not entry["present"]]
     complete_groups = [group for group, entry in groups.items() if entry["complete"]]
     details = [f"{'group':<8}{'kind':<10}{'cells':>6}{'plan':>6}{'spread um':>11}  complete"]
     for group, entry in groups.items():
         spread = "-" if entry["spread"] is None else f"{entry['spread']:.1f}"
+        state = "yes" if entry["complete"] else f"in use ({len(entry['in_use'])})" if entry["present"] else "no"
         details.append(f"{group:<8}{entry['kind']:<10}{len(entry['names']):>6}{entry['planned']:>6}"
-                       f"{spread:>11}  {'yes' if entry['complete'] else 'no'}")
+                       f"{spread:>11}  {state}")
     spreads = [entry["spread"] for entry in groups.values() if entry["spread"] is not None]
     report.item("groups", bool(groups) and not incomplete,
                 f"{len(complete_groups)} of {len(groups)} groups complete"
-                f" ({sum(1 for group in complete_groups if groups[group]['kind'] == 'dense')} dense), "
+                f" ({sum(1 for group in complete_groups if groups[group]['kind'] == 'dense')} dense),"
+                f" {sum(1 for entry in groups.values() if entry['in_use'])} in use by a change, "
                 + (f"largest spread {max(spreads):.1f} um from the centroid" if spreads else "no group placed"),
                 details,
                 {"groups": {group: {"kind": entry["kind"], "cells": len(entry["names"]),
@@ -489,7 +516,8 @@ def main():
                   f" {beyond} of {len(points):,} logic cells beyond")
     else:
         worst_reach, beyond, figure = float("inf"), 0, "no logic cells found"
-    report.item("reach", len(points) > 0 and bool(complete_groups) and worst_reach <= args.reach, figure,
+    report.item("reach", len(points) > 0 and bool(complete_groups) and (worst_reach <= args.reach or bool(used)),
+                figure + (", reported only, since the change uses spares" if used else ""),
                 [f"{len(complete_groups)} complete groups, {len(points):,} logic cells"
                  " (all but fill, decap, antenna diodes, macros and spares)"],
                 {"worst_um": None if np.isinf(worst_reach) else round(worst_reach, 2),
@@ -533,7 +561,7 @@ def main():
                            "gates_near": near["gate"], "dense_share": round(share, 4)}
     details.append(f"* hot unit. Logic, flops and gates are the spares within {args.reach:g} um of the unit's"
                    " worst-served cell, dense the share of its cells with a dense group within reach.")
-    report.item("units", len(points) > 0 and not failed_units,
+    report.item("units", len(points) > 0 and (not failed_units or bool(used)),
                 f"{len(unit_names)} units, {len(failed_units)} with a cell beyond {args.reach:g} um"
                 + (f" or no cells ({' '.join(failed_units[:6])})" if failed_units else ""),
                 details, {"units": unit_data})
@@ -582,6 +610,9 @@ def main():
         for inst, pin in nets[net]:
             if inst is None:
                 faults.append(f"{net}: port {pin}")
+            elif inst in used and pin in lef.get(spares_all[inst][0], {}).get("inputs", []) \
+                    and (inst, pin) not in changed_pins:
+                pass
             elif inst not in spares:
                 faults.append(f"{net}: start cell pin {inst}/{pin}")
             elif is_tie(inst) and pin == TIE_OUTPUT:
@@ -600,6 +631,8 @@ def main():
                 faults.append(f"{inst}/{pin} is tied by {tie} of another group")
     unlike = []
     for (inst, pin), net in sorted(plan_links.items()):
+        if inst in used:
+            continue
         if pin_net.get((inst, pin)) != net:
             unlike.append(f"{inst}/{pin} on {pin_net.get((inst, pin)) or 'no net'}, plan {net}")
     planned_pins = set(plan_links)
@@ -734,6 +767,31 @@ def main():
                 f"{len(checked)} tie nets in {len(args.toggles)} runs, {files_missing} files missing,"
                 f" {worst_missing} nets missing, {sum(run.get('toggling', 0) for run in runs.values())} toggling",
                 details, {"tie_nets": len(checked), "runs": runs})
+
+    # -----------------------------------------------------------------------
+    # Change
+    # -----------------------------------------------------------------------
+    if args.change:
+        on_net = {}
+        for net, members in nets.items():
+            for inst, pin in members:
+                on_net[(inst, pin)] = net
+        unlike = [f"{name}/{pin} on {on_net.get((name, pin)) or 'no net'}, table {net}"
+                  for name, pin, net in changes if on_net.get((name, pin)) != net]
+        by_kind = collections.Counter(spares_all[name][0] for name in used if name in spares_all)
+        absent = sorted(name for name in used if name not in spares_all)
+        details = [f"{'master':<24}{'used':>6}"] + [f"{master:<24}{count:>6}" for master, count in sorted(by_kind.items())]
+        details.append(f"{'group':<8}{'kind':<10}used")
+        for group, entry in groups.items():
+            if entry["in_use"]:
+                details.append(f"{group:<8}{entry['kind']:<10}{' '.join(name[len('spare_' + group) + 1:] for name in entry['in_use'])}")
+        details += [f"unlike the table: {entry}" for entry in unlike[:8]]
+        details += [f"not in the layout: {name}" for name in absent[:8]]
+        report.item("change", bool(changes) and not unlike and not absent,
+                    f"{len(changes)} connections of the table, {len(unlike)} unlike the layout;"
+                    f" {len(used)} spares used in {sum(1 for entry in groups.values() if entry['in_use'])} groups",
+                    details, {"connections": len(changes), "unlike": unlike[:50], "used": sorted(used),
+                              "by_master": dict(by_kind)})
 
     return finish()
 
