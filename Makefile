@@ -86,6 +86,7 @@ clean::
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_ECO_CHECKS     ?= design,bench
 CI_SPARE_CHECKS   ?= design,bench
+CI_METAL_CHECKS   ?= design,bench
 
 ci:
 	python3 -m pytest -q -p no:cacheprovider model scripts/triage/test_triage.py scripts/power/test_power.py scripts/power/test_clock_power.py
@@ -102,3 +103,6 @@ ci:
 	    --out $(BUILD)/signoff/$(DESIGN_TOP)_eco.ci
 	signoff run signoff/$(DESIGN_TOP)_spare.toml -j $(THREADS) --only $(CI_SPARE_CHECKS) \
 	    --out $(BUILD)/signoff/$(DESIGN_TOP)_spare.ci
+	$(MAKE) --no-print-directory metal-sources
+	signoff run signoff/$(DESIGN_TOP)_metal.toml -j $(THREADS) --only $(CI_METAL_CHECKS) \
+	    --out $(BUILD)/signoff/$(DESIGN_TOP)_metal.ci

@@ -40,32 +40,43 @@ signoff_step = $(2) || echo "$(1) (exit $$?)" >> $(SIGNOFF_FAILED)
 
 .PHONY: signoff signoff-level signoff-record signoff-record-level measure measure-bad
 
-# The frozen release 1.1, its ECO (release 1.2) and the spare cells on that
-# (release 1.3) are signed off one after the other, each with its own
-# configuration, folders and own checks. All three always run. The hand-off
-# views are those of 1.3.
+# The frozen release 1.1, its ECO (release 1.2), the spare cells on that
+# (release 1.3) and the metal-only change on those (release 1.4) are signed
+# off one after the other, each with its own configuration, folders and own
+# checks. All four always run, after every layout is built and each rebuilt
+# start DEF is compared with its release run's. The hand-off views are those
+# of 1.4.
 SIGNOFF_ECO_LEVEL = SIGNOFF_NAME=$(DESIGN_TOP)_eco SIGNOFF_LAYOUT=eco-layout SIGNOFF_HANDOFF=0 \
                     ROUTED_RESULTS=$(ECO_RESULTS) ROUTED_CHECKS_DIR=$(BUILD)/checks-eco \
                     ROUTED_POWER_DIR=$(BUILD)/power-eco MEASURE_DIR=$(BUILD)/measure-eco \
                     TRIAGE_DIR=$(BUILD)/triage-eco POWER_BENCH='$(ECO_BENCH_FILES)' \
                     SIGNOFF_EXTRA=eco-saturation
-SIGNOFF_SPARE_LEVEL = SIGNOFF_NAME=$(DESIGN_TOP)_spare SIGNOFF_LAYOUT=spare-layout SIGNOFF_HANDOFF=1 \
+SIGNOFF_SPARE_LEVEL = SIGNOFF_NAME=$(DESIGN_TOP)_spare SIGNOFF_LAYOUT=spare-layout SIGNOFF_HANDOFF=0 \
                     ROUTED_RESULTS=$(SPARE_RESULTS) ROUTED_CHECKS_DIR=$(BUILD)/checks-spare \
                     ROUTED_POWER_DIR=$(BUILD)/power-spare MEASURE_DIR=$(BUILD)/measure-spare \
                     TRIAGE_DIR=$(BUILD)/triage-spare POWER_BENCH='$(ECO_BENCH_FILES)' \
                     SIGNOFF_EXTRA=spares
+SIGNOFF_METAL_LEVEL = SIGNOFF_NAME=$(DESIGN_TOP)_metal SIGNOFF_LAYOUT=metal-layout SIGNOFF_HANDOFF=1 \
+                    ROUTED_RESULTS=$(METAL_RESULTS) ROUTED_CHECKS_DIR=$(BUILD)/checks-metal \
+                    ROUTED_POWER_DIR=$(BUILD)/power-metal MEASURE_DIR=$(BUILD)/measure-metal \
+                    TRIAGE_DIR=$(BUILD)/triage-metal POWER_BENCH='$(METAL_BENCH_FILES)' \
+                    SIGNOFF_EXTRA='metal-spares metal-saturation metal-paths'
 
 signoff:
 	status=0; \
+	$(MAKE) --no-print-directory metal-layout || status=1; \
+	$(MAKE) --no-print-directory release-defs || status=1; \
 	$(MAKE) --no-print-directory signoff-level SIGNOFF_HANDOFF=0 || status=1; \
 	$(MAKE) --no-print-directory signoff-level $(SIGNOFF_ECO_LEVEL) || status=1; \
 	$(MAKE) --no-print-directory signoff-level $(SIGNOFF_SPARE_LEVEL) || status=1; \
+	$(MAKE) --no-print-directory signoff-level $(SIGNOFF_METAL_LEVEL) || status=1; \
 	exit $$status
 
 signoff-record:
 	$(MAKE) --no-print-directory signoff-record-level
 	$(MAKE) --no-print-directory signoff-record-level $(SIGNOFF_ECO_LEVEL)
 	$(MAKE) --no-print-directory signoff-record-level $(SIGNOFF_SPARE_LEVEL)
+	$(MAKE) --no-print-directory signoff-record-level $(SIGNOFF_METAL_LEVEL)
 
 # The hand-off views are compared with the committed ones during sign-off,
 # and their timing models read the sign-off parasitics. The parasitics are

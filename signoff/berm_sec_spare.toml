@@ -150,13 +150,13 @@ except = ["spare_g*_sdfrbp_1_*", "spare_g*_slgcp_1_*"]
 # Goals of the spare stage (specification, section 16.6)
 # ---------------------------------------------------------------------------
 
-# The plan has 720 cells (548 spares and 172 ties). The bound is the top of
+# The plan has 729 cells (547 spares and 182 ties). The bound is the top of
 # the planned 1.5 to 2% of the standard cells.
 [[goal]]
 figure = "cells_added"
 max    = 750
 
-# The plan has 172 tie nets. The rest of the bound is for start nets whose
+# The plan has 182 tie nets. The rest of the bound is for start nets whose
 # wires the router moves to reach the spares' pins, at most one for every
 # three spare cells.
 [[goal]]
@@ -180,19 +180,3 @@ fails = "bench"
 [[fault]]
 patch = "eco/faults/mutant108_lane_zero.patch"
 fails = "bench"
-
-# ---------------------------------------------------------------------------
-# Hand-off views, built by make handoff from the layout with the spares
-# ---------------------------------------------------------------------------
-
-[[rebuilt]]
-committed = "views/berm_sec.lef"
-built     = "build/handoff/berm_sec.lef"
-
-[[rebuilt]]
-committed = "views/berm_sec_*.lib"
-built     = "build/handoff/berm_sec_*.lib"
-
-[[rebuilt]]
-committed = "views/berm_sec_*.sdc"
-built     = "build/handoff/berm_sec_*.sdc"
