@@ -540,7 +540,8 @@ plan to the 729 cells of section 16.
        at its first reconnection.
      - Section 16.7 clears the mark on each spare that a fix uses before
        it is reconnected, and on nothing else.
-     - the first metal-only change (not yet run)
+     - release 1.4 stage: the marks of the 13 used spares cleared, 716
+       spares still marked (FLW-0983), every connection made
    * - SR5
      - medium
      - A metal-only fix can add no hold or fan-out buffer, and 1.2 needed
@@ -549,14 +550,19 @@ plan to the 729 cells of section 16.
      - Variant B groups hold a delay cell (36 in all), variant A groups a
        ``buf_8`` (37). Section 16.7 says that a new load joins only a net
        below the limit or a spare buffer.
-     - the first metal-only change (hold and electrical)
+     - release 1.4: every net that gained a load stays at 7 or fewer
+       (specification, section 17.1), hold through the change is 0.222 ns
+       at worst with no delay cell, and the sign-off's electrical check
+       passes (``make metal-paths``, 1.4 sign-off)
    * - SR6
      - medium
      - Antenna repair that inserts diodes adds cells, which the frozen
        ``base_layers`` item of a metal-only change forbids.
      - Section 16.7 repairs antennas with jumpers only and takes a
        violation that jumpers cannot clear as a failed fix.
-     - the first metal-only change (antenna, frozen)
+     - release 1.4 stage: router bridges only, 0 antenna violations
+       (FLW-0989), no cell added (FLW-0992), and the 1.4 sign-off's
+       antenna and frozen ``base_layers`` items pass
    * - SR7
      - medium
      - The dense-group shares were measured from group centres, although
@@ -571,7 +577,8 @@ plan to the 729 cells of section 16.
        ``RESET_B`` tied high, so a new register needs a logic 1.
      - No change. Section 16.7 takes the 1 from the group's inverter on its
        tie net, or from a tie-high cell of 1.2 with room (902 of 1,222).
-     - the first metal-only change
+     - release 1.4 needs no logic 1 (specification, section 17.5), and its
+       flag takes ``RESET_B`` from a branch of the compute reset
    * - SR9
      - low
      - Five groups (g04, g39, g42, g43 and g50 of the first plan) sit in
@@ -601,3 +608,153 @@ plan to the 729 cells of section 16.
        basis of the nets goal gave 351.
      - Corrected in section 16, and the plan's header gives every setting.
      - review of the documents
+
+
+7 Review of release 1.4
+-----------------------
+
+The plan of the metal-only change (specification, section 17), its change
+table, stage, checks and sign-off configuration were reviewed after the
+first stage run M1 and before the release run, against the requirements,
+the interface and the routed 1.3 and M1 layouts. The reviewer had no part in
+the plan. The findings are listed below with the fix and the run or check
+that covers each. MR2, MR4 and MR6 changed the table or the stage, which was
+then run again as M2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - MR1
+     - high
+     - The testbench patch of 1.4 was still empty when reviewed, so the
+       patched bench expected ``ID[15:8]`` = 0x02, its model had no
+       ``STATUS[3]`` and the run ``err_sat_seen`` did not exist.
+       Equivalence alone proves only that the layout equals the 1.4 RTL.
+     - ``eco/metal_tb.patch`` updates the model and adds the run
+       ``err_sat_seen`` and the flag's checks in the run at 0xFFFF.
+     - 1.4 sign-off (bench, gatesim, mutants), ``make metal-saturation``
+   * - MR2
+     - medium
+     - The flag made chain 4 1,019 long while chains 5 and 6 stayed at
+       1,017, a spread of 2 where section 9.3 allows 1, and the longest
+       chain grew.
+     - The flag joins chain 6, one of the two shortest, between
+       ``u_regs.staging[27]`` and ``u_regs.counter[7][4]``. The compute
+       chains are then 1,018 long but chain 5 (1,017).
+     - ``make scan-shift`` on the 1.4 netlist (lengths)
+   * - MR3
+     - low
+     - ``make metal-paths`` timed only the outputs of used spares and the
+       moved start pins in the functional mode, so the flag's scan link and
+       the recovery and removal of its reset were not in its tables.
+     - Every pin of the change table is timed, recovery and removal on,
+       and hold also in the shift mode.
+     - ``make metal-paths``
+   * - MR4
+     - low
+     - The flag's clock in M1 was ``clknet_leaf_4__2013_``, whose one sink
+       is the clock pin of ``u_regs.clockgate$_11``. The reroute stretched
+       that gate's clock net from about 7 um to 34 um and moved the clock
+       of every register behind it.
+     - The flag takes ``clknet_leaf_8__2013_``, which drives four
+       registers of ``u_regs`` with the same enable and lies 26 um away.
+     - 1.4 sign-off (clocks, slack), equivalence (clocks)
+   * - MR5
+     - low
+     - Section 16.7 said that a spare flop joins the nearest gated leaf of
+       its clock with room. For g37 that is the leaf of the ``read_hold``
+       gate, whose enable misses every set and clear outside a read. The
+       gate of ``CNT_ERR_SAT`` is closed for a saturated frame at 0xFFFF.
+     - Section 16.7 now asks for a leaf whose enable is on in every cycle in
+       which the register's next state differs from its value. Release 1.4
+       uses ``clk_regs``, whose enable contains ``event_clip`` and every
+       access.
+     - equivalence (clocks), bench run ``err_sat_seen``
+   * - MR6
+     - low
+     - The stage script called the router's own option
+       ``-bridge_antennas``, which OpenROAD's ``detailed_route`` does not
+       have, outside ``tools/``.
+     - ``flow/metal.tcl`` runs OpenROAD's ``repair_antennas -jumper_only``
+       and calls the detailed route through the hook
+       ``tools/metal_hooks.tcl``.
+     - stage log (FLW-0989), ``tools/README.rst``
+   * - MR7
+     - low
+     - The spares check on the 1.4 layout reported reach, units and supply
+       without a bound once a spare is used, so the next fix would not know
+       whether the rule of 20 logic spares and 2 flops within 450 um still
+       holds.
+     - Supply stays a bound, counted on the idle spares alone. Reach and
+       the dense share stay reported, because the change uses two dense
+       groups of ``u_regs`` by design; section 17.7 gives them.
+     - ``make metal-spares`` (supply)
+
+The cases below were tried and the plan survives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 54
+
+   * - Id
+     - Case
+     - Result
+   * - MR8
+     - logic of the table, gate by gate
+     - the three new next-state and read nets of the 1.4 netlist match
+       section 17.1 at all 262,144 points of their register support
+   * - MR9
+     - tapped nets and their functions
+     - every one traced to registers in the 1.3 netlist, as section 17.1
+       gives
+   * - MR10
+     - a start net at the fan-out limit
+     - none, the most loaded after the change has 7
+   * - MR11
+     - a spare too far for slew or hold
+     - the farthest new wire is 279 um, and the sign-off's electrical check
+       of M1 found no pin over a slew or load limit
+   * - MR12
+     - a clock leaf whose enable misses the set or the clear
+     - ``clk_regs`` runs for ``event_clip`` and in every access cycle
+   * - MR13
+     - a reset of one domain in mid-traffic
+     - the flag is on the compute reset only, and the interface gives the
+       outcome of a clear caught by a fabric reset
+   * - MR14
+     - a ``STATUS`` write in the cycle of a saturated frame
+     - the set wins in the RTL and in the netlist
+   * - MR15
+     - a read in the cycle of a set
+     - the RTL returns the value before the frame, in step with
+       ``CNT_ERR_SAT``, and the interface leaves the order free as for the
+       counters
+   * - MR16
+     - a chain whose order or length the scan shift does not follow
+     - the simulation traces the chains from the netlist and passed the
+       changed chain
+   * - MR17
+     - start from unknown values
+     - after reset the next state is 0 with the unreset access registers
+       unknown
+   * - MR18
+     - tie nets after the change
+     - every tie net of g37 and g46 keeps 1 to 7 loads, and every input that
+       the equations need low stays tied
+   * - MR19
+     - a do-not-touch mark cleared on a cell that the change does not use
+     - only the 13 used spares lose it; the stage now also stops if the
+       count left differs
+   * - MR20
+     - an antenna that jumpers cannot clear
+     - none in M1 or M2; one on Metal5 could not be bridged, since
+       TopMetal1 is frozen, and would fail the stage by design
+   * - MR21
+     - layers and cells
+     - only Metal2 to Metal5 and their vias changed, and no cell

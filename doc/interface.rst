@@ -141,7 +141,7 @@ reserved bits read 0. The register map is given below.
 ======== ==================== ====== ========= ================================================
 Offset   Name                 Access Reset     Fields
 ======== ==================== ====== ========= ================================================
-0x000    ``ID``               RO     see field [31:16] 0xBE5C, [15:8] 0x02, [7:0] ``LANES``
+0x000    ``ID``               RO     see field [31:16] 0xBE5C, [15:8] 0x03, [7:0] ``LANES``
 0x004    ``CTRL``             RW     0         [0] ``LEARN_EN``
 0x008    ``IDLE_HOLDOFF``     RW     256       [15:0] cycles, writes below 16 store 16
 0x00C    ``BIN_CFG``          RW     0         [2:0] ``F_LOG``, writes above 4 store 4,
@@ -152,8 +152,8 @@ Offset   Name                 Access Reset     Fields
 0x01C    ``GRID_SHIFT``       RW     16        [4:0], writes below 8 store 8, above 24 store 24
 0x020    ``GRID_ORIGIN_X``    RW     0         [31:0] signed, 0.125 nm LSB
 0x024    ``GRID_ORIGIN_Y``    RW     0         [31:0] signed, 0.125 nm LSB
-0x028    ``STATUS``           RO     0         [0] scan active, [1] ILC copy busy,
-                                               [2] compute clock enabled
+0x028    ``STATUS``           RO,    0         [0] scan active, [1] ILC copy busy,
+                              W1C              [2] compute clock enabled, [3] ``ERR_SAT_SEEN``
 0x040    ``CNT_FRAME``        CNT    0         [15:0] completed frames
 0x044    ``CNT_ABORT``        CNT    0         [15:0] aborted frames
 0x048    ``CNT_DROP``         CNT    0         [15:0] dropped words
@@ -165,9 +165,10 @@ Offset   Name                 Access Reset     Fields
 ======== ==================== ====== ========= ================================================
 
 A CNT register reads its count and is cleared by any write. Counters saturate
-at 0xFFFF. ``ID`` reads 0xBE5C0204 at ``LANES = 4``. ``ID[15:8]`` is the
-release of the register map, 0x01 up to release 1.1 and 0x02 from release 1.2,
-which added ``CNT_ERR_SAT``. ``STATUS[2]`` reads 1 in
+at 0xFFFF. ``ID`` reads 0xBE5C0304 at ``LANES = 4``. ``ID[15:8]`` is the
+release of the register map, 0x01 up to release 1.1, 0x02 in releases 1.2 and
+1.3, which added ``CNT_ERR_SAT``, and 0x03 from release 1.4, which added
+``STATUS[3]``. ``STATUS[2]`` reads 1 in
 every access, because a pending access is itself a wake term. ``STATUS[0]`` is
 the ingress window state, which changes when taken strobes act.
 
@@ -176,6 +177,14 @@ in the cycle after the frame's count in ``CNT_FRAME`` (specification, section
 2.2). It follows the clear, read and saturation rules of the other counters in
 section 6.2, so a clear in the cycle of a saturated frame leaves 1, and a read
 in that cycle returns the count before or after it.
+
+``STATUS[3]`` (``ERR_SAT_SEEN``) is set by each frame that ``CNT_ERR_SAT``
+counts, in the same cycle as the count, and also while that counter stands at
+0xFFFF. It is cleared by a write to ``STATUS`` with bit 3 set (write 1 to
+clear, W1C in the table). A write with bit 3 clear leaves it, and bits 2 to 0
+are read only, so a write never changes them. The flag is reset to 0 by the compute reset and is not touched by the
+fabric reset. It lets firmware poll for a saturated error during a lot and
+clear the flag without clearing ``CNT_ERR_SAT``, which the logger reads.
 
 Configuration outputs are register levels. The units take them as follows.
 
@@ -261,6 +270,14 @@ Meeting                                      Outcome
 counter clear and event in one cycle         counter reads 1 afterwards
 counter read and event in one cycle          read returns the count before or after (order free)
 event at 0xFFFF                              counter stays at 0xFFFF
+``STATUS[3]`` clear and saturated frame in   the flag stays set
+one cycle
+``STATUS`` read and saturated frame in one   read returns the flag before or after (order free),
+cycle                                        every later read returns 1 until a clear
+saturated frame with ``CNT_ERR_SAT`` at      the flag is set, the counter stays at 0xFFFF
+0xFFFF
+``CNT_ERR_SAT`` write                        clears the counter, the flag stays as it is
+``STATUS`` write with bit 3 set              clears the flag, ``CNT_ERR_SAT`` stays as it is
 ``ILC_PAGE`` write and swap in one cycle     the written value stays, the swap does not toggle it
 ``ILC_PAGE`` write while ``STATUS[1]`` = 1   selects the page of the next scan, the copy still
                                              fills the page chosen at the swap
@@ -314,10 +331,11 @@ Port or state       Behaviour
 ``met_valid``
 strobes             ignored in reset, a strobe input high at release counts as one
                     rising edge
-registers           reset values, counters 0, ``ILC_PAGE`` 0, a frame whose
-                    errors are formed before the reset ends is not counted in
-                    ``CNT_ERR_SAT``, and the first frame whose errors are formed
-                    after it is counted there if one of them saturates
+registers           reset values, counters 0, ``ILC_PAGE`` 0, ``STATUS[3]`` 0, a
+                    frame whose errors are formed before the reset ends is not
+                    counted in ``CNT_ERR_SAT`` and does not set ``STATUS[3]``, and
+                    the first frame whose errors are formed after it is counted
+                    there and sets the flag if one of them saturates
 macros              contents kept, except a word written in the cycle of the
                     assertion
 position            zero, so a window frame straight after reset is corrected
@@ -340,8 +358,10 @@ returns the number of saturated frames since release, 0 if there were none.
 ~~~~~~~~~~~~~~~~
 
 The fabric reset leaves the compute domain running, so frames, bins, the
-configuration and the counters, ``CNT_ERR_SAT`` among them, are unaffected and
-go on counting. Its effect is given below.
+configuration, the counters and ``STATUS[3]`` are unaffected, and saturated
+frames go on counting and setting the flag. A ``STATUS`` write that the reset
+catches may or may not have cleared the flag, as for any access caught by a
+reset. Its effect is given below.
 
 =================== ===================================================================
 Port or state       Behaviour

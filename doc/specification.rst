@@ -1267,9 +1267,10 @@ A new load joins only a net below the fan-out limit of 8 or a spare buffer.
 Hold is met with the spare delay cells or a longer route. A logic 1 comes
 from the group's inverter on its tie net, or from a tie-high cell of 1.2
 that serves fewer than eight inputs (902 of 1,222). A flop taken from the
-spares joins the nearest gated leaf net of its clock that has room, or a
-spare clock gate, and joins a scan chain on a leaf of ``scan_en`` that has
-room. A tie whose inputs all leave it stays placed with its output
+spares joins the nearest leaf net of its clock that has room and whose
+enable is on in every cycle in which the flop's next state differs from its
+value, or a spare clock gate with such an enable. It joins one of the
+shortest scan chains, on a leaf of ``scan_en`` that has room. A tie whose inputs all leave it stays placed with its output
 unloaded.
 
 Its frozen table keeps ``base_layers`` (every cell, fill included, with the
@@ -1305,3 +1306,194 @@ and 1.072 mW in the scanning, stepping and idle runs, within 2 uW of 1.2.
 ``make spares`` finds every logic cell reached by a complete group within
 199.6 um, every spare input tied, no spare output loaded and no tie net
 toggling. The run record is ``runs/r11_spare_cells.rst``.
+
+17 Release 1.4
+--------------
+
+Release 1.4 is the first metal-only change. It adds the flag
+``ERR_SAT_SEEN`` as ``STATUS[3]`` and sets ``ID[15:8]`` to 0x03, so that
+firmware can poll for a saturated error during a lot without clearing
+``CNT_ERR_SAT``, which the logger reads (interface, section 4). The change
+is made only by rewiring spares and start pins of the routed 1.3 database
+(run S4, commit 0d4c70d) on Metal2 to Metal5 and their vias. Every cell of
+1.3, fill included, keeps its master and place. The RTL change is
+``eco/metal_rtl.patch`` and the testbench change ``eco/metal_tb.patch``,
+both applied to the patched copy of 1.2. The connections are the committed
+change table ``flow/metal_change.tsv``, which ``make metal-change`` reports
+with the distances and fan-outs below. The table was written before the
+first stage run (M1), and this section and its review followed that run.
+The review moved the flag to another scan chain and clock leaf and the
+router's antenna option into a hook (design review, section 7), and the
+stage was run again (M2) with the table as given here.
+Distances are Manhattan, from cell centre to the nearest cell centre on the
+same net.
+
+17.1 Logic
+~~~~~~~~~~
+
+The synthesis of the 1.4 copy has one register more than that of 1.2
+(7,223 against 7,222), the flag ``u_regs.err_sat_seen``. It is clocked by
+``clk_regs`` without a clock gate of its own, reset by the compute reset,
+and its next state is the following, where the clear is a register write of
+``STATUS`` with data bit 3 set.
+
+.. code-block:: text
+
+   clear      = register_write & (register_index == 10) & access_wdata[3]
+   flag_next  = event_clip | (flag & ~clear)
+
+The read data gains two terms. A register read of ``STATUS`` (index 10)
+puts the flag on bit 3, and a register read of ``ID`` (index 0) puts a 1 on
+bit 8. Both are ORed into the D input of the read register
+``u_regs.read_hold``, whose other terms are 0 in those reads.
+
+.. code-block:: text
+
+   read_hold_d[3] = read_hold_d_1p3[3] | (register_read & (register_index == 10) & flag)
+   read_hold_d[8] = read_hold_d_1p3[8] | (register_read & (register_index == 0))
+
+No net of the 1.3 netlist decodes index 10, because ``STATUS`` was read
+only. The decode is built from the partial terms that the netlist has. Each
+start net was found by ``scripts/metal/find_nets.py``, which walks the
+access registers through all 8,192 values, draws the other registers at
+random twice, and writes every net that depends on the access registers
+alone as a product of them. The start nets that the change taps are given
+below, with their loads before and after the change against the fan-out
+limit of 8.
+
+=========================== ========================================== ====== ======
+Net                         Function                                   Before After
+=========================== ========================================== ====== ======
+``u_regs._0174_``           ``~a[0] & a[1]``                           3      4
+``u_regs._0109_``           ``a[3] & ~a[4]``                           2      3
+``u_regs._0093_``           ``~a[2]``                                  3      5
+``u_regs._0104_``           register write (region 0, state EXEC)      5      6
+``u_regs._0136_``           register read (region 0, state EXEC)       4      5
+``u_regs._0737_``           register read of index 0                   2      3
+``u_regs._1159_``           ``access_wdata[3]``                        6      7
+``eco_net16698``            ``event_clip`` (``u_error.error_clipped``) 4      5
+``u_regs._0436_``           D input of ``read_hold[3]`` in 1.3         1      1
+``u_regs._0534_``           D input of ``read_hold[8]`` in 1.3         1      1
+``clknet_leaf_8__2013_``    leaf of ``clk_regs``                       4      5
+``net11330``                branch of the compute reset                5      6
+``net16206``                branch of ``scan_en``                      2      3
+``_1432_``                  ``u_regs.staging[27]``, scan chain 6       2      3
+``net10724``                scan data of ``u_regs.counter[7][4]``      3      2
+=========================== ========================================== ====== ======
+
+Here ``a`` is ``access_addr``. The start pins that move are the D inputs of
+``read_hold[3]`` and ``read_hold[8]`` and the scan data input of
+``u_regs.counter[7][4]``.
+
+17.2 Spares
+~~~~~~~~~~~
+
+The change uses 13 spares of two dense groups. Group g37 (dense B, near the
+register file's decode) holds the flag and its next state, and group g46
+(dense A, between the decode and the read register) holds the read terms. A
+spare input that the table does not name stays on its tie net, so an
+``a21oi`` with ``B1`` low is a NAND, an ``a22oi`` with ``B1`` and ``B2`` low
+is a NAND, a ``mux2`` with ``A0`` low is an AND and an ``xnor2`` with ``B``
+low is an inverter. The spares are given below with the farthest of their
+distances to the nets that they join.
+
+=========================== =============================================== ===========
+Spare                       Function                                        Farthest um
+=========================== =============================================== ===========
+``spare_g37_sdfrbp_1_0``    ``u_regs.err_sat_seen``                         120.2
+``spare_g37_nand2_1_0``     ``~(~a[0] & a[1] & a[3] & ~a[4])``              89.3
+``spare_g37_mux2_1_0``      register write ``& ~a[2]``                      95.9
+``spare_g37_a22oi_1_0``     ``~(register write & ~a[2] & access_wdata[3])`` 67.0
+``spare_g37_o21ai_1_0``     ``~(flag & ~clear)``                            23.9
+``spare_g37_inv_1_0``       ``~event_clip``                                 87.0
+``spare_g37_a21oi_1_0``     ``flag_next``                                   23.9
+``spare_g46_mux2_1_0``      register read ``& ~a[2]``                       271.1
+``spare_g46_nand2_1_0``     ``~(register read & ~a[2] & flag)``             279.6
+``spare_g46_inv_1_0``       ``~read_hold_d_1p3[3]``                         183.6
+``spare_g46_o21ai_1_0``     ``read_hold_d[3]``                              250.8
+``spare_g46_nor2_1_0``      ``~read_hold_d[8]``                             241.2
+``spare_g46_xnor2_1_0``     ``read_hold_d[8]``                              179.0
+=========================== =============================================== ===========
+
+The longest new wires are those of group g46, up to 280 um, well within the
+450 um that section 16.2 allows a fix. A ``sg13g2_inv_1`` or ``nand2_1``
+driving 280 um of Metal2 to Metal5 meets the slew limit of the library,
+which sign-off checks on every net. The spare ``buf_8`` of g46 is left
+unused for that reason.
+
+17.3 Register
+~~~~~~~~~~~~~
+
+The flag is clocked from ``clknet_leaf_8__2013_``, a leaf of ``clk_regs``
+26 um from g37 whose four sinks are registers of ``u_regs``, among them
+``u_regs.acknowledge``. ``clk_regs`` is the gated clock of the register
+file, whose enable contains every event counter's event (``event_clip``
+among them, since 1.2) and every pending access (``regs_busy``), so it runs
+in every cycle in which the flag is set or cleared. This is the clock that
+the RTL gives the flag. Its reset comes from ``net11330``, a branch of the
+compute reset that serves other registers of ``u_regs``, so a fabric reset
+alone leaves the flag as it is. Its scan enable comes from ``net16206``, a
+branch of ``scan_en``. The flag joins scan chain 6 between
+``u_regs.staging[27]`` and ``u_regs.counter[7][4]``, at position 627 from
+``scan_in[6]``. Chain 6 had 1,017 registers, one of the two shortest, so
+the compute chains are 1,018 long but chain 5 (1,017), balanced within one
+register as section 9.3 requires. The scan shift simulation traces the
+chains from the netlist, so it follows the new order and length.
+
+17.4 Timing, slew and antennas
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new paths start at the access registers, at ``error_clipped`` and at
+the flag, and end at the flag and at ``read_hold``, all of them in
+``clk_comp``. They cross at most four new cells and 280 um of new wire, so
+setup has several nanoseconds to spare at the slow corner. Hold is judged
+at the fast corner with the 30 ps margin of section 11.2, in the functional
+and the shift mode. The flag's scan output drives ``u_regs.counter[7][4]``,
+whose clock comes after its clock gate and so later than the flag's, over
+135 um. Should a path miss hold, the spare delay cell of g37 goes into it
+and the table is run again. ``make metal-paths`` reports the worst setup
+path and the worst hold path in each mode through every pin of the change
+table, recovery and removal at the flag's reset included, with the
+sign-off's extraction. It fails on a setup slack below 0 or a hold slack
+below 30 ps.
+
+Antennas are cured with jumpers on the global routes
+(``repair_antennas -jumper_only``) and with metal bridges in the detailed
+route (a hook of the router, ``tools/metal_hooks.tcl``), neither of which
+adds a cell. The stage checks the antenna
+rules after routing and stops on any violation, because a diode would be a
+new cell.
+
+17.5 Logic 1
+~~~~~~~~~~~~
+
+The change needs no constant. ``ID[8]`` is the OR of the 1.3 read data with
+the decode of a register read of index 0, which is 1 in exactly the reads of
+``ID``. The inverter of a group on its tie net and the tie-high cells of
+1.2 with room (902 of 1,222) are therefore not used.
+
+17.6 Frozen table and goals
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off configuration ``signoff/berm_sec_metal.toml`` takes the
+rebuilt 1.3 DEF as the start of its ``[frozen]`` table and keeps
+``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``.
+TopMetal1, TopVia1, TopMetal2 and TopVia2 are listed under ``layers``, so
+their wires, vias and fill must equal those of 1.3. The logic and the clock
+tree are left out, because the change adds a register and a clock sink. No
+exception is needed. The goals are the following.
+
+=================== ========== ===================================================
+Figure              Goal       Derivation
+=================== ========== ===================================================
+``cells_added``     0          metal only
+``cells_removed``   0          metal only
+``cells_resized``   0          metal only
+``cells_moved``     0          metal only
+``nets_rerouted``   72         23 start nets with moved pins (8 of them tie nets of
+                               g37 and g46) and 13 new nets, 36 in all, with one
+                               more net each for wires that the router moves aside
+=================== ========== ===================================================
+
+The goals were written after the first stage run and before any sign-off
+figure of it was read.
