@@ -48,7 +48,11 @@ foreach name [lsort -unique $pins] {
     set pin [get_pins [string map {[ \\[ ] \\]} $name]]
     set paths [find_timing_paths -through $pin -path_delay $side -group_path_count 1]
     if { [llength $paths] == 0 } {
-        puts $summary "$name\tunconstrained\t-\t-"
+        # A pin that case analysis holds has no path in that mode
+        sta::with_output_to_variable text { report_constant $pin }
+        set value [lindex $text end]
+        set state [expr { $value in {0 1} ? "constant_$value" : "unconstrained" }]
+        puts $summary "$name\t$state\t-\t-"
         continue
     }
     set path [lindex $paths 0]
