@@ -130,10 +130,9 @@ metal-change: $(SPARE_FINAL).def
 
 # The spares check on the 1.4 layout: used spares by kind and group, the
 # rules for the others, and the reach of the complete groups left
+metal-spares: SPARE_CHECK_POWER = $(BUILD)/power-metal
 metal-spares:
-	$(MAKE) --no-print-directory spares SPARE_CHECK_DEF=$(METAL_FINAL).def \
-	    SPARE_CHECK_POWER=$(BUILD)/power-metal SPARE_CHECK_DIR=$(METAL_DIR)/spares \
-	    SPARE_CHECK='$(SPARE_CHECK) --change $(METAL_CHANGE)'
+	$(SPARE_CHECK) --change $(METAL_CHANGE) --def $(METAL_FINAL).def --out $(METAL_DIR)/spares
 
 # Setup at the slow corner and hold at the fast one, with the sign-off's
 # extraction, for every path through an output of a used spare or a moved
@@ -203,3 +202,27 @@ picture-metal:
 metal-views:
 	$(MAKE) --no-print-directory views HANDOFF_RESULTS=$(METAL_RESULTS) \
 	    HANDOFF_SPEF_DIR=$(METAL_PATHS_SPEF)
+
+# ---------------------------------------------------------------------------
+# Masks changed
+# ---------------------------------------------------------------------------
+
+.PHONY: metal-masks metal-masks-bad
+
+# Flattened, layer by layer, over the whole die: about half an hour on one
+# core, so it runs once on a release's GDS and not in make signoff
+METAL_MASK_ARGS = --top $(DESIGN_TOP) --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+                  --allowed Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+
+metal-masks:
+	python3 scripts/metal/mask_diff.py --before $(SPARE_FINAL).gds --after $(METAL_FINAL).gds \
+	    $(METAL_MASK_ARGS) --out $(METAL_DIR)/masks.json
+
+# The spares of 1.3 changed front-end masks of 1.2, which the comparison
+# must fail, here in a window around group g37
+metal-masks-bad:
+	if python3 scripts/metal/mask_diff.py --before $(ECO_FINAL).gds --after $(SPARE_FINAL).gds \
+	    $(METAL_MASK_ARGS) --box 1220 830 1290 910 --out $(METAL_DIR)/masks-bad.json; then \
+	  echo "the mask comparison passed front-end changes"; exit 1; \
+	fi
+	echo "the mask comparison failed front-end changes, as it must"

@@ -37,6 +37,25 @@ berm_sec_eco,setup_slack_ns,0.579973
 berm_sec_eco,synth_cells,37688
 berm_sec_eco,timed_endpoints,31670
 berm_sec_eco,wire_length_um,2.99329e+06
+berm_sec_metal,bench_activity_end_ns,173760
+berm_sec_metal,bench_activity_start_ns,92388
+berm_sec_metal,bench_frame_cycles,80
+berm_sec_metal,bench_idle_end_ns,83172
+berm_sec_metal,bench_idle_start_ns,49840
+berm_sec_metal,bench_latency_cycles,47
+berm_sec_metal,cell_area_um2,842315
+berm_sec_metal,core_area_um2,3.38445e+06
+berm_sec_metal,die_area_um2,3.46699e+06
+berm_sec_metal,excepted_endpoints,1984
+berm_sec_metal,exceptions,16
+berm_sec_metal,hold_slack_ns,0.095044
+berm_sec_metal,max_delays_ns,8.333
+berm_sec_metal,period_ns,8.333
+berm_sec_metal,power_mw,6.1791
+berm_sec_metal,setup_slack_ns,0.579973
+berm_sec_metal,synth_cells,37914
+berm_sec_metal,timed_endpoints,31676
+berm_sec_metal,wire_length_um,3.00253e+06
 berm_sec_spare,bench_activity_end_ns,173760
 berm_sec_spare,bench_activity_start_ns,92388
 berm_sec_spare,bench_frame_cycles,80
