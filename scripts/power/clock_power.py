@@ -537,15 +537,23 @@ class Tree:
         self.tree_cells = [name for name, cell in self.cells.items() if cell["class"] == "clock_tree"]
         self.registers = [name for name, cell in self.cells.items() if cell["class"] == "register"]
 
-        # Spare flops and gates of release 1.3 have their clock tied low and
-        # are left out, once it is seen that a tie drives each clock pin
-        self.spares = [name for name in self.gates + self.registers if SPARE.match(name)]
-        for name in self.spares:
+        # Idle spare flops and gates have their clock tied low and are left
+        # out, once it is seen that a tie drives each clock pin. A spare that
+        # a metal-only change took into use is clocked and counted as a
+        # register or gate.
+        spares = [name for name in self.gates + self.registers if SPARE.match(name)]
+        self.spares = []
+        self.used_spares = []
+        for name in spares:
             driver = self.driver.get(self.pin_net.get((name, GATE_CLOCK)))
-            if driver is None or not self.cells[driver[0]]["ref"].startswith("sg13g2_tie"):
-                fail(f"spare {name} has its clock pin on a net that no tie drives")
-        self.gates = [name for name in self.gates if not SPARE.match(name)]
-        self.registers = [name for name in self.registers if not SPARE.match(name)]
+            if driver is None:
+                fail(f"spare {name} has its clock pin on a net without a driver")
+            if self.cells[driver[0]]["ref"].startswith("sg13g2_tie"):
+                self.spares.append(name)
+            else:
+                self.used_spares.append(name)
+        self.gates = [name for name in self.gates if name not in self.spares]
+        self.registers = [name for name in self.registers if name not in self.spares]
         self.clock_pin = {}
         for name in self.gates + self.registers:
             if len(clock_pins[name]) != 1:

@@ -692,7 +692,7 @@ def main():
     # a spare's tied clock pin is listed too. Such a net is no clock net when
     # its only cells are its tie and spares, which the ties item checks.
     tied_clocks = {net for net in clock_nets & tie_driven
-                   if all(inst in spares for inst, pin in nets[net] if inst)}
+                   if all(inst in spares_all for inst, pin in nets[net] if inst)}
     clock_all = ((clock_nets & set(nets)) | layout["clock_nets"]) - tied_clocks
     scan_nets = {net for net, entries in nets.items()
                  if any(inst and inst not in spares and pin in SCAN_PINS for inst, pin in entries)}
