@@ -73,9 +73,12 @@ clean::
 
 .PHONY: metal-layout metal-final
 
-# The start is the 1.3 layout, rebuilt with 1.1 and 1.2 first
+# The start is the 1.3 layout, rebuilt with 1.1 and 1.2 first. The stage
+# reads only the change table, but the level's sign-off and own checks read
+# the patched copy and its synthesis, so both are made here too.
 metal-layout:
 	$(MAKE) --no-print-directory spare-layout
+	$(MAKE) --no-print-directory metal-synth
 	$(MAKE) --no-print-directory metal-final
 
 metal-final: $(METAL_RESULTS)/6_final.gds
