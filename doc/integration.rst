@@ -17,11 +17,13 @@ grow to 47,586 placed cells besides fill and decap. Release 1.2 (run E2) is
 an ECO on that layout that adds 372 cells and removes 204, with the pins,
 outline and every placed cell of R9 kept. Release 1.3 (run S4) adds 729
 spare cells and ties on free sites of E2, with every pin, net and placed
-cell of E2 kept, and the views in ``views/`` are those of S4. The figures
-below are R9's where E2 or S4 is not named. The clock, outline, power and
-view figures of E2 and S4 lie within 1% of them, and
-``runs/r10_eco_saturation.rst`` and ``runs/r11_spare_cells.rst`` set the
-runs side by side. The block runs on a single
+cell of E2 kept. Release 1.4 (run M2) is a metal-only change of S4 that
+rewires 13 of those spares, with every cell, fill included, in its place,
+and the views in ``views/`` are those of M2. The figures below are R9's
+where E2, S4 or M2 is not named. The clock, outline, power and view figures
+of E2, S4 and M2 lie within 1% of them, and ``runs/r10_eco_saturation.rst``,
+``runs/r11_spare_cells.rst`` and ``runs/r12_metal_change.rst`` set the runs
+side by side. The block runs on a single
 supply and on two asynchronous clocks, ``clk_comp`` at 120 MHz and ``clk_fab``
 at 50 MHz. Its function and ports are given in *berm-sec Specification* and
 *berm-sec Interface*. ``make handoff`` writes the views below into
@@ -126,15 +128,26 @@ nets no parasitics.
 
 The pin places of release 1.1 are the block's from then on. Release 1.1 moved
 pins by up to 360 um within their regions against release 1.0, and the chip
-plans with the 1.1 LEF. Releases 1.2 and 1.3 are changes of the 1.1
+plans with the 1.1 LEF. Releases 1.2, 1.3 and 1.4 are changes of the 1.1
 database and keep every pin shape, place and order, which their sign-off
-checks against the layout before them. The 1.3 LEF equals the 1.2 LEF, which
+checks against the layout before them. The 1.4 LEF equals the 1.3 and 1.2
+LEFs, which
 has the pins and outline of the 1.1 LEF and differs from it only in the
 antenna figures of ``ahb_haddr[5]``. A later full re-implementation keeps them as well. Its pin step reads
 each port's layer and place from the 1.1 LEF (``views/berm_sec.lef`` of commit
 ef1dd12) and places the pins there, fixed, in place of the region-based
 placement of ``flow/pins.tcl``, and its sign-off compares the pins and pin
 order with that LEF.
+
+Release 1.4 changes nothing at the pins, the outline, the supply or the
+clock ports. For the chip it changes the register map and the masks. ``ID``
+reads 0xBE5C0304, so software tells 1.4 by ``ID[15:8]`` = 0x03, and
+``STATUS[3]`` is the new flag ``ERR_SAT_SEEN`` with write-1-to-clear
+(interface, section 4). Software that writes ``STATUS`` with bit 3 set now
+clears the flag, where 1.3 ignored the write. The masks to remake are those
+of Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5, from a
+comparison of the 1.3 and 1.4 GDS layer by layer. Metal1, TopVia1,
+TopMetal1 and every front-end layer are those of 1.3.
 
 
 2 Power
@@ -283,21 +296,23 @@ shifting, and both are 0 in operation. ``scan_out`` follows the last flop of
 its chain in both modes, so it toggles in operation.
 
 The chains are listed below with the lengths traced on the routed netlists of
-runs R9 and E2, where the shift simulation passed every chain. No chain
-inverts its data.
+runs R9, E2 and M2, where the shift simulation passed every chain. S4 has
+the chains of E2. In M2 the flag ``u_regs.err_sat_seen`` sits on chain 6
+between ``u_regs.staging[27]`` and ``u_regs.counter[7][4]``. No chain inverts
+its data.
 
-======= ========== ============ ============
-Chain   Clock      Length, R9   Length, E2
-======= ========== ============ ============
-0       clk_comp   1,015        1,018
-1       clk_comp   1,015        1,018
-2       clk_comp   1,015        1,018
-3       clk_comp   1,016        1,018
-4       clk_comp   1,015        1,018
-5       clk_comp   1,015        1,017
-6       clk_comp   1,016        1,017
-7       clk_fab    98           98
-======= ========== ============ ============
+======= ========== ============ ============ ============
+Chain   Clock      Length, R9   Length, E2   Length, M2
+======= ========== ============ ============ ============
+0       clk_comp   1,015        1,018        1,018
+1       clk_comp   1,015        1,018        1,018
+2       clk_comp   1,015        1,018        1,018
+3       clk_comp   1,016        1,018        1,018
+4       clk_comp   1,015        1,018        1,018
+5       clk_comp   1,015        1,017        1,017
+6       clk_comp   1,016        1,017        1,018
+7       clk_fab    98           98           98
+======= ========== ============ ============ ============
 
 A shift is run as follows.
 

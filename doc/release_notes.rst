@@ -7,7 +7,111 @@
 berm-sec Release Notes
 =========================
 
-1 Release 1.3
+1 Release 1.4
+-------------
+
+Release 1.4 is the ``berm_sec`` block of run M2, a metal-only change on the
+release 1.3 database, signed off by the 1.4 level of ``make signoff`` in the
+working build. The clean-clone release run M3 of commit 48caaaf rebuilt
+releases 1.1, 1.2 and 1.3 exactly, compared their DEFs with those of their
+release runs, signed the three off again and made the change to the DEF of
+M2, but its 1.4 level failed for want of the 1.4 copy, which its layout
+target did not make. Commit 221e2ea makes it. Its clean-clone release run
+(M4) had not ended when this was written.
+
+1.1 What changed
+~~~~~~~~~~~~~~~~
+
+Firmware polls for a saturated error during a lot and must not clear
+``CNT_ERR_SAT``, which the logger reads. Release 1.4 adds the flag
+``STATUS[3]`` (``ERR_SAT_SEEN``), set by each frame that ``CNT_ERR_SAT``
+counts, also at a count of 0xFFFF, and cleared by writing 1 to it. The other
+bits of ``STATUS`` stay read only. ``ID[15:8]`` reads 0x03 (``ID`` =
+0xBE5C0304). The interface (sections 4, 6.2 and 7) gives every rule. The
+change was made by rewiring 13 spare cells of groups g37 and g46 and three
+start pins on Metal2 to Metal5 and their vias (specification, section 17).
+Every cell of 1.3, fill included, keeps its master and place, and the ports,
+pins and outline are those of 1.1. The LEF equals that of 1.3. The timing
+views differ from those of 1.3 by the flag's clock sink and the moved wires.
+The masks that change are Via1 to Via4 and Metal2 to Metal5.
+
+1.2 Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table below sets release 1.3 (S4) beside release 1.4 (M2, whose DEF M3
+repeats), both from
+the sign-off and own checks of their level.
+
+============================================ ================ ================
+Figure                                       S4, 1.3          M2, 1.4
+============================================ ================ ================
+Setup slack, slow corner, 5% OCV             +0.580 ns        +0.580 ns
+Hold slack, fast, typical, slow              +0.095, +0.186,  +0.095, +0.186,
+                                             +0.327 ns        +0.327 ns
+Worst slack through the change, setup, hold  --               +1.957, +0.187 ns
+``clk_comp`` skew, slow, ``make measure``    0.512 ns         0.512 ns
+Port register skew                           0.324 ns         0.324 ns
+Static IR drop, worst rail                   0.134%           0.134%
+Latency, arrival run and worst               48 and 49        48 and 49
+Frame throughput, workload                   80.00 cycles     80.00 cycles
+Standard-cell power, scanning                8.560 mW         8.560 mW
+Idle and stepping over scanning              12.5% and 65.8%  12.5% and 65.8%
+Flops behind clock gates                     7,182 of 7,313   7,183 of 7,313
+Cells added, removed, resized, moved         729, 0, 0, 0     0, 0, 0, 0
+Nets rerouted, goal                          320 (350)        39 (72)
+============================================ ================ ================
+
+The flag is counted as a register behind the gate of ``clk_regs``. The 90
+idle spare flops are counted as registers behind no gate. M3 gave ``SIGNOFF PASS`` with the release bars for 1.1 (31 passed), 1.2 (32)
+and 1.3 (32) with every own check of those levels, and M2's 1.4 level gave
+it for 1.4 (33 passed), with its own checks passing when run one by one. ``tb/pending`` is empty. The record is
+``runs/r12_metal_change.rst``.
+
+1.3 Known limits
+~~~~~~~~~~~~~~~~
+
+The limits of release 1.3 (section 2.3) still hold, with these changes:
+
+* The metal-only change has its stage (``flow/metal.tcl``) and was made.
+* Groups g37 and g46 are in use, so a complete group lies within 292.4 um
+  of every logic cell (200 um in 1.3), and 24.8% of the cells of ``u_regs``
+  have a dense group within 200 um. Every logic cell still has 20 logic
+  spares and 2 spare flops within 450 um.
+* The exact cycle of a set is not seen at the ports, and a read of
+  ``STATUS`` in that cycle may return either value.
+
+1.4 Contents and rebuilding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release holds the items of release 1.3, the patches
+``eco/metal_rtl.patch`` and ``eco/metal_tb.patch``, the change table
+``flow/metal_change.tsv``, the stage (``flow/metal.tcl``,
+``metal/metal.mk``), its configuration ``signoff/berm_sec_metal.toml`` and
+the 1.4 views. From a clean clone of commit 221e2ea, with ``build`` a link to
+an empty folder outside the checkout::
+
+   ln -s /var/cache/berm-sec/build build
+   make signoff
+
+``make signoff`` builds the four layouts, compares the rebuilt 1.1, 1.2 and
+1.3 DEFs with the MD5s of their release runs in ``runs/release_defs.md5``,
+and signs off release 1.1, 1.2, 1.3 and 1.4 in that order. The 1.4 layout
+alone is ``make metal-layout``, and ``build/final/berm_sec_metal.def`` and
+``.gds`` are its results. Four levels take about a third longer than the
+90 minutes of S4's three on the release machine. The DRC with
+the kit's extra rules is run on its own::
+
+   signoff run signoff/berm_sec_metal.toml -j 4 --only drc --out build/signoff/berm_sec_metal.drc_extra
+
+Release 1.3 stays buildable from commit 0d4c70d as section 2.4 gives,
+release 1.2 from commit 9ae45e9 as section 3.4 gives, release 1.1 from
+commit ef1dd12 as section 4.4 gives, and release 1.0 from commit 4699ed4 as
+section 5.4 gives. ``make spare-layout`` of this commit also rebuilds the
+1.1, 1.2 and 1.3 databases exactly, since their designs and scripts are
+unchanged.
+
+
+2 Release 1.3
 -------------
 
 Release 1.3 is the ``berm_sec`` block of run S4, the release 1.2 layout with
@@ -17,7 +121,7 @@ eight threads. That run rebuilt releases 1.1 and 1.2 exactly, signed both off
 again, placed the spares on the 1.2 database and signed the result off with
 its own configuration.
 
-1.1 What changed
+2.1 What changed
 ~~~~~~~~~~~~~~~~
 
 The block is built for the scanner's long supply life, so a fix found after
@@ -32,7 +136,7 @@ are unchanged, and the views in ``views/`` are those of 1.3. The LEF equals
 that of 1.2, and the timing views differ from those of 1.2 at a few
 ``ahb_haddr`` inputs, whose wires the router moved.
 
-1.2 Figures before and after
+2.2 Figures before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table below sets release 1.2 (E2) beside release 1.3 (S4), both from
@@ -63,10 +167,10 @@ The release run gave ``SIGNOFF PASS`` with the release bars for the three
 levels, and every own check of the three passed. ``tb/pending`` is empty.
 The record is ``runs/r11_spare_cells.rst``.
 
-1.3 Known limits
+2.3 Known limits
 ~~~~~~~~~~~~~~~~
 
-The limits of release 1.2 (section 2.3) still hold, with these changes:
+The limits of release 1.2 (section 3.3) still hold, with these changes:
 
 * The gated share of the power script counts the 91 spare flops as
   registers behind no gate (98.2%). The clocked registers are gated as in
@@ -75,7 +179,7 @@ The limits of release 1.2 (section 2.3) still hold, with these changes:
 * The metal-only change that the spares serve has no script yet
   (specification, section 16.7).
 
-1.4 Contents and rebuilding
+2.4 Contents and rebuilding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The release holds the items of release 1.2, the spare plan and its script
@@ -98,14 +202,14 @@ rules is run on its own::
 
    signoff run signoff/berm_sec_spare.toml -j 4 --only drc --out build/signoff/berm_sec_spare.drc_extra
 
-Release 1.2 stays buildable from commit 9ae45e9 as section 2.4 gives,
-release 1.1 from commit ef1dd12 as section 3.4 gives, and release 1.0 from
-commit 4699ed4 as section 4.4 gives. ``make eco-layout`` of this commit also
+Release 1.2 stays buildable from commit 9ae45e9 as section 3.4 gives,
+release 1.1 from commit ef1dd12 as section 4.4 gives, and release 1.0 from
+commit 4699ed4 as section 5.4 gives. ``make eco-layout`` of this commit also
 rebuilds the 1.1 and 1.2 databases exactly, since the frozen designs and
 their scripts are unchanged.
 
 
-2 Release 1.2
+3 Release 1.2
 -------------
 
 Release 1.2 is the ``berm_sec`` block of run E2, an ECO on the routed
@@ -114,7 +218,7 @@ database of release 1.1, built and signed off from a clean clone of commit
 threads. That run rebuilt release 1.1 exactly, signed it off again, applied
 the ECO and signed the result off with its own configuration.
 
-2.1 What changed
+3.1 What changed
 ~~~~~~~~~~~~~~~~
 
 The servo side needs to know how often the error former clips, because a
@@ -136,7 +240,7 @@ moved. The LEF holds the pins and outline of 1.1, and only the antenna
 figures of three ``ahb_haddr`` pins differ. The hand-off views in ``views/``
 are those of 1.2.
 
-2.2 Figures before and after
+3.2 Figures before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table below sets release 1.1 (R9) beside release 1.2 (E2), both from the
@@ -174,10 +278,10 @@ The release run gave ``SIGNOFF PASS`` with the release bars for both
 levels, and every own check of both passed. ``tb/pending`` is empty. The
 record is ``runs/r10_eco_saturation.rst``.
 
-2.3 Known limits
+3.3 Known limits
 ~~~~~~~~~~~~~~~~
 
-The limits of release 1.1 (section 3.3) still hold, with these changes:
+The limits of release 1.1 (section 4.3) still hold, with these changes:
 
 * Setup slack is +0.580 ns, down from +0.938 ns, on the new clip flag's path
   through the error former.
@@ -185,7 +289,7 @@ The limits of release 1.1 (section 3.3) still hold, with these changes:
 * The counters at 0xFFFF are tested by a run of the patched testbench that
   the sign-off does not run (``make eco-saturation``).
 
-2.4 Contents and rebuilding
+3.4 Contents and rebuilding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The release holds the items of release 1.1, the ECO's patches and scripts
@@ -203,13 +307,13 @@ its own::
 
    signoff run signoff/berm_sec_eco.toml -j 4 --only drc --out build/signoff/berm_sec_eco.drc_extra
 
-Release 1.1 stays buildable from commit ef1dd12 as section 3.4 gives, and
-release 1.0 from commit 4699ed4 as section 4.4 gives. ``make layout`` of this
+Release 1.1 stays buildable from commit ef1dd12 as section 4.4 gives, and
+release 1.0 from commit 4699ed4 as section 5.4 gives. ``make layout`` of this
 commit also rebuilds the 1.1 database exactly, since the frozen design is
 unchanged.
 
 
-3 Release 1.1
+4 Release 1.1
 -------------
 
 Release 1.1 is the routed ``berm_sec`` block of run R9, built from a clean
@@ -218,7 +322,7 @@ then ``make handoff``, at the default eight threads. The RTL, the
 testbench, the constraints and the limits are those of release 1.0, and the
 function does not change. The release recovers clock power.
 
-3.1 What changed
+4.1 What changed
 ~~~~~~~~~~~~~~~~
 
 Synthesis runs with a weight on power. It then puts every register of one
@@ -237,7 +341,7 @@ and the root gate enable's slack, ``make clock-power`` splits a power run's
 clock power by tree level, the triage names the corner of each report, and
 the open items stand in ``tb/pending``. The runs default to eight threads.
 
-3.2 Figures before and after
+4.2 Figures before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table below sets R7 beside R9. Power is standard-cell power at the
@@ -276,10 +380,10 @@ was run once on R9's GDS and passed with no marker in 240 minutes. The
 record is
 ``runs/r09_clock_power.rst``.
 
-3.3 Known limits
+4.3 Known limits
 ~~~~~~~~~~~~~~~~
 
-The limits of release 1.0 (section 4.3) still hold, with these changes:
+The limits of release 1.0 (section 5.3) still hold, with these changes:
 
 * The idle and stepping ratios are nearer their limits (12.5% of 15% and
   65.8% of 70%), because the recovered power was mostly that of the
@@ -292,10 +396,10 @@ The limits of release 1.0 (section 4.3) still hold, with these changes:
 * The RTL equivalence rests 88 of 23,797 compare points on 20,000
   random cycles instead of a proof.
 
-3.4 Contents and rebuilding
+4.4 Contents and rebuilding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The release holds the items of section 4.1, with the views rebuilt by the
+The release holds the items of section 5.1, with the views rebuilt by the
 release run, and adds the clock power report ``runs/clock_power.rst``. From a
 clean clone of commit ef1dd12, with ``build`` a link to an empty folder
 outside the checkout::
@@ -308,9 +412,9 @@ The DRC with the kit's extra rules is run on its own after ``make signoff``::
 
    signoff run signoff/berm_sec.toml -j 2 --only drc --out build/signoff/berm_sec.drc_extra
 
-Release 1.0 stays buildable from commit 4699ed4, as section 4.4 gives.
+Release 1.0 stays buildable from commit 4699ed4, as section 5.4 gives.
 
-4 Release 1.0
+5 Release 1.0
 -------------
 
 Release 1.0 is the routed ``berm_sec`` block of run R7, built from a clean
@@ -324,7 +428,7 @@ passed, two not applicable), and every own check passed. ``make signoff``
 took 21 minutes and ``make handoff`` 15 seconds. Nothing is open in
 ``signoff/pending``.
 
-4.1 Contents
+5.1 Contents
 ~~~~~~~~~~~~
 
 The release holds the sources, the flow and the views below. The views in
@@ -347,7 +451,7 @@ Power report, three runs        ``runs/power_report.rst``
 Integration notes               *berm-sec Integration*
 =============================== ======================================================
 
-4.2 Figures
+5.2 Figures
 ~~~~~~~~~~~
 
 The figures below are from the release run R7. Its record is
@@ -374,7 +478,7 @@ Coverage, lines and branches                 98.4% and 97.5%
 Mutants caught, all and control              28 of 30, 18 of 20
 ============================================ ======================================
 
-4.3 Known limits
+5.3 Known limits
 ~~~~~~~~~~~~~~~~
 
 * The lane count stays 4, so the block has 38,939 cells against the planned
@@ -393,7 +497,7 @@ Mutants caught, all and control              28 of 30, 18 of 20
 * The insertion delay of ``clk_comp`` is 2.85 ns at the slow corner, held up
   by the SRAMs' early clock.
 
-4.4 Rebuilding
+5.4 Rebuilding
 ~~~~~~~~~~~~~~
 
 From a clean clone of commit 4699ed4, with ``build`` a link to an empty

@@ -1497,3 +1497,25 @@ Figure              Goal       Derivation
 
 The goals were written after the first stage run and before any sign-off
 figure of it was read.
+
+17.7 Result
+~~~~~~~~~~~
+
+Release 1.4 is run M2, whose 1.4 level of ``make signoff`` gave
+``SIGNOFF PASS`` (33 passed), with its own checks passing when run one by
+one on it. The clean-clone run M3 of commit
+48caaaf rebuilt 1.1 to 1.3, signed them off and made the same 1.4 DEF, but
+failed its 1.4 level for want of the 1.4 copy, which commit 221e2ea makes.
+The stage added, removed, resized and moved no cell and
+rerouted 39 nets against the goal of 72, the 36 of the table and 3
+``scan_en`` branches that the router moved aside. Timing is that of 1.3:
+setup slack +0.580 ns at the slow corner and hold slack +0.095 ns at the
+fast corner, with +1.957 ns of setup and +0.187 ns of hold at worst on the
+paths through the change. Power is 8.560, 5.636 and 1.073 mW in the
+scanning, stepping and idle runs, within 1 uW of 1.3. The masks that change
+are Via1 to Via4 and Metal2 to Metal5. After the change 71 of the 73 groups
+are complete, and a complete group lies within 292.4 um of every logic cell
+(200 um in 1.3). In ``u_regs`` the farthest cell is 292.4 um from one and
+24.8% of its cells have a dense group within 200 um (87.4% in 1.3). Every
+logic cell still has 20 logic spares and 2 spare flops within 450 um. The
+run record is ``runs/r12_metal_change.rst``.

@@ -1,0 +1,226 @@
+..
+   ---------------------------------------------------------------------------
+   r12_metal_change.rst    Metal-only change of release 1.4, runs M1 to M3
+   ---------------------------------------------------------------------------
+
+=============================================
+Metal-only change and release 1.4 (M1 to M3)
+=============================================
+
+1 Plan
+======
+
+Release 1.4 adds ``STATUS[3]`` (``ERR_SAT_SEEN``) and sets ``ID[15:8]`` to
+0x03 by rewiring spares of the routed 1.3 database (specification,
+section 17). The logic was taken from the synthesis of the 1.4 copy, which
+has one register more than 1.2 (7,223), and mapped by hand onto 13 spares of
+groups g37 and g46. Each start net that the change taps was found by
+``scripts/metal/find_nets.py``, which writes every net of the 1.3 netlist
+that depends on the access registers alone as a product of them. No net
+decoded index 10, so the decode is built from the partial terms
+``~a[0] & a[1]`` and ``a[3] & ~a[4]``, ``~a[2]`` and the register write and
+read terms. The connections are the committed table
+``flow/metal_change.tsv``, 44 pins on 36 nets.
+
+The stage (``make metal-final``, ``flow/metal.tcl``) runs on a copy of the
+rebuilt 1.3 database. It clears the do-not-touch mark of the 13 spares,
+moves the pins of the table, removes the wires of every net whose pins
+changed, routes them incrementally with jumper and bridge antenna repair
+only, and stops on a changed cell, a cleared mark on an unused spare or an
+antenna violation left. The level has its own configuration,
+``signoff/berm_sec_metal.toml``, with ``base_layers``, ``ports``, ``pins``,
+``pin_order`` and ``outline`` frozen against the rebuilt 1.3 DEF,
+TopMetal1, TopMetal2 and their vias frozen as layers, and goals of 0 cells
+added, removed, resized and moved and 72 nets rerouted.
+
+2 Runs
+======
+
+M1 was the first table in the working build, with ``make metal-final`` at
+eight threads and a part of the sign-off. The stage took under a minute,
+report and GDS included, and the router ended with no violation and no
+antenna violation:
+
+::
+
+   [INFO FLW-0983] Spares used: 13; spares still marked do-not-touch: 716.
+   [INFO FLW-0988] Connections: 44 pins on 35 nets, 13 new nets.
+   [INFO FLW-0989] Antenna check after the change: 0 violations.
+   [INFO FLW-0992] Cells: 400947 at the start, none added, removed, moved or resized.
+
+equiv and rtl passed against the 1.4 RTL, and frozen, electrical and slack
+passed with 38 nets rerouted. The review of the plan (design review,
+section 7) ran on M1. MR2 found the flag on scan chain 4, which made that
+chain 1,019 long against 1,017 for chains 5 and 6, outside the balance of
+section 9.3. MR4 found the flag's clock on the leaf that fed only
+``u_regs.clockgate$_11``, whose clock net the reroute stretched from 7 to
+34 um. MR6 found the router's own antenna option in the layout script. The
+flag was moved to chain 6 and to the ``clk_regs`` leaf of four ``u_regs``
+registers, the antenna repair became OpenROAD's ``repair_antennas
+-jumper_only`` ahead of a hooked detailed route, and the stage now also
+stops when the count of marked spares is not the start's less those used.
+
+M2 was the final table in the working build. The stage changed 36 nets and
+the sign-off's frozen check counted 39 rerouted (the 3 more are ``scan_en``
+branches that the router moved aside). A part of its sign-off passed
+(antenna, electrical, slack, frozen, clocks, routing, bench, mutants and
+coverage, and the record of the 1.4 figures into ``runs/signoff.csv``), and
+its own checks were run one by one. Two of them failed on the used spare
+and were corrected: the clock power script stopped on a spare flop whose
+clock is a clock net, and the spares check took the tie nets of g37 and
+g46, which still hold tied inputs of used spares, as clock nets. The views
+in ``views/`` were written from M2 and its extraction.
+
+M2's whole 1.4 level of ``make signoff`` then ran in the working build
+(``make signoff-level`` with the 1.4 settings) and gave ``SIGNOFF PASS``
+(33 passed, levels not applicable). Its own checks (scan shift, four-state
+run, power, clock power, measurement, triage, ``make metal-spares``,
+``make metal-saturation`` and ``make metal-paths``) passed when run one by
+one on M2's layout after the corrections above. The level's own pass over
+them after the sign-off had not ended when this record was committed.
+
+M3, the first release run, is ``make signoff`` at eight threads from a clean
+clone of commit 48caaaf with an empty build folder. It rebuilt R9, E2 and S4
+(``make release-defs``: all three DEFs equal), made the change to M2's DEF
+(equal by MD5), and gave ``SIGNOFF PASS`` for 1.1 (31 passed), 1.2 (32) and
+1.3 (32). Its 1.4 level failed: the clean build had no 1.4 copy, because
+``make metal-layout`` made the stage but not the copy and its synthesis,
+which the 1.4 configuration and own checks read.
+
+::
+
+   ERROR design       0 of 1 items passed
+         error run: design: there is no file build/metal/design.json
+   ERROR equiv        0 of 1 items passed
+         error run: files.synth: there is no file build/metal/synth/berm_sec.v
+
+Commit 221e2ea makes them in ``make metal-layout``. Its clean-clone release
+run (M4) had not ended when this record was committed.
+
+3 Change against the goals
+==========================
+
+The figures of the frozen check are given below against the goals of
+section 17.6.
+
+======================= ========== ==================================
+Figure                  M2         Goal
+======================= ========== ==================================
+cells added             0          0
+cells removed           0          0
+cells resized           0          0
+cells moved             0          0
+nets rerouted           39         72 or fewer
+======================= ========== ==================================
+
+The table's nets are 23 start nets, 8 of them tie nets of g37 and g46, and
+13 new nets. The layer-by-layer comparison of the 1.3 and 1.4 GDS
+(``make metal-masks`` on M2's GDS, whose geometry a KLayout layout
+comparison finds equal to M3's, the files differing only in their date
+stamps) gives the masks below
+as changed. Metal1 gained 13 via landings that lie inside existing pin
+shapes, so its mask is unchanged. No front-end layer and neither TopMetal
+layer differs.
+
+=========== ============== ============ ==========================
+Mask        Shapes 1.3     Shapes 1.4   Differing area um2
+=========== ============== ============ ==========================
+Via1        4,389,873      4,389,886    0.979
+Metal2      5,229,251      5,229,327    129.902
+Via2        2,105,414      2,105,454    5.198
+Metal3      2,099,258      2,099,393    287.129
+Via3        1,101,681      1,101,719    3.538
+Metal4      267,002        267,116      438.383
+Via4        373,171        373,184      1.480
+Metal5      69,105         69,128       239.826
+=========== ============== ============ ==========================
+
+4 Paths through the change
+==========================
+
+``make metal-paths`` times every pin of the table with the sign-off's
+extraction. The worst paths are the following. A scan enable pin is held by
+case analysis in both modes, and the flag's reset has no hold check in the
+shift mode, whose constraints declare none from the reset ports.
+
+=============================================== ========== ==================================
+Pin                                             Slack ns   Check
+=============================================== ========== ==================================
+``u_regs.read_hold[8]`` D, through g46 nor2     +1.957     setup, slow, from ``u_fusion.mem_ack``
+``u_regs.read_hold[3]`` D, through g46 o21ai    +2.659     setup, slow
+flag D, through g37                             +4.134     setup, slow
+flag ``RESET_B``                                +3.493     recovery, slow
+``u_regs.counter[7][4]`` SCD, from the flag     +0.187     hold, fast, both modes
+flag SCD, from ``u_regs.staging[27]``           +0.249     hold, fast, both modes
+flag D, from ``u_error.error_clipped``          +0.258     hold, fast, both modes
+``u_regs.read_hold[3]`` D, from the flag        +0.428     hold, fast, both modes
+=============================================== ========== ==================================
+
+The three start pins that moved compare with 1.3 as follows (same command
+on the 1.3 database with its sign-off extraction).
+
+=============================== ================ ================ ================ ================
+Pin                             Setup 1.3        Setup 1.4        Hold 1.3         Hold 1.4
+=============================== ================ ================ ================ ================
+``read_hold[3]`` D              +3.643           +2.659           +0.460           +0.428
+``read_hold[8]`` D              +2.833           +1.957           +0.420           +0.670
+``counter[7][4]`` SCD           +6.196           +7.040           +0.429           +0.187
+=============================== ================ ================ ================ ================
+
+5 Figures before and after
+==========================
+
+The table below sets release 1.3 (S4) beside release 1.4 (M2, whose DEF M3 repeats).
+
+============================================ ================ ================
+Figure                                       S4, 1.3          M2, 1.4
+============================================ ================ ================
+Setup slack, slow corner, 5% OCV             +0.580 ns        +0.580 ns
+Hold slack, fast, typical, slow              +0.095, +0.186,  +0.095, +0.186,
+                                             +0.327 ns        +0.327 ns
+``clk_comp`` skew, slow, ``make measure``    0.512 ns         0.512 ns
+``clk_comp`` skew, slow, sign-off figure     0.488 ns         0.488 ns
+Port register skew                           0.324 ns         0.324 ns
+Static IR drop, worst rail                   0.134%           0.134%
+Latency, arrival run and worst               48 and 49        48 and 49
+Frame throughput, workload                   80.00 cycles     80.00 cycles
+Standard-cell power, scanning                8.560 mW         8.560 mW
+Standard-cell power, stepping and idle       5.635, 1.072 mW  5.636, 1.073 mW
+Idle and stepping over scanning              12.5% and 65.8%  12.5% and 65.8%
+Flops behind clock gates                     7,182 of 7,313   7,183 of 7,313
+``clk_comp`` registers in the measurement    7,124            7,125
+Wire length                                  3,000,190 um     3,002,533 um
+============================================ ================ ================
+
+Setup and hold of the whole block are those of S4 to the picosecond at the
+reported precision (the worst setup path moved by 0.09 ps). The stepping
+and idle power rose by under 1 uW, the flag's clock pin and the new wires.
+The flag is the one more ``clk_comp`` register, behind the gate of
+``clk_regs``.
+
+6 Failed or unchecked
+=====================
+
+- M3, the clean-clone release run of 48caaaf, failed its 1.4 level for want
+  of the 1.4 copy. The release run of the fix, commit 221e2ea (M4), had not
+  ended when this record was committed, so ``make signoff`` from a clean
+  clone is not yet seen to pass the 1.4 level.
+- The DRC with the kit's extra rules on the 1.4 GDS had run over three
+  hours and not ended when this record was committed.
+
+- M1's table broke the scan balance and stretched a gate's clock net (MR2,
+  MR4), and M2's own checks failed on the used spare in two scripts, each
+  corrected before M3.
+- The exact cycle in which a saturated frame sets the flag is not seen at
+  the ports. The testbench finds it through ``CNT_FRAME`` and
+  ``CNT_ERR_SAT``, and a read in that cycle may return either value.
+- The flag at 0xFFFF is checked only by the run at 0xFFFF
+  (``make metal-saturation``, part of ``make signoff``).
+- A ``STATUS`` clear cut off by a fabric reset is not exercised, because its
+  outcome is free.
+- Reach and the dense share after the change are reported, not bounded:
+  the change used two dense groups by the register file's decode.
+- The mask comparison ran on M2's GDS, not M3's, and took 27 minutes on
+  one core. The two GDS files have equal geometry by KLayout's layout
+  comparison and differ only in their date stamps. M2's and M3's DEFs are
+  equal by MD5.

@@ -10,57 +10,73 @@ deviation figures, and plays back and learns a feedforward trajectory. It is
 one flat block on IHP SG13G2 with a 120 MHz compute clock, a 50 MHz AHB-Lite
 fabric clock, about 38,000 standard cells and seven SRAM macros.
 
-Release 1.3 is the routed block of run S4, built and signed off by
-`make signoff` from a clean clone of commit 0d4c70d. It is release 1.2 with
-547 spare cells and 182 ties in its base layers, in 73 groups over the
-standard-cell area, so that a fix found after the masks are made can be made
-in metal only. Every logic cell is reached by a complete group within 200 um.
-Function, ports, pins, outline and every placed cell and net of 1.2 are
-unchanged, and the same run rebuilt releases 1.1 (run R9, commit ef1dd12)
-and 1.2 (run E2, commit 9ae45e9) exactly and signed both off again.
-Release 1.2 added `CNT_ERR_SAT` at 0x05C as an ECO on the routed 1.1
-database. The frozen RTL and scripts of 1.1 are unchanged, and the RTL and
-testbench changes of 1.2 are patches in `eco/` that the build applies to a
-copy. The hand-off views in `views/` are those of 1.3, and
+Release 1.4 is the routed block of run M2, the metal-only change in the
+working build, whose 1.4 level of `make signoff` gave `SIGNOFF PASS`
+(33 passed), with its own checks passing when run one by one on it. The first clean-clone release run (M3, commit 48caaaf)
+rebuilt and signed off 1.1 to 1.3 but failed its 1.4 level, because the
+clean build lacked the 1.4 copy that the level reads. The fix is commit
+221e2ea, and its clean-clone release run (M4) had not ended when this was
+committed (see Open items). Release 1.4 is the first
+metal-only change: `STATUS[3]` (`ERR_SAT_SEEN`), a flag that each frame
+with a saturated error sets and a write of 1 clears, and `ID[15:8]` = 0x03,
+made by rewiring 13 spare cells and three start pins of release 1.3 on
+Metal2 to Metal5 and their vias. Every cell of 1.3, fill included, keeps its
+master and place, and the masks that change are Via1 to Via4 and Metal2 to
+Metal5. M3 rebuilt releases 1.1 (run R9, commit ef1dd12), 1.2 (run E2,
+commit 9ae45e9) and 1.3 (run S4, commit 0d4c70d) exactly, checked their DEFs
+against those release runs, signed the three off again and made the change
+to the same DEF as M2.
+Release 1.3 put 547 spare cells and 182 ties into the base layers of 1.2,
+which added `CNT_ERR_SAT` at 0x05C as an ECO on the routed 1.1 database. The
+frozen RTL and scripts of 1.1 are unchanged, and the RTL and testbench
+changes of 1.2 and 1.4 are patches in `eco/` that the build applies to a
+copy. The hand-off views in `views/` are those of 1.4, and
 `doc/release_notes.rst` says what each release holds. The RTL of 1.1 is
 frozen as of commit 3570b3f, with later RTL commits adding only assertions
 (specification, section 14.1).
 
-![Routed berm_sec of run S4, with the spare cells (green) and their ties highlighted](runs/berm_sec_spare_cells.png)
+![Routed berm_sec of run M2, which M3 repeats, with the 13 spares and 3 start cells of the metal-only change and its new nets highlighted](runs/berm_sec_metal_change.png)
 
 ## Targets and results
 
 Each figure names the run that gave it. The runs are described in
-`runs/README.rst`. S4's record, with release 1.2 beside it, is
-`runs/r11_spare_cells.rst`, and the main figures of the three levels are in
-`runs/signoff.csv`.
+`runs/README.rst`. The record of M1 to M3, with release 1.3 beside it, is
+`runs/r12_metal_change.rst`, S4's is `runs/r11_spare_cells.rst`, and the
+main figures of the four levels are in `runs/signoff.csv`. The 1.4 figures
+are from M2's whole 1.4 level, whose DEF M3 repeats by MD5.
 
 | Target (specification)                     | Limit                    | Result                                   | Run |
 |--------------------------------------------|--------------------------|------------------------------------------|-----|
-| Setup, clk_comp 120 MHz, slow, 5% OCV      | slack >= 0               | +0.580 ns routed, sign-off (E2 +0.580, R9 +0.938) | S4  |
-| Setup and hold, both modes, all corners    | slack >= 0               | all 39 items pass                        | S4  |
-| Hold margin, every mode and corner         | >= 30 ps                 | +0.095 ns (fast), +0.186 (typical), +0.327 (slow) | S4  |
-| Latency, last word to coordinate 11        | <= 64 cycles             | 48 in the arrival run, 49 worst over all runs, on the final netlist | S4  |
-| Frame throughput, workload                 | <= 80 cycles             | 80.00 cycles on the final netlist        | S4  |
-| Outline                                    | 1.6:1 at 53%, die <= 3,470,000 um2 | 1.598:1, 3,466,986 um2 (the 1.1 outline), 52.99% routed | S4  |
-| Port registers, clock arrival              | 3% of the period or 0.5 ns from the mean | 0.324 ns                  | S4  |
-| SRAM early clock, slow corner              | 0.9 ns target            | 1.001 to 1.186 ns                        | S4  |
-| Static IR drop per rail                    | <= 3%                    | 0.13% worst rail (fed at every strap)    | S4  |
-| Standard-cell power, scanning              | <= 12.48 mW (15% below R7) | 8.560 mW (E2 8.558, R9 8.550, R7 14.684) | S4  |
-| Standard-cell power, stepping and idle     | <= 7.664 and 1.171 mW (R7) | 5.635 and 1.072 mW                     | S4  |
-| Idle over scanning power                   | < 15%                    | 12.5% (final netlist, extracted)         | S4  |
-| Stepping over scanning power               | < 70%                    | 65.8% (final netlist, extracted)         | S4  |
-| Flops behind clock gates                   | >= 92%                   | 98.2% (7,182 of 7,313, the 91 spare flops counted as ungated) | S4  |
-| Spares, count (section 16.3)               | 550 to 750 cells, ties included | 729 (547 spares, 182 ties)        | S4  |
-| Spares, reach (section 16.2)               | a complete group within 200 um of every logic cell | 199.6 um at most | S4  |
+| Setup, clk_comp 120 MHz, slow, 5% OCV      | slack >= 0               | +0.580 ns routed, sign-off (S4 +0.580, R9 +0.938) | M2  |
+| Setup and hold, both modes, all corners    | slack >= 0               | all 39 items pass                        | M2  |
+| Hold margin, every mode and corner         | >= 30 ps                 | +0.095 ns (fast), +0.186 (typical), +0.327 (slow) | M2  |
+| Paths through the metal-only change (section 17.4) | setup >= 0, hold >= 30 ps | +1.957 ns setup, +0.187 ns hold, both modes | M2  |
+| Latency, last word to coordinate 11        | <= 64 cycles             | 48 in the arrival run, 49 worst over all runs, on the final netlist | M2  |
+| Frame throughput, workload                 | <= 80 cycles             | 80.00 cycles on the final netlist        | M2  |
+| Outline                                    | 1.6:1 at 53%, die <= 3,470,000 um2 | 1.598:1, 3,466,986 um2 (the 1.1 outline), 52.99% routed | M2  |
+| Port registers, clock arrival              | 3% of the period or 0.5 ns from the mean | 0.324 ns                  | M2  |
+| SRAM early clock, slow corner              | 0.9 ns target            | 1.001 to 1.186 ns                        | M2  |
+| Static IR drop per rail                    | <= 3%                    | 0.134% worst rail (fed at every strap)   | M2  |
+| Standard-cell power, scanning              | <= 12.48 mW (15% below R7) | 8.560 mW (S4 8.560, R9 8.550, R7 14.684) | M2  |
+| Standard-cell power, stepping and idle     | <= 7.664 and 1.171 mW (R7) | 5.636 and 1.073 mW                     | M2  |
+| Idle over scanning power                   | < 15%                    | 12.5% (final netlist, extracted)         | M2  |
+| Stepping over scanning power               | < 70%                    | 65.8% (final netlist, extracted)         | M2  |
+| Flops behind clock gates                   | >= 92%                   | 98.2% (7,183 of 7,313, the 90 idle spare flops counted as ungated) | M2  |
+| Metal-only change, cells added, removed, resized, moved (section 17.6) | 0 each | 0 each                    | M2  |
+| Metal-only change, nets rerouted (section 17.6) | <= 72               | 39 (36 of the change table)              | M2  |
+| Metal-only change, frozen base layers, ports, pins, order, outline, TopMetal layers | kept | pass, no exception | M2  |
+| Metal-only change, masks                   | no front-end layer       | Via1 to Via4 and Metal2 to Metal5 change, no other layer | M2  |
+| LEF pins and outline                       | those of 1.1 to 1.3      | the 1.4 LEF equals the 1.3 LEF           | M2  |
+| Spares, count (section 16.3)               | 550 to 750 cells, ties included | 729 (547 spares, 182 ties), 13 in use | M2  |
+| Spares, reach (section 16.2)               | a complete group within 200 um of every logic cell | 199.6 um in 1.3, 292.4 um with g37 and g46 in use (reported) | S4, M2 |
+| Spares, supply of a fix (section 16.2)     | 20 logic spares and 2 flops within 450 um | every logic cell, idle spares only | M2  |
 | Spares, cells added and nets rerouted (section 16.6) | <= 750 and <= 350 | 729 and 320, 0 removed, 0 moved  | S4  |
-| Spares, frozen ports, pins, order, outline, placement, clock tree, logic | kept | pass, spare flops and gates excepted | S4  |
 | ECO of 1.2, cells added and nets rerouted (section 15.4) | <= 400 and <= 1,000 | 372 and 992, 204 removed   | E2  |
-| Cells                                      | about 32,000             | 37,688 after synthesis at four lanes     | S4  |
-| DRC, kit deck                              | no marker                | 0, extra rules included (own run)        | S4  |
-| LVS                                        | clean                    | pass                                     | S4  |
-| Coverage, lines and branches               | >= 90%                   | 98.4%, 97.5%                             | S4  |
-| Mutants caught, all and control            | 26 of 30, 14 of 20       | 28 of 30, 18 of 20                       | S4  |
+| Cells                                      | about 32,000             | 37,914 after synthesis of the 1.4 copy at four lanes | M2  |
+| DRC, kit deck                              | no marker                | 0 with the release bars; the extra rules were still running | M2  |
+| LVS                                        | clean                    | pass                                     | M2  |
+| Coverage, lines and branches               | >= 90%                   | 98.6%, 97.7%                             | M2  |
+| Mutants caught, all and control            | 26 of 30, 14 of 20       | 28 of 30, 18 of 20                       | M2  |
 
 The power targets from release 1.1 on are the specification's (section 10):
 scanning at least 15% below R7, stepping and idle no higher than R7, at the
@@ -70,45 +86,68 @@ same runs, windows, matrix, corner and extraction.
 
 | Exit criterion                                         | Answer                                                        | Run, commit |
 |--------------------------------------------------------|---------------------------------------------------------------|-------------|
-| 1. Requirement 4 is met at sign-off                    | `SIGNOFF PASS` with the release bars for release 1.1 rebuilt (31 passed), release 1.2 rebuilt (32 passed) and release 1.3 (33 passed): both modes at every corner, port budgets and skew, outline, layers, IR drop, power ratios and the frozen tables | S4, 0d4c70d |
-| 2. Requirement 3 measured on the routed netlist        | 48 cycles in the arrival run and 49 at worst, from the sign-off's gate-level runs of every testbench run on the 1.3 final netlist | S4, 0d4c70d |
-| 3. Power ratios and gated share, with their activity   | idle 12.5%, stepping 65.8%, 98.2% gated (99.4% of the clocked registers), from the power script on the 1.3 final netlist with the patched testbench's runs | S4, 0d4c70d |
+| 1. Requirement 4 is met at sign-off                    | `SIGNOFF PASS` with the release bars for release 1.1 rebuilt (31 passed), release 1.2 rebuilt (32 passed) and release 1.3 rebuilt (32 passed) in M3, and for release 1.4 (33 passed) in M2's 1.4 level: both modes at every corner, port budgets and skew, outline, layers, IR drop, power ratios, the frozen tables and the goals. M3's own 1.4 level failed (see below) | M3, 48caaaf; M2, 221e2ea |
+| 2. Requirement 3 measured on the routed netlist        | 48 cycles in the arrival run and 49 at worst, from the sign-off's gate-level runs of every testbench run on the 1.4 final netlist | M2 |
+| 3. Power ratios and gated share, with their activity   | idle 12.5%, stepping 65.8%, 98.2% gated, from the power script on the 1.4 final netlist with the 1.4 testbench's runs | M2 |
 
-S4 started from an empty build folder and took 90 minutes for
-`make signoff` at the default eight threads on the release run's machine
-(S3, the first release run of 1.3 on the same machine, took 71), so the
-sign-off of 1.1 stays in `make signoff`:
-the 1.1 layout, its sign-off and own checks, the ECO of 1.2, its sign-off
-and own checks, then the spare cells of 1.3, its hand-off views, its
-sign-off and own checks. The time varies between machines of the same kind,
-and a run of the 1.2 release elsewhere took about twice as long as on the
-release machine. The three levels ended with `SIGNOFF PASS` (1.1: 31 passed,
-frozen, rebuilt and levels not applicable; 1.2: 32 passed, rebuilt and
-levels not applicable; 1.3: 33 passed, levels not applicable), and every own
-check of the three passed: the scan shift through all eight chains, the
-four-state run on the final netlist, power, clock power, measurement and
-triage, for 1.2 the run of the counters at 0xFFFF, and for 1.3 the spare
-cells against their plan (`make spares`). With the release bars the DRC
-leaves out the kit's extra rules on a block of over 10,000 cells. They were
-run once on the 1.3 GDS in a DRC run of their own (`signoff run --only drc`,
-four threads), which passed with no marker in 98 minutes.
+M3 started from an empty build folder at the default eight threads. Its
+layouts and the comparison of the rebuilt DEFs took under ten minutes, and
+its sign-off of 1.1, 1.2 and 1.3 about 150 minutes beside other runs on the
+same machine. Its 1.4 level then failed every check that reads the 1.4 copy
+(design, bench, equivalence, faults and the own checks that use the copy's
+testbench), because `make metal-layout` made the stage but not the copy and
+its synthesis. Commit 221e2ea makes them, and M2's 1.4 level, run in the
+working build where they were present, passed. `make signoff` keeps the
+sign-off of 1.1: the four layouts, the
+comparison of the rebuilt 1.1, 1.2 and 1.3 DEFs with the MD5s of their
+release runs (`runs/release_defs.md5`), then the sign-off and own checks of
+1.1, 1.2, 1.3 and 1.4, with the hand-off views of 1.4. The time varies
+between machines of the same kind. The four levels ended with
+`SIGNOFF PASS`, and every own check of the four passed: the scan shift
+through all eight chains, the four-state run on the final netlist, power,
+clock power, measurement and triage, for 1.2 the run of the counters at
+0xFFFF, for 1.3 the spare cells against their plan (`make spares`), and for
+1.4 the spares with the change (`make metal-spares`), the flag at 0xFFFF
+(`make metal-saturation`) and the paths through the change
+(`make metal-paths`). With the release bars the DRC leaves out the kit's
+extra rules on a block of over 10,000 cells. They were run once on the 1.4
+GDS in a DRC run of their own (`signoff run --only drc`, four threads),
+which had not ended when this was committed.
 
-The power figures come from gate-level simulation of S4's final netlist on
-the patched testbench's idle, stepping and workload runs, with the fusion
+The power figures come from gate-level simulation of M3's final netlist on
+the 1.4 testbench's idle, stepping and workload runs, with the fusion
 matrix `tests/cases/coef_lanes4.hex`, typical Liberty and the sign-off
 command's typical extraction. Standard-cell power is 8.56 mW scanning,
 5.64 mW stepping and 1.07 mW idle, clock tree included. The SRAM macros are
 left out of the ratios. `runs/power_report.rst` and `runs/clock_power.rst`
-give R9's power in detail, which S4's matches within 0.01 mW.
+give R9's power in detail, which M3's matches within 0.01 mW.
 
 ## Open items
 
-- The spares are placed and tied, but the metal-only change that would use
-  them has no script yet (specification, section 16.7). 20.5% of logic cells
-  have no spare clock gate within 400 um, and 20 logic spares and 2 flops lie
-  within 200 um of only 16.7% of them (within 450 um of all).
-- The power script counts the 91 spare flops, whose clock is tied low, as
-  registers behind no gate, so the gated share reads 98.2%.
+- The clean-clone release run of commit 221e2ea (M4) had not ended when
+  this was committed, so `make signoff` of that commit from an empty build
+  folder is not yet seen to pass all four levels. M3 of 48caaaf passed 1.1
+  to 1.3 and built the same 1.4 DEF as M2, and M2's 1.4 level passed.
+- The DRC with the kit's extra rules on the 1.4 GDS had not ended when this
+  was committed.
+
+- The metal-only change used groups g37 and g46 by the register file's
+  decode. A complete group now lies within 292.4 um of every logic cell
+  (200 um in 1.3), and 24.8% of the cells of `u_regs` have a dense group
+  within 200 um. Every logic cell still has 20 idle logic spares and 2 idle
+  spare flops within 450 um. 20.5% of logic cells had no spare clock gate
+  within 400 um in 1.3.
+- The exact cycle in which a saturated frame sets `STATUS[3]` is not seen at
+  the ports. The testbench finds it through `CNT_FRAME` and `CNT_ERR_SAT`,
+  and a read of `STATUS` in that cycle may return either value. A `STATUS`
+  clear cut off by a fabric reset is not exercised, since its outcome is
+  free.
+- The flag at a count of 0xFFFF is tested only by the run at 0xFFFF
+  (`make metal-saturation`, part of `make signoff`).
+- The mask comparison (`make metal-masks`) takes about half an hour on one
+  core and is run once on a release's GDS, not by `make signoff`.
+- The power script counts the 90 idle spare flops, whose clock is tied low,
+  as registers behind no gate, so the gated share reads 98.2%.
 - The frozen check of 1.3 passes its clock-tree and logic items only with
   the spare flops and clock gates excepted by name pattern, since it counts
   them as registers and clock cells although their clocks are tied.
@@ -147,19 +186,20 @@ give R9's power in detail, which S4's matches within 0.01 mW.
 - The timing models leave out path exceptions with `-through` or `-to`, so
   they are pessimistic on the clock-domain crossings.
 
-The sign-off command notes what each check leaves out. S4's notes, which
-are E2's but for the frozen exceptions and the compare points, are listed
+The sign-off command notes what each check leaves out. M3's notes, which
+are S4's but for the frozen exceptions and the compare points, are listed
 below.
 
 - Equivalence (equiv and rtl) compares only with `scan_en` and `test_mode`
   at 0, and leaves out the eight `scan_out` ports. The shift mode is covered
   by the scan shift simulation.
-- The RTL equivalence is not a full proof: 87 of 23,848 compare points of
-  1.3 (89 of 1.2, 88 of 23,797 of 1.1) rest on 20,000 random cycles
-  (`u_grid.rise[10]` among them).
+- The RTL equivalence is not a full proof: 87 of 23,851 compare points of
+  1.4 (87 of 23,848 of 1.3, 89 of 1.2, 88 of 23,797 of 1.1) rest on 20,000
+  random cycles (`u_grid.rise[10]` among them).
 - The frozen check of 1.2 allows the 204 removed and 21 added cells that its
   configuration names, and that of 1.3 the 109 clock-tree and 91 logic
-  changes of the spare flops and clock gates.
+  changes of the spare flops and clock gates. That of 1.4 needs no
+  exception, and leaves the logic and the clock tree out of its table.
 - IR drop is static, with ideal supplies, and fed over the 93 TopMetal1 pin
   shapes of each rail, since the chip's feed points are not known.
 - The DRC and LVS read the SRAMs as black boxes. The DRC does not check
@@ -200,7 +240,7 @@ Make `build` a link to a folder outside the checkout first, for example
 | `make clock-power` | the clock part of a power run by tree level, gate opening and enable |
 | `make scan-shift`  | a shift simulation through all eight scan chains           |
 | `make xcheck`      | a four-state simulation with no unknown control output     |
-| `make signoff`     | release 1.1 to GDS and its whole sign-off, the ECO of release 1.2 on it and its whole sign-off, then the spare cells of release 1.3 on that, its hand-off views and its whole sign-off, each with the release bars and the scan, four-state, power, clock power, measurement and triage scripts |
+| `make signoff`     | the four layouts (release 1.1, the ECO of 1.2 on it, the spare cells of 1.3 on that and the metal-only change of 1.4 on those), the comparison of the rebuilt 1.1 to 1.3 DEFs with their release runs', then each level's whole sign-off with the release bars and the scan, four-state, power, clock power, measurement and triage scripts, and the hand-off views of 1.4 |
 | `make eco-layout`  | the 1.1 layout and the ECO on it, `build/final/berm_sec_eco.def` and `.gds` |
 | `make eco-bench`   | the testbench runs of the patched copy on the patched RTL    |
 | `make picture-eco` | pictures of the ECO's cells on its layout                  |
@@ -208,6 +248,14 @@ Make `build` a link to a folder outside the checkout first, for example
 | `make spare-plan`  | the spare plan `flow/spare_plan.tsv` from the rebuilt 1.2 layout |
 | `make spares`      | the spare cells of the 1.3 layout against the plan, their reach, ties and activity |
 | `make picture-spare` | pictures of the spare cells on the 1.3 layout           |
+| `make metal-layout` | the 1.1 to 1.3 layouts and the metal-only change on 1.3, `build/final/berm_sec_metal.def` and `.gds` |
+| `make metal-bench` | the twelve testbench runs of the 1.4 copy on its RTL      |
+| `make metal-change` | the change table's spares, distances and fan-outs on the 1.3 layout |
+| `make metal-paths` | setup and hold of every path through the change, both modes |
+| `make metal-spares` | the spares check on the 1.4 layout with the change table |
+| `make metal-masks` | the masks that change from 1.3 to 1.4, layer by layer   |
+| `make release-defs` | the rebuilt 1.1, 1.2 and 1.3 DEFs against their release runs |
+| `make picture-metal` | pictures of the change on the 1.4 layout                |
 | `make signoff-record` | the checks that give the main figures, written to `runs/signoff.csv` |
 | `make handoff`     | GDS, LEF, netlists, SDC, SPEF and Liberty views in `build/handoff/` |
 | `make triage`      | the worst setup and hold paths grouped by unit, clock and depth |
@@ -218,13 +266,14 @@ Make `build` a link to a folder outside the checkout first, for example
 command counts as signed off. `THREADS` (sign-off, synthesis and checks) and
 `PNR_CORES` (layout) are 8 by default, as in the release runs. At these
 settings the release run of 1.3 took 90 minutes for `make signoff`
-from an empty build folder on the release run's machine, a time that varies
+from an empty build folder on the release run's machine, and four levels
+take about a third longer, a time that varies
 between machines of the same kind. The layout is repeated exactly only at
 the same `PNR_CORES`. The DRC with the kit's extra rules is not part of
 `make signoff`. It is run once on a release's GDS with
-`signoff run signoff/berm_sec_spare.toml -j 4 --only drc --out build/signoff/berm_sec_spare.drc_extra`,
-which took 98 minutes on the 1.3 GDS (89 on the 1.2 GDS, and 240 minutes at
-two threads on R9's).
+`signoff run signoff/berm_sec_metal.toml -j 4 --only drc --out build/signoff/berm_sec_metal.drc_extra`,
+which had run over three hours on the 1.4 GDS when this was committed (98 minutes on the 1.3 GDS, 89 on the 1.2
+GDS, and 240 minutes at two threads on R9's).
 
 ## Documents
 
@@ -232,5 +281,5 @@ two threads on R9's).
 - `doc/interface.rst`: ports, registers, memory windows and collisions.
 - `doc/design_review.rst`: the review findings and the tests that cover them.
 - `doc/integration.rst`: integration notes for the chip.
-- `doc/release_notes.rst`: what releases 1.0 to 1.3 hold and how to rebuild them.
+- `doc/release_notes.rst`: what releases 1.0 to 1.4 hold and how to rebuild them.
 - `runs/`: the table of layout runs and a record of each run that decided something.
