@@ -1502,8 +1502,7 @@ figure of it was read.
 ~~~~~~~~~~~
 
 Release 1.4 is run M2, whose 1.4 level of ``make signoff`` gave
-``SIGNOFF PASS`` (33 passed), with its own checks passing when run one by
-one on it. The clean-clone run M3 of commit
+``SIGNOFF PASS`` (33 passed) with every own check. The clean-clone run M3 of commit
 48caaaf rebuilt 1.1 to 1.3, signed them off and made the same 1.4 DEF, but
 failed its 1.4 level for want of the 1.4 copy, which commit 221e2ea makes.
 The stage added, removed, resized and moved no cell and

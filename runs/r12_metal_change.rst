@@ -73,11 +73,12 @@ in ``views/`` were written from M2 and its extraction.
 
 M2's whole 1.4 level of ``make signoff`` then ran in the working build
 (``make signoff-level`` with the 1.4 settings) and gave ``SIGNOFF PASS``
-(33 passed, levels not applicable). Its own checks (scan shift, four-state
-run, power, clock power, measurement, triage, ``make metal-spares``,
-``make metal-saturation`` and ``make metal-paths``) passed when run one by
-one on M2's layout after the corrections above. The level's own pass over
-them after the sign-off had not ended when this record was committed.
+(33 passed, levels not applicable) and passed every own check: scan shift,
+four-state run, power, clock power, measurement, triage,
+``make metal-spares``, ``make metal-saturation`` and ``make metal-paths``.
+The level took 79 minutes beside other runs. The DRC with the kit's extra
+rules passed on M2's GDS with no marker in a run of its own (246 minutes
+beside other runs).
 
 M3, the first release run, is ``make signoff`` at eight threads from a clean
 clone of commit 48caaaf with an empty build folder. It rebuilt R9, E2 and S4
@@ -205,8 +206,6 @@ The flag is the one more ``clk_comp`` register, behind the gate of
   of the 1.4 copy. The release run of the fix, commit 221e2ea (M4), had not
   ended when this record was committed, so ``make signoff`` from a clean
   clone is not yet seen to pass the 1.4 level.
-- The DRC with the kit's extra rules on the 1.4 GDS had run over three
-  hours and not ended when this record was committed.
 
 - M1's table broke the scan balance and stretched a gate's clock net (MR2,
   MR4), and M2's own checks failed on the used spare in two scripts, each
