@@ -16,8 +16,10 @@ working build. The clean-clone release run M3 of commit 48caaaf rebuilt
 releases 1.1, 1.2 and 1.3 exactly, compared their DEFs with those of their
 release runs, signed the three off again and made the change to the DEF of
 M2, but its 1.4 level failed for want of the 1.4 copy, which its layout
-target did not make. Commit 221e2ea makes it. Its clean-clone release run
-(M4) had not ended when this was written.
+target did not make. Commit 221e2ea makes it. M5, the 1.4 level of
+``make signoff`` from a clean clone of 5610ddd, built every layout and gave
+``SIGNOFF PASS`` (33 passed) with every own check. No single clean-clone
+run has yet passed all four levels with the fix.
 
 1.1 What changed
 ~~~~~~~~~~~~~~~~

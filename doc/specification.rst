@@ -1505,7 +1505,8 @@ Release 1.4 is run M2, whose 1.4 level of ``make signoff`` gave
 ``SIGNOFF PASS`` (33 passed) with every own check. The clean-clone run M3 of commit
 48caaaf rebuilt 1.1 to 1.3, signed them off and made the same 1.4 DEF, but
 failed its 1.4 level for want of the 1.4 copy, which commit 221e2ea makes.
-The stage added, removed, resized and moved no cell and
+M5, the 1.4 level from a clean clone of 5610ddd, built every layout and
+signed 1.4 off (33 passed) with every own check. The stage added, removed, resized and moved no cell and
 rerouted 39 nets against the goal of 72, the 36 of the table and 3
 ``scan_en`` branches that the router moved aside. Timing is that of 1.3:
 setup slack +0.580 ns at the slow corner and hold slack +0.095 ns at the

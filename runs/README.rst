@@ -35,7 +35,10 @@ each with a part of the sign-off, and M2 then with the whole 1.4 level of
 ``make signoff``. M3, the first release run of 1.4, is ``make signoff`` at
 eight from a clean clone of commit 48caaaf, which rebuilt R9, E2 and S4
 (the same DEFs), signed them off and made the change (M2's DEF), but failed
-its 1.4 level for want of the 1.4 copy.
+its 1.4 level for want of the 1.4 copy. M4, ``make signoff`` of the fix
+221e2ea from a clean clone, was stopped in its 1.1 level. M5 is the 1.4
+level of ``make signoff`` at eight from a clean clone of 5610ddd, which
+built every layout and signed off 1.4.
 A record of each run that decided something follows the table. Timing is at
 the slow corner (1.08 V, 125 C) with 5% OCV and the specification's uncertainties, with ideal clocks before
 the clock tree. Hold is not judged before the clock tree. For placed runs the
@@ -70,6 +73,7 @@ S4    8087f60+   GDS    +0.580    0.000     +0.095    --            0         37
 M1    8087f60#   GDS    +0.580    0.000     +0.095    --            0 (rt.)   37,914   842,315
 M2    8087f60#   GDS    +0.580    0.000     +0.095    --            0 (rt.)   37,914   842,315
 M3    8087f60#   GDS    --        --        --        --            --        --       842,315
+M5    8087f60#   GDS    +0.580    0.000     +0.095    --            0         37,914   842,315
 ====  =========  =====  ========  ========  ========  ============  ========  =======  =========
 
 Cells are those of the synthesized netlist, macros included. Cell area is the
@@ -159,5 +163,5 @@ release 1.4 (marked with a hash), and give the cells of the 1.4 copy's
 synthesis, which the sign-off counts as 37,914. Their area is that of S4,
 since the change adds no cell, and their WNS and hold are those of the whole
 block, which the change leaves as in S4. M1 and M2 give the router's own
-DRC, M2's whole level the sign-off's with the release bars, and M3 gives
-no 1.4 figure, since its 1.4 level failed.
+DRC, M2's whole level and M5 the sign-off's with the release bars, and M3
+gives no 1.4 figure, since its 1.4 level failed.

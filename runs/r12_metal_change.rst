@@ -1,10 +1,10 @@
 ..
    ---------------------------------------------------------------------------
-   r12_metal_change.rst    Metal-only change of release 1.4, runs M1 to M3
+   r12_metal_change.rst    Metal-only change of release 1.4, runs M1 to M5
    ---------------------------------------------------------------------------
 
 =============================================
-Metal-only change and release 1.4 (M1 to M3)
+Metal-only change and release 1.4 (M1 to M5)
 =============================================
 
 1 Plan
@@ -95,8 +95,15 @@ which the 1.4 configuration and own checks read.
    ERROR equiv        0 of 1 items passed
          error run: files.synth: there is no file build/metal/synth/berm_sec.v
 
-Commit 221e2ea makes them in ``make metal-layout``. Its clean-clone release
-run (M4) had not ended when this record was committed.
+Commit 221e2ea makes them in ``make metal-layout``. M4, ``make signoff`` of
+that commit from a clean clone, was stopped in its 1.1 level, because its
+four levels could not end within the session. M5 is the 1.4 level of
+``make signoff`` (``make signoff-level`` with the 1.4 settings, then
+``make release-defs``) from a clean clone of 5610ddd, which holds the fix
+and the records, with an empty build folder. It built the four layouts
+(the 1.4 DEF equal to M2's by MD5), found the rebuilt 1.1, 1.2 and 1.3 DEFs
+equal to those of R9, E2 and S4, and gave ``SIGNOFF PASS`` (33 passed,
+levels not applicable) with every own check, in 92 minutes.
 
 3 Change against the goals
 ==========================
@@ -203,9 +210,9 @@ The flag is the one more ``clk_comp`` register, behind the gate of
 =====================
 
 - M3, the clean-clone release run of 48caaaf, failed its 1.4 level for want
-  of the 1.4 copy. The release run of the fix, commit 221e2ea (M4), had not
-  ended when this record was committed, so ``make signoff`` from a clean
-  clone is not yet seen to pass the 1.4 level.
+  of the 1.4 copy. No single ``make signoff`` from a clean clone has passed
+  all four levels with the fix: M3 gave 1.1 to 1.3 and M5 gave 1.4, each
+  from a clean clone, and M4, the whole run of the fix, was stopped.
 
 - M1's table broke the scan balance and stretched a gate's clock net (MR2,
   MR4), and M2's own checks failed on the used spare in two scripts, each

@@ -15,8 +15,11 @@ working build, whose 1.4 level of `make signoff` gave `SIGNOFF PASS`
 (33 passed) and passed every own check. The first clean-clone release run (M3, commit 48caaaf)
 rebuilt and signed off 1.1 to 1.3 but failed its 1.4 level, because the
 clean build lacked the 1.4 copy that the level reads. The fix is commit
-221e2ea, and its clean-clone release run (M4) had not ended when this was
-committed (see Open items). Release 1.4 is the first
+221e2ea. M5, the 1.4 level of `make signoff` from a clean clone of 5610ddd
+(the fix and the records) with an empty build folder, built the four
+layouts, found the rebuilt 1.1 to 1.3 DEFs equal to their release runs'
+and gave `SIGNOFF PASS` (33 passed) with every own check (see Open items).
+Release 1.4 is the first
 metal-only change: `STATUS[3]` (`ERR_SAT_SEEN`), a flag that each frame
 with a saturated error sets and a write of 1 clears, and `ID[15:8]` = 0x03,
 made by rewiring 13 spare cells and three start pins of release 1.3 on
@@ -124,10 +127,12 @@ give R9's power in detail, which M3's matches within 0.01 mW.
 
 ## Open items
 
-- The clean-clone release run of commit 221e2ea (M4) had not ended when
-  this was committed, so `make signoff` of that commit from an empty build
-  folder is not yet seen to pass all four levels. M3 of 48caaaf passed 1.1
-  to 1.3 and built the same 1.4 DEF as M2, and M2's 1.4 level passed.
+- No single `make signoff` from a clean clone has yet passed all four
+  levels with the fix. M3 (48caaaf, clean clone) signed off 1.1 to 1.3 and
+  built the 1.4 DEF, and M5 (5610ddd, clean clone) built every layout and
+  signed off 1.4 with every own check. The whole run of the fix (M4) was
+  stopped in its 1.1 level, since four levels, about 160 minutes beside
+  other runs, could not end within the session.
 
 - The metal-only change used groups g37 and g46 by the register file's
   decode. A complete group now lies within 292.4 um of every logic cell
