@@ -19,7 +19,8 @@ outline and every placed cell of R9 kept. Release 1.3 (run S4) adds 729
 spare cells and ties on free sites of E2, with every pin, net and placed
 cell of E2 kept. Release 1.4 (run M2) is a metal-only change of S4 that
 rewires 13 of those spares, with every cell, fill included, in its place,
-and the views in ``views/`` are those of M2. The figures below are R9's
+and the views in ``views/`` are those of M2, which the release run M6
+rebuilt from a clean clone and found equal at sign-off. The figures below are R9's
 where E2, S4 or M2 is not named. The clock, outline, power and view figures
 of E2, S4 and M2 lie within 1% of them, and ``runs/r10_eco_saturation.rst``,
 ``runs/r11_spare_cells.rst`` and ``runs/r12_metal_change.rst`` set the runs

@@ -11,15 +11,14 @@ berm-sec Release Notes
 -------------
 
 Release 1.4 is the ``berm_sec`` block of run M2, a metal-only change on the
-release 1.3 database, signed off by the 1.4 level of ``make signoff`` in the
-working build. The clean-clone release run M3 of commit 48caaaf rebuilt
-releases 1.1, 1.2 and 1.3 exactly, compared their DEFs with those of their
-release runs, signed the three off again and made the change to the DEF of
-M2, but its 1.4 level failed for want of the 1.4 copy, which its layout
-target did not make. Commit 221e2ea makes it. M5, the 1.4 level of
-``make signoff`` from a clean clone of 5610ddd, built every layout and gave
-``SIGNOFF PASS`` (33 passed) with every own check. No single clean-clone
-run has yet passed all four levels with the fix.
+release 1.3 database made in the working build, and signed off by the
+release run M6: ``make signoff`` from a clean clone of commit 41c04c1 with
+an empty build folder. M6 rebuilt releases 1.1, 1.2 and 1.3 exactly,
+compared their DEFs with those of their release runs, made the change to
+the DEF of M2 and gave ``SIGNOFF PASS`` on all four levels (31, 32, 32 and
+33 passed) with every own check. The earlier clean-clone run M3 of commit
+48caaaf failed its 1.4 level for want of the 1.4 copy, which its layout
+target did not make; commit 221e2ea makes it.
 
 1.1 What changed
 ~~~~~~~~~~~~~~~~
@@ -41,7 +40,7 @@ The masks that change are Via1 to Via4 and Metal2 to Metal5.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table below sets release 1.3 (S4) beside release 1.4 (M2, whose DEF M3
-repeats), both from
+and M6 repeat), both from
 the sign-off and own checks of their level.
 
 ============================================ ================ ================
@@ -64,9 +63,9 @@ Nets rerouted, goal                          320 (350)        39 (72)
 ============================================ ================ ================
 
 The flag is counted as a register behind the gate of ``clk_regs``. The 90
-idle spare flops are counted as registers behind no gate. M3 gave ``SIGNOFF PASS`` with the release bars for 1.1 (31 passed), 1.2 (32)
-and 1.3 (32) with every own check of those levels, and M2's 1.4 level gave
-it for 1.4 (33 passed) with every own check. The DRC with the kit's extra
+idle spare flops are counted as registers behind no gate. M6 gave
+``SIGNOFF PASS`` with the release bars for 1.1 (31 passed), 1.2 (32), 1.3
+(32) and 1.4 (33) with every own check of each level. The DRC with the kit's extra
 rules passed on the 1.4 GDS in a run of its own. ``tb/pending`` is empty. The record is
 ``runs/r12_metal_change.rst``.
 

@@ -1501,12 +1501,12 @@ figure of it was read.
 17.7 Result
 ~~~~~~~~~~~
 
-Release 1.4 is run M2, whose 1.4 level of ``make signoff`` gave
-``SIGNOFF PASS`` (33 passed) with every own check. The clean-clone run M3 of commit
-48caaaf rebuilt 1.1 to 1.3, signed them off and made the same 1.4 DEF, but
-failed its 1.4 level for want of the 1.4 copy, which commit 221e2ea makes.
-M5, the 1.4 level from a clean clone of 5610ddd, built every layout and
-signed 1.4 off (33 passed) with every own check. The stage added, removed, resized and moved no cell and
+Release 1.4 is the layout of run M2, signed off by the release run M6:
+``make signoff`` from a clean clone of commit 41c04c1 with an empty build
+folder rebuilt 1.1 to 1.3 exactly, made the change to M2's DEF and gave
+``SIGNOFF PASS`` on all four levels (31, 32, 32 and 33 passed) with every own
+check. The earlier clean-clone run M3 failed its 1.4 level for want of the
+1.4 copy, which commit 221e2ea makes. The stage added, removed, resized and moved no cell and
 rerouted 39 nets against the goal of 72, the 36 of the table and 3
 ``scan_en`` branches that the router moved aside. Timing is that of 1.3:
 setup slack +0.580 ns at the slow corner and hold slack +0.095 ns at the

@@ -1,10 +1,10 @@
 ..
    ---------------------------------------------------------------------------
-   r12_metal_change.rst    Metal-only change of release 1.4, runs M1 to M5
+   r12_metal_change.rst    Metal-only change of release 1.4, runs M1 to M6
    ---------------------------------------------------------------------------
 
 =============================================
-Metal-only change and release 1.4 (M1 to M5)
+Metal-only change and release 1.4 (M1 to M6)
 =============================================
 
 1 Plan
@@ -105,6 +105,73 @@ and the records, with an empty build folder. It built the four layouts
 equal to those of R9, E2 and S4, and gave ``SIGNOFF PASS`` (33 passed,
 levels not applicable) with every own check, in 92 minutes.
 
+M6, the release run of 1.4, is ``make signoff`` at eight threads from a
+clean clone of commit 41c04c1 (the fix and the records of M1 to M5) with an
+empty build folder, on a machine with no other run. It built the four
+layouts, found the rebuilt 1.1, 1.2 and 1.3 DEFs equal to those of R9, E2
+and S4 (``make release-defs``), made the change to M2's DEF (equal by MD5,
+51d5aa19cdda6423c75265d2e525f7b3), and gave ``SIGNOFF PASS`` with the
+release bars on every level, each with every own check passed:
+
+=========== ================================================ ===============
+Level       Sign-off                                         Own checks
+=========== ================================================ ===============
+1.1         ``SIGNOFF PASS berm_sec``: 31 passed             all passed
+1.2         ``SIGNOFF PASS berm_sec_eco``: 32 passed         all passed
+1.3         ``SIGNOFF PASS berm_sec_spare``: 32 passed       all passed
+1.4         ``SIGNOFF PASS berm_sec_metal``: 33 passed         all passed
+=========== ================================================ ===============
+
+The run took 217 minutes, from 05:31 to 09:08 UTC: 6 for the four layouts
+and the comparison of the rebuilt DEFs, then 38, 56, 46 and 70 for the
+levels of 1.1 to 1.4. Its 1.4 figures equal M2's, which the tables below
+give: of the 107 figures in the 1.4 sign-off's report, only the RTL
+simulation's run time differs from M2's, the power, clock power,
+measurement, triage and path reports of its own checks are the same as M2's
+but for the run times and the date in the extraction's header, and its
+spares report lists the same used spares.
+The 1.4 level's sign-off ended as below (excerpt of M6's log, notes left
+out; the mutant survivors are 14, 18, 97 and 108, and 87 of 23,851 rtl
+compare points rest on random cycles).
+
+::
+
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  rebuilt      6 of 6 items passed, 2 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 13 s
+   PASS  structure    7 of 7 items passed, 43 s
+   PASS  crossings    8 of 8 items passed, 147 s
+   PASS  parasitics   3 of 3 items passed, 173 s
+   PASS  electrical   19 of 19 items passed, 177 s
+   PASS  slack        39 of 39 items passed, 184 s
+   PASS  corners      12 of 12 items passed, 195 s
+   PASS  frozen       9 of 9 items passed, 377 s
+   PASS  placement    3 of 3 items passed, 539 s
+   PASS  antenna      1 of 1 items passed, 596 s
+   PASS  grid         7 of 7 items passed, 783 s
+   PASS  clocks       16 of 16 items passed, 1227 s
+   PASS  constrained  19 of 19 items passed, 1227 s
+   PASS  exceptions   3 of 3 items passed, 1228 s
+   PASS  sdc          23 of 23 items passed, 1228 s
+   PASS  routing      6 of 6 items passed, 1265 s
+   PASS  bench        16 of 16 items passed, 1266 s
+   PASS  equiv        6 of 6 items passed, 1268 s
+   PASS  macros       11 of 11 items passed, 1848 s
+   PASS  coverage     3 of 3 items passed, 1913 s
+   PASS  power        4 of 4 items passed, 1933 s
+   PASS  gatesim      24 of 24 items passed, 1957 s
+   PASS  mutants      2 of 2 items passed, 2158 s
+   PASS  rtl          7 of 7 items passed, 2186 s
+   PASS  ir           2 of 2 items passed, 2196 s
+   PASS  drc          3 of 3 items passed, 2332 s
+   PASS  lvs          11 of 11 items passed, 2355 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 970 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS berm_sec_metal: 33 passed; not applicable: levels
+
 3 Change against the goals
 ==========================
 
@@ -124,8 +191,8 @@ nets rerouted           39         72 or fewer
 The table's nets are 23 start nets, 8 of them tie nets of g37 and g46, and
 13 new nets. The layer-by-layer comparison of the 1.3 and 1.4 GDS
 (``make metal-masks`` on M2's GDS, whose geometry a KLayout layout
-comparison finds equal to M3's, the files differing only in their date
-stamps) gives the masks below
+comparison finds equal to M3's and M6's, the files differing only in their
+date stamps) gives the masks below
 as changed. Metal1 gained 13 via landings that lie inside existing pin
 shapes, so its mask is unchanged. No front-end layer and neither TopMetal
 layer differs.
@@ -178,7 +245,8 @@ Pin                             Setup 1.3        Setup 1.4        Hold 1.3      
 5 Figures before and after
 ==========================
 
-The table below sets release 1.3 (S4) beside release 1.4 (M2, whose DEF M3 repeats).
+The table below sets release 1.3 (S4) beside release 1.4 (M2, whose DEF M3
+and M6 repeat).
 
 ============================================ ================ ================
 Figure                                       S4, 1.3          M2, 1.4
@@ -210,9 +278,8 @@ The flag is the one more ``clk_comp`` register, behind the gate of
 =====================
 
 - M3, the clean-clone release run of 48caaaf, failed its 1.4 level for want
-  of the 1.4 copy. No single ``make signoff`` from a clean clone has passed
-  all four levels with the fix: M3 gave 1.1 to 1.3 and M5 gave 1.4, each
-  from a clean clone, and M4, the whole run of the fix, was stopped.
+  of the 1.4 copy, and M4, the whole run of the fix, was stopped. M6 is the
+  one ``make signoff`` from a clean clone that passed all four levels.
 
 - M1's table broke the scan balance and stretched a gate's clock net (MR2,
   MR4), and M2's own checks failed on the used spare in two scripts, each
@@ -226,7 +293,8 @@ The flag is the one more ``clk_comp`` register, behind the gate of
   outcome is free.
 - Reach and the dense share after the change are reported, not bounded:
   the change used two dense groups by the register file's decode.
-- The mask comparison ran on M2's GDS, not M3's, and took 27 minutes on
-  one core. The two GDS files have equal geometry by KLayout's layout
-  comparison and differ only in their date stamps. M2's and M3's DEFs are
-  equal by MD5.
+- The mask comparison ran on M2's GDS, not on M6's, and took 27 minutes on
+  one core. M6's GDS has M2's geometry by KLayout's layout comparison (the
+  same comparison finds the 1.3 and 1.4 GDS of M6 different), and the files
+  differ only in their date stamps. M2's, M3's and M6's DEFs are equal by
+  MD5.

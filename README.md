@@ -10,25 +10,22 @@ deviation figures, and plays back and learns a feedforward trajectory. It is
 one flat block on IHP SG13G2 with a 120 MHz compute clock, a 50 MHz AHB-Lite
 fabric clock, about 38,000 standard cells and seven SRAM macros.
 
-Release 1.4 is the routed block of run M2, the metal-only change in the
-working build, whose 1.4 level of `make signoff` gave `SIGNOFF PASS`
-(33 passed) and passed every own check. The first clean-clone release run (M3, commit 48caaaf)
-rebuilt and signed off 1.1 to 1.3 but failed its 1.4 level, because the
-clean build lacked the 1.4 copy that the level reads. The fix is commit
-221e2ea. M5, the 1.4 level of `make signoff` from a clean clone of 5610ddd
-(the fix and the records) with an empty build folder, built the four
-layouts, found the rebuilt 1.1 to 1.3 DEFs equal to their release runs'
-and gave `SIGNOFF PASS` (33 passed) with every own check (see Open items).
+Release 1.4 is the routed block of run M6, `make signoff` at eight threads
+from a clean clone of commit 41c04c1 with an empty build folder. M6 rebuilt
+releases 1.1 (run R9, commit ef1dd12), 1.2 (run E2, commit 9ae45e9) and 1.3
+(run S4, commit 0d4c70d) exactly, checked their DEFs against those release
+runs by MD5, made the metal-only change to the DEF of M2, the change's run
+in the working build, and gave `SIGNOFF PASS` on all four levels (31, 32,
+32 and 33 passed) with every own check, in 217 minutes. The first
+clean-clone release run (M3, commit 48caaaf) failed its 1.4 level for want
+of the 1.4 copy, which commit 221e2ea makes.
 Release 1.4 is the first
 metal-only change: `STATUS[3]` (`ERR_SAT_SEEN`), a flag that each frame
 with a saturated error sets and a write of 1 clears, and `ID[15:8]` = 0x03,
 made by rewiring 13 spare cells and three start pins of release 1.3 on
 Metal2 to Metal5 and their vias. Every cell of 1.3, fill included, keeps its
 master and place, and the masks that change are Via1 to Via4 and Metal2 to
-Metal5. M3 rebuilt releases 1.1 (run R9, commit ef1dd12), 1.2 (run E2,
-commit 9ae45e9) and 1.3 (run S4, commit 0d4c70d) exactly, checked their DEFs
-against those release runs, signed the three off again and made the change
-to the same DEF as M2.
+Metal5.
 Release 1.3 put 547 spare cells and 182 ties into the base layers of 1.2,
 which added `CNT_ERR_SAT` at 0x05C as an ECO on the routed 1.1 database. The
 frozen RTL and scripts of 1.1 are unchanged, and the RTL and testbench
@@ -38,48 +35,49 @@ copy. The hand-off views in `views/` are those of 1.4, and
 frozen as of commit 3570b3f, with later RTL commits adding only assertions
 (specification, section 14.1).
 
-![Routed berm_sec of run M2, which M3 repeats, with the 13 spares and 3 start cells of the metal-only change and its new nets highlighted](runs/berm_sec_metal_change.png)
+![Routed berm_sec of run M2, whose DEF M6 repeats, with the 13 spares and 3 start cells of the metal-only change and its new nets highlighted](runs/berm_sec_metal_change.png)
 
 ## Targets and results
 
 Each figure names the run that gave it. The runs are described in
-`runs/README.rst`. The record of M1 to M3, with release 1.3 beside it, is
+`runs/README.rst`. The record of M1 to M6, with release 1.3 beside it, is
 `runs/r12_metal_change.rst`, S4's is `runs/r11_spare_cells.rst`, and the
 main figures of the four levels are in `runs/signoff.csv`. The 1.4 figures
-are from M2's whole 1.4 level, whose DEF M3 repeats by MD5.
+are from M6, the release run, whose 1.4 DEF equals M2's by MD5 and whose
+figures equal those of M2's whole 1.4 level.
 
 | Target (specification)                     | Limit                    | Result                                   | Run |
 |--------------------------------------------|--------------------------|------------------------------------------|-----|
-| Setup, clk_comp 120 MHz, slow, 5% OCV      | slack >= 0               | +0.580 ns routed, sign-off (S4 +0.580, R9 +0.938) | M2  |
-| Setup and hold, both modes, all corners    | slack >= 0               | all 39 items pass                        | M2  |
-| Hold margin, every mode and corner         | >= 30 ps                 | +0.095 ns (fast), +0.186 (typical), +0.327 (slow) | M2  |
-| Paths through the metal-only change (section 17.4) | setup >= 0, hold >= 30 ps | +1.957 ns setup, +0.187 ns hold, both modes | M2  |
-| Latency, last word to coordinate 11        | <= 64 cycles             | 48 in the arrival run, 49 worst over all runs, on the final netlist | M2  |
-| Frame throughput, workload                 | <= 80 cycles             | 80.00 cycles on the final netlist        | M2  |
-| Outline                                    | 1.6:1 at 53%, die <= 3,470,000 um2 | 1.598:1, 3,466,986 um2 (the 1.1 outline), 52.99% routed | M2  |
-| Port registers, clock arrival              | 3% of the period or 0.5 ns from the mean | 0.324 ns                  | M2  |
-| SRAM early clock, slow corner              | 0.9 ns target            | 1.001 to 1.186 ns                        | M2  |
-| Static IR drop per rail                    | <= 3%                    | 0.134% worst rail (fed at every strap)   | M2  |
-| Standard-cell power, scanning              | <= 12.48 mW (15% below R7) | 8.560 mW (S4 8.560, R9 8.550, R7 14.684) | M2  |
-| Standard-cell power, stepping and idle     | <= 7.664 and 1.171 mW (R7) | 5.636 and 1.073 mW                     | M2  |
-| Idle over scanning power                   | < 15%                    | 12.5% (final netlist, extracted)         | M2  |
-| Stepping over scanning power               | < 70%                    | 65.8% (final netlist, extracted)         | M2  |
-| Flops behind clock gates                   | >= 92%                   | 98.2% (7,183 of 7,313, the 90 idle spare flops counted as ungated) | M2  |
-| Metal-only change, cells added, removed, resized, moved (section 17.6) | 0 each | 0 each                    | M2  |
-| Metal-only change, nets rerouted (section 17.6) | <= 72               | 39 (36 of the change table)              | M2  |
-| Metal-only change, frozen base layers, ports, pins, order, outline, TopMetal layers | kept | pass, no exception | M2  |
+| Setup, clk_comp 120 MHz, slow, 5% OCV      | slack >= 0               | +0.580 ns routed, sign-off (S4 +0.580, R9 +0.938) | M6  |
+| Setup and hold, both modes, all corners    | slack >= 0               | all 39 items pass                        | M6  |
+| Hold margin, every mode and corner         | >= 30 ps                 | +0.095 ns (fast), +0.186 (typical), +0.327 (slow) | M6  |
+| Paths through the metal-only change (section 17.4) | setup >= 0, hold >= 30 ps | +1.957 ns setup, +0.187 ns hold, both modes | M6  |
+| Latency, last word to coordinate 11        | <= 64 cycles             | 48 in the arrival run, 49 worst over all runs, on the final netlist | M6  |
+| Frame throughput, workload                 | <= 80 cycles             | 80.00 cycles on the final netlist        | M6  |
+| Outline                                    | 1.6:1 at 53%, die <= 3,470,000 um2 | 1.598:1, 3,466,986 um2 (the 1.1 outline), 52.99% routed | M6  |
+| Port registers, clock arrival              | 3% of the period or 0.5 ns from the mean | 0.324 ns                  | M6  |
+| SRAM early clock, slow corner              | 0.9 ns target            | 1.001 to 1.186 ns                        | M6  |
+| Static IR drop per rail                    | <= 3%                    | 0.134% worst rail (fed at every strap)   | M6  |
+| Standard-cell power, scanning              | <= 12.48 mW (15% below R7) | 8.560 mW (S4 8.560, R9 8.550, R7 14.684) | M6  |
+| Standard-cell power, stepping and idle     | <= 7.664 and 1.171 mW (R7) | 5.636 and 1.073 mW                     | M6  |
+| Idle over scanning power                   | < 15%                    | 12.5% (final netlist, extracted)         | M6  |
+| Stepping over scanning power               | < 70%                    | 65.8% (final netlist, extracted)         | M6  |
+| Flops behind clock gates                   | >= 92%                   | 98.2% (7,183 of 7,313, the 90 idle spare flops counted as ungated) | M6  |
+| Metal-only change, cells added, removed, resized, moved (section 17.6) | 0 each | 0 each                    | M6  |
+| Metal-only change, nets rerouted (section 17.6) | <= 72               | 39 (36 of the change table)              | M6  |
+| Metal-only change, frozen base layers, ports, pins, order, outline, TopMetal layers | kept | pass, no exception | M6  |
 | Metal-only change, masks                   | no front-end layer       | Via1 to Via4 and Metal2 to Metal5 change, no other layer | M2  |
-| LEF pins and outline                       | those of 1.1 to 1.3      | the 1.4 LEF equals the 1.3 LEF           | M2  |
-| Spares, count (section 16.3)               | 550 to 750 cells, ties included | 729 (547 spares, 182 ties), 13 in use | M2  |
-| Spares, reach (section 16.2)               | a complete group within 200 um of every logic cell | 199.6 um in 1.3, 292.4 um with g37 and g46 in use (reported) | S4, M2 |
-| Spares, supply of a fix (section 16.2)     | 20 logic spares and 2 flops within 450 um | every logic cell, idle spares only | M2  |
+| LEF pins and outline                       | those of 1.1 to 1.3      | the 1.4 LEF equals the 1.3 LEF           | M6  |
+| Spares, count (section 16.3)               | 550 to 750 cells, ties included | 729 (547 spares, 182 ties), 13 in use | M6  |
+| Spares, reach (section 16.2)               | a complete group within 200 um of every logic cell | 199.6 um in 1.3, 292.4 um with g37 and g46 in use (reported) | S4, M6 |
+| Spares, supply of a fix (section 16.2)     | 20 logic spares and 2 flops within 450 um | every logic cell, idle spares only | M6  |
 | Spares, cells added and nets rerouted (section 16.6) | <= 750 and <= 350 | 729 and 320, 0 removed, 0 moved  | S4  |
 | ECO of 1.2, cells added and nets rerouted (section 15.4) | <= 400 and <= 1,000 | 372 and 992, 204 removed   | E2  |
-| Cells                                      | about 32,000             | 37,914 after synthesis of the 1.4 copy at four lanes | M2  |
+| Cells                                      | about 32,000             | 37,914 after synthesis of the 1.4 copy at four lanes | M6  |
 | DRC, kit deck                              | no marker                | 0, extra rules included (own run)        | M2  |
-| LVS                                        | clean                    | pass                                     | M2  |
-| Coverage, lines and branches               | >= 90%                   | 98.6%, 97.7%                             | M2  |
-| Mutants caught, all and control            | 26 of 30, 14 of 20       | 28 of 30, 18 of 20                       | M2  |
+| LVS                                        | clean                    | pass                                     | M6  |
+| Coverage, lines and branches               | >= 90%                   | 98.6%, 97.7%                             | M6  |
+| Mutants caught, all and control            | 26 of 30, 14 of 20       | 28 of 30, 18 of 20                       | M6  |
 
 The power targets from release 1.1 on are the specification's (section 10):
 scanning at least 15% below R7, stepping and idle no higher than R7, at the
@@ -89,18 +87,16 @@ same runs, windows, matrix, corner and extraction.
 
 | Exit criterion                                         | Answer                                                        | Run, commit |
 |--------------------------------------------------------|---------------------------------------------------------------|-------------|
-| 1. Requirement 4 is met at sign-off                    | `SIGNOFF PASS` with the release bars for release 1.1 rebuilt (31 passed), release 1.2 rebuilt (32 passed) and release 1.3 rebuilt (32 passed) in M3, and for release 1.4 (33 passed) in M2's 1.4 level: both modes at every corner, port budgets and skew, outline, layers, IR drop, power ratios, the frozen tables and the goals. M3's own 1.4 level failed (see below) | M3, 48caaaf; M2, 221e2ea |
-| 2. Requirement 3 measured on the routed netlist        | 48 cycles in the arrival run and 49 at worst, from the sign-off's gate-level runs of every testbench run on the 1.4 final netlist | M2 |
-| 3. Power ratios and gated share, with their activity   | idle 12.5%, stepping 65.8%, 98.2% gated, from the power script on the 1.4 final netlist with the 1.4 testbench's runs | M2 |
+| 1. Requirement 4 is met at sign-off                    | `SIGNOFF PASS` with the release bars for release 1.1 rebuilt (31 passed), release 1.2 rebuilt (32 passed), release 1.3 rebuilt (32 passed) and release 1.4 (33 passed), all in M6: both modes at every corner, port budgets and skew, outline, layers, IR drop, power ratios, the frozen tables and the goals | M6, 41c04c1 |
+| 2. Requirement 3 measured on the routed netlist        | 48 cycles in the arrival run and 49 at worst, from the sign-off's gate-level runs of every testbench run on the 1.4 final netlist | M6 |
+| 3. Power ratios and gated share, with their activity   | idle 12.5%, stepping 65.8%, 98.2% gated, from the power script on the 1.4 final netlist with the 1.4 testbench's runs | M6 |
 
-M3 started from an empty build folder at the default eight threads. Its
-layouts and the comparison of the rebuilt DEFs took under ten minutes, and
-its sign-off of 1.1, 1.2 and 1.3 about 150 minutes beside other runs on the
-same machine. Its 1.4 level then failed every check that reads the 1.4 copy
-(design, bench, equivalence, faults and the own checks that use the copy's
-testbench), because `make metal-layout` made the stage but not the copy and
-its synthesis. Commit 221e2ea makes them, and M2's 1.4 level, run in the
-working build where they were present, passed. `make signoff` keeps the
+M6 started from an empty build folder at the default eight threads on a
+machine with no other run, and took 217 minutes: the four layouts and
+the comparison of the rebuilt DEFs about 6 minutes, and the four levels
+211 minutes. (M3, the first clean-clone run, of 48caaaf, failed its
+1.4 level, because `make metal-layout` made the stage but not the 1.4 copy
+and its synthesis; commit 221e2ea makes them.) `make signoff` keeps the
 sign-off of 1.1: the four layouts, the
 comparison of the rebuilt 1.1, 1.2 and 1.3 DEFs with the MD5s of their
 release runs (`runs/release_defs.md5`), then the sign-off and own checks of
@@ -117,22 +113,15 @@ extra rules on a block of over 10,000 cells. They were run once on the 1.4
 GDS in a DRC run of their own (`signoff run --only drc`, four threads),
 which passed with no marker in 246 minutes beside other runs.
 
-The power figures come from gate-level simulation of M3's final netlist on
+The power figures come from gate-level simulation of M6's final netlist on
 the 1.4 testbench's idle, stepping and workload runs, with the fusion
 matrix `tests/cases/coef_lanes4.hex`, typical Liberty and the sign-off
 command's typical extraction. Standard-cell power is 8.56 mW scanning,
 5.64 mW stepping and 1.07 mW idle, clock tree included. The SRAM macros are
 left out of the ratios. `runs/power_report.rst` and `runs/clock_power.rst`
-give R9's power in detail, which M3's matches within 0.01 mW.
+give R9's power in detail, which M6's matches within 0.01 mW.
 
 ## Open items
-
-- No single `make signoff` from a clean clone has yet passed all four
-  levels with the fix. M3 (48caaaf, clean clone) signed off 1.1 to 1.3 and
-  built the 1.4 DEF, and M5 (5610ddd, clean clone) built every layout and
-  signed off 1.4 with every own check. The whole run of the fix (M4) was
-  stopped in its 1.1 level, since four levels, about 160 minutes beside
-  other runs, could not end within the session.
 
 - The metal-only change used groups g37 and g46 by the register file's
   decode. A complete group now lies within 292.4 um of every logic cell
@@ -189,7 +178,7 @@ give R9's power in detail, which M3's matches within 0.01 mW.
 - The timing models leave out path exceptions with `-through` or `-to`, so
   they are pessimistic on the clock-domain crossings.
 
-The sign-off command notes what each check leaves out. M3's notes, which
+The sign-off command notes what each check leaves out. M6's notes, which
 are S4's but for the frozen exceptions and the compare points, are listed
 below.
 
