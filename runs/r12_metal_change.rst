@@ -291,6 +291,9 @@ The flag is the one more ``clk_comp`` register, behind the gate of
   (``make metal-saturation``, part of ``make signoff``).
 - A ``STATUS`` clear cut off by a fabric reset is not exercised, because its
   outcome is free.
+- ``make metal-spares`` writes the used spares of its summary in an order
+  that differs between runs (M2 and M6 list the same cells and counts in
+  another key order); its report is the same.
 - Reach and the dense share after the change are reported, not bounded:
   the change used two dense groups by the register file's decode.
 - The mask comparison ran on M2's GDS, not on M6's, and took 27 minutes on
