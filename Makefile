@@ -85,7 +85,11 @@ clean::
 
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_ECO_CHECKS     ?= design,bench
-CI_SPARE_CHECKS   ?= design,bench
+# Release 1.3 has the function, RTL and testbench of release 1.2 (the same
+# [design] and [bench] in both configurations), so CI runs its bench once,
+# under the 1.2 configuration, and checks only the 1.3 design section here.
+# make signoff runs the bench of every level.
+CI_SPARE_CHECKS   ?= design
 CI_METAL_CHECKS   ?= design,bench
 
 ci:
