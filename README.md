@@ -134,6 +134,9 @@ give R9's power in detail, which M6's matches within 0.01 mW.
   and a read of `STATUS` in that cycle may return either value. A `STATUS`
   clear cut off by a fabric reset is not exercised, since its outcome is
   free.
+- `make metal-spares` writes the used spares of its summary in a key order
+  that differs between runs (M2 against M6, the same cells and counts); its
+  report is the same.
 - The flag at a count of 0xFFFF is tested only by the run at 0xFFFF
   (`make metal-saturation`, part of `make signoff`).
 - The mask comparison (`make metal-masks`) takes about half an hour on one
