@@ -8,6 +8,10 @@ PNR_EXE       ?= /usr/local/bin/laypnr
 PNR_VIEWER    ?= openroad
 PNR_PYTHON    ?= python3
 PNR_CORES     ?= 8
+PNR_CONFIG    ?= flow/config.mk
+PNR_FINAL_NAME ?= berm_sec
+# Hooks and settings of a configuration that includes another
+PNR_EXTRA_INPUTS ?=
 
 PNR_WORK       = $(BUILD)/orfs
 PNR_RESULTS    = $(PNR_WORK)/results/ihp-sg13g2/berm_sec/base
@@ -22,7 +26,7 @@ PNR_LEFS       = $(PNR_PLATFORM)/lef/sg13g2_tech.lef $(PNR_PLATFORM)/lef/sg13g2_
 # The netlist comes from synthesis, so 1_2_yosys.* are marked old (-o) and
 # the stock flow never runs its own synthesis
 PNR_MAKE = $(MAKE) --no-print-directory -C $(PNR_WORK) -f $(FLOW_HOME)/Makefile \
-           FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+           FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(abspath $(PNR_CONFIG)) \
            WORK_HOME=$(abspath $(PNR_WORK)) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_CORES) \
            SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) SDC_FILE=$(abspath $(PNR_SDC)) \
            -o $(abspath $(PNR_RESULTS))/1_2_yosys.v -o $(abspath $(PNR_RESULTS))/1_2_yosys.sdc
@@ -46,7 +50,7 @@ $(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_SDC)
 
 $(PNR_WORK)/floorplan.mk: $(PNR_NETLIST) flow/floorplan.py $(PNR_WORK)/stamps/floorplan.sha256
 	mkdir -p $(@D)
-	$(PNR_PYTHON) flow/floorplan.py --config flow/config.mk --netlist $(PNR_NETLIST) \
+	$(PNR_PYTHON) flow/floorplan.py --config $(PNR_CONFIG) --netlist $(PNR_NETLIST) \
 	  --liberty $(PNR_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  --macro-lef $(foreach m,$(PNR_SRAMS),$(PNR_PLATFORM)/lef/$(m).lef) \
 	  --output $@
@@ -69,7 +73,7 @@ $(PNR_RESULTS)/3_place.def $(PNR_RESULTS)/3_place.v: place
 # A stage is redone when its hooks or settings change, not only when the
 # stage before it does. Each stamp holds the hooks' checksums and the
 # stage's lines of the settings.
-PNR_STAGE_SETTINGS = $(shell grep -E '^export ($(1))' flow/config.mk)
+PNR_STAGE_SETTINGS = $(shell grep -E '^export ($(1))' $(PNR_CONFIG))
 
 # Floorplan and placement share one stamp, since placement settings also
 # steer the macro rows, the read registers and the scan chains
@@ -85,16 +89,16 @@ PNR_DRT_INPUTS     = flow/route_fill.tcl flow/route_hold.tcl
 PNR_DRT_VARS       = FILL_CELLS|POST_DETAIL_ROUTE|ROUTE_HOLD|DETAILED_ROUTE|MAX_REPAIR_ANTENNAS_ITER_DRT|SKIP_ANTENNA
 
 $(PNR_WORK)/stamps/floorplan.sha256: FORCE
-	$(call content_stamp,$(PNR_FP_INPUTS),$(call PNR_STAGE_SETTINGS,$(PNR_FP_VARS)) $(PNR_CORES))
+	$(call content_stamp,$(PNR_FP_INPUTS) $(PNR_EXTRA_INPUTS),$(call PNR_STAGE_SETTINGS,$(PNR_FP_VARS)) $(PNR_CORES))
 
 $(PNR_WORK)/stamps/cts.sha256: FORCE
-	$(call content_stamp,$(PNR_CTS_INPUTS),$(call PNR_STAGE_SETTINGS,$(PNR_CTS_VARS)) $(PNR_CORES))
+	$(call content_stamp,$(PNR_CTS_INPUTS) $(PNR_EXTRA_INPUTS),$(call PNR_STAGE_SETTINGS,$(PNR_CTS_VARS)) $(PNR_CORES))
 
 $(PNR_WORK)/stamps/grt.sha256: FORCE
-	$(call content_stamp,$(PNR_GRT_INPUTS),$(call PNR_STAGE_SETTINGS,$(PNR_GRT_VARS)))
+	$(call content_stamp,$(PNR_GRT_INPUTS) $(PNR_EXTRA_INPUTS),$(call PNR_STAGE_SETTINGS,$(PNR_GRT_VARS)))
 
 $(PNR_WORK)/stamps/drt.sha256: FORCE
-	$(call content_stamp,$(PNR_DRT_INPUTS),$(call PNR_STAGE_SETTINGS,$(PNR_DRT_VARS)))
+	$(call content_stamp,$(PNR_DRT_INPUTS) $(PNR_EXTRA_INPUTS),$(call PNR_STAGE_SETTINGS,$(PNR_DRT_VARS)))
 
 # Drop the stage's database if its stamp is newer
 define pnr_restart
@@ -127,8 +131,8 @@ PNR_FINAL_DIR = $(BUILD)/final
 layout: final
 	mkdir -p $(PNR_FINAL_DIR)
 	for kind in def gds; do \
-	  cmp -s $(PNR_RESULTS)/6_final.$$kind $(PNR_FINAL_DIR)/berm_sec.$$kind \
-	    || cp $(PNR_RESULTS)/6_final.$$kind $(PNR_FINAL_DIR)/berm_sec.$$kind; \
+	  cmp -s $(PNR_RESULTS)/6_final.$$kind $(PNR_FINAL_DIR)/$(PNR_FINAL_NAME).$$kind \
+	    || cp $(PNR_RESULTS)/6_final.$$kind $(PNR_FINAL_DIR)/$(PNR_FINAL_NAME).$$kind; \
 	done
 
 
@@ -136,7 +140,7 @@ layout: final
 # Checks and pictures
 # ---------------------------------------------------------------------------
 
-PNR_CHECK = $(PNR_PYTHON) flow/check_floorplan.py --config flow/config.mk \
+PNR_CHECK = $(PNR_PYTHON) flow/check_floorplan.py --config $(PNR_CONFIG) \
             --def $(PNR_RESULTS)/3_place.def --netlist $(PNR_RESULTS)/3_place.v \
             --start $(PNR_RESULTS)/3_1_place_scan.v --lef $(PNR_LEFS)
 
