@@ -15,6 +15,10 @@ POWER_DEF     ?= $(wildcard $(basename $(NETLIST)).def)
 POWER_SPEF    ?=
 POWER_SDC     ?= constraints/berm_sec_func.sdc
 
+# Plusargs of every bench run, and standard-cell budgets in mW (MODE=MW)
+POWER_PLUSARGS ?=
+POWER_BUDGETS  ?=
+
 include tools/power_sim.mk
 
 # ---------------------------------------------------------------------------
@@ -47,7 +51,7 @@ POWER_SOURCES      = $(POWER_SIM_MODELS) \
 # Targets
 # ---------------------------------------------------------------------------
 
-.PHONY: power power-bad
+.PHONY: power power-bad power-budget-bad
 
 # The hand-off report is written beside report.txt, for copying under runs/
 power: $(POWER_DIR)/report.txt
@@ -67,6 +71,8 @@ $(POWER_DIR)/report.txt: $(NETLIST) $(POWER_DEF) $(POWER_SPEF) $(POWER_SDC) $(PO
 	    --lef $(POWER_LEFS) \
 	    --clock-gate $(POWER_CLOCK_GATES) \
 	    --bench $(POWER_BENCH) \
+	    $(foreach plusarg,$(POWER_PLUSARGS),--plusarg $(plusarg)) \
+	    $(foreach budget,$(POWER_BUDGETS),--budget $(budget)) \
 	    --sim-command '$(POWER_SIM_COMMAND)' \
 	    --sim-name '$(POWER_SIM_NAME)' \
 	    --sta-command '$(POWER_STA_COMMAND)' \
@@ -97,3 +103,13 @@ clock-power:
 
 clean::
 	rm -rf $(POWER_DIR)
+
+# Budgets set below the figures of the last run must fail it
+POWER_BUDGETS_BAD ?= scanning=1.0 stepping=1.0 idle=0.1
+
+power-budget-bad:
+	if python3 scripts/power/power.py --judge $(POWER_DIR)/summary.json \
+	    $(foreach budget,$(POWER_BUDGETS_BAD),--budget $(budget)); then \
+	  echo "power.py passed figures over their budgets"; exit 1; \
+	fi
+	echo "power.py failed the figures over their budgets, as it must"

@@ -1002,6 +1002,12 @@ def write_report(args, context, path):
         add(f"{item['name']:<24}{item['value']:>9.1f}%{item['limit_text']:>12}{'':>3}{item['result']}")
     add("")
 
+    if context.get("budgets"):
+        title("Budgets")
+        for line in budget_lines(context["budgets"]):
+            add(line)
+        add("")
+
     title("Gated flops by unit")
     add(f"{'unit':<14}{'flops':>8}{'gated':>8}{'share':>9}")
     for group in GROUPS:
@@ -1282,11 +1288,78 @@ def parse_arguments(argv=None):
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--rst", type=Path, help="hand-off report in reStructuredText")
     parser.add_argument("--made-by", default="make power", help="target named in the hand-off report")
+    parser.add_argument("--budget", action="append", default=[], metavar="MODE=MW",
+                        help="standard-cell power budget of a mode, in mW; a figure over it fails the run")
     return parser.parse_args(argv)
 
 
+# ---------------------------------------------------------------------------
+# Budgets
+# ---------------------------------------------------------------------------
+
+def parse_budgets(texts):
+    budgets = {}
+    for text in texts:
+        mode, _, value = text.partition("=")
+        if mode not in mode_names() or not value:
+            fail(f"budget '{text}' is not MODE=MW with a mode of {', '.join(mode_names())}")
+        try:
+            budgets[mode] = float(value)
+        except ValueError:
+            fail(f"budget '{text}' has no number in mW")
+    return budgets
+
+
+def judge_budgets(cells_mw, budgets):
+    items = []
+    for mode, limit in budgets.items():
+        if mode not in cells_mw:
+            fail(f"no {mode} power to hold to its budget")
+        value = cells_mw[mode]
+        items.append({"name": f"{mode} power", "value": value, "limit": limit,
+                      "limit_text": f"<= {limit:.3f} mW", "result": verdict(value <= limit)})
+    return items
+
+
+def budget_lines(items):
+    lines = [f"{'figure':<24}{'value (mW)':>12}{'budget':>14}{'':>3}result"]
+    lines.extend(f"{item['name']:<24}{item['value']:>12.3f}{item['limit_text']:>14}{'':>3}{item['result']}"
+                 for item in items)
+    return lines
+
+
+def budget_failure(items):
+    over = [f"{item['name']} {item['value']:.3f} mW over its budget of {item['limit']:.3f} mW"
+            for item in items if item["result"] != "PASS"]
+    if over:
+        fail("; ".join(over))
+
+
+# A summary that an earlier run wrote is held to the budgets again, without
+# the simulations
+def judge_summary(argv):
+    parser = argparse.ArgumentParser(description="Hold a power summary to its budgets.")
+    parser.add_argument("--judge", type=Path, required=True, help="summary.json of an earlier run")
+    parser.add_argument("--budget", action="append", default=[], metavar="MODE=MW", required=True)
+    args = parser.parse_args(argv)
+    path = need_file(args.judge, "power summary")
+    try:
+        summary = json.loads(path.read_text())
+    except json.JSONDecodeError as error:
+        fail(f"unparsed power summary {path}: {error}")
+    if not isinstance(summary.get("cells_mw"), dict):
+        fail(f"power summary {path} has no cells_mw")
+    items = judge_budgets(summary["cells_mw"], parse_budgets(args.budget))
+    print("\n".join(budget_lines(items)))
+    budget_failure(items)
+
+
 def main():
+    if "--judge" in sys.argv[1:]:
+        judge_summary(sys.argv[1:])
+        return
     args = parse_arguments()
+    budgets = parse_budgets(args.budget)
     started = time.monotonic()
     args.out.mkdir(parents=True, exist_ok=True)
     repo = args.repo.resolve()
@@ -1405,6 +1478,7 @@ def main():
         {"name": "gated flops", "value": gated_pct, "limit": GATED_MIN_PCT,
          "limit_text": f">= {GATED_MIN_PCT:.0f}%", "result": verdict(gated_pct >= GATED_MIN_PCT)},
     ]
+    budget_items = judge_budgets({mode: power[mode]["cells_mw"] for mode in power}, budgets)
 
     context = {
         "instances": len(instances),
@@ -1418,6 +1492,7 @@ def main():
         "macro_names": macros,
         "runs": runs,
         "power": power,
+        "budgets": budget_items,
         "targets": targets,
         "flops": flop_groups,
         "flop_total": flop_total,
@@ -1466,7 +1541,7 @@ def main():
         "gated_pct": round(gated_pct, 2),
         "flops": flop_total,
         "gated_flops": flop_gated,
-        "results": {item["name"]: item["result"] for item in targets},
+        "results": {item["name"]: item["result"] for item in targets + budget_items},
         "checks": [{key: (round(value, 9) if isinstance(value, float) else value) for key, value in check.items()}
                    for check in check_rows],
         "seconds": round(time.monotonic() - started, 1),
@@ -1479,6 +1554,9 @@ def main():
     print((args.out / "report.txt").read_text(), end="")
     for item in targets:
         print(f"POWER {item['name']}: {item['value']:.1f}% {item['result']}")
+    for item in budget_items:
+        print(f"POWER {item['name']}: {item['value']:.3f} mW {item['result']}")
+    budget_failure(budget_items)
 
 
 if __name__ == "__main__":

@@ -228,3 +228,25 @@ def test_dump_bad_line(tmp_path):
     source = write(tmp_path, "dump.vcd", VCD.replace("#2000\n", "#2000\n?garbage\n"))
     with pytest.raises(power.PowerError, match="unparsed line"):
         power.trim_vcd(source, tmp_path / "window.vcd", "dut", {"A"}, 0, 250)
+
+
+# ---------------------------------------------------------------------------
+# Budgets
+# ---------------------------------------------------------------------------
+
+def test_budget_met():
+    items = power.judge_budgets({"scanning": 8.56, "idle": 1.07}, power.parse_budgets(["scanning=9.98", "idle=1.171"]))
+    assert [item["result"] for item in items] == ["PASS", "PASS"]
+    power.budget_failure(items)
+
+
+def test_budget_below_figure_fails():
+    items = power.judge_budgets({"scanning": 8.56}, power.parse_budgets(["scanning=8.0"]))
+    with pytest.raises(power.PowerError, match="over its budget"):
+        power.budget_failure(items)
+
+
+@pytest.mark.parametrize("text", ["scan=8.0", "scanning=", "scanning=fast"])
+def test_budget_bad_text_fails(text):
+    with pytest.raises(power.PowerError):
+        power.parse_budgets([text])
