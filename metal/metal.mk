@@ -122,7 +122,7 @@ release-defs-bad:
 # Own checks of the change
 # ---------------------------------------------------------------------------
 
-.PHONY: metal-change metal-spares metal-paths metal-paths-bad metal-faults
+.PHONY: metal-change metal-spares metal-spares-repeat metal-paths metal-paths-bad metal-faults
 
 METAL_CHANGE_LEFS = $(SPARE_CHECK_LEFS)
 
@@ -136,6 +136,18 @@ metal-change: $(SPARE_FINAL).def
 metal-spares: SPARE_CHECK_POWER = $(BUILD)/power-metal
 metal-spares:
 	$(SPARE_CHECK) --change $(METAL_CHANGE) --def $(METAL_FINAL).def --out $(METAL_DIR)/spares
+
+# Two runs of the check under different string hashes must write the same
+# summary, since a set's order once reached its used-spare counts
+metal-spares-repeat: SPARE_CHECK_POWER = $(BUILD)/power-metal
+metal-spares-repeat:
+	mkdir -p $(METAL_DIR)/spares-repeat
+	for seed in 1 2; do \
+	  PYTHONHASHSEED=$$seed $(SPARE_CHECK) --change $(METAL_CHANGE) --def $(METAL_FINAL).def \
+	      --out $(METAL_DIR)/spares-repeat/$$seed > $(METAL_DIR)/spares-repeat-$$seed.log 2>&1 || exit 1; \
+	done
+	cmp $(METAL_DIR)/spares-repeat/1/summary.json $(METAL_DIR)/spares-repeat/2/summary.json
+	echo "two runs of the spares check wrote the same summary"
 
 # Setup at the slow corner and hold at the fast one, with the sign-off's
 # extraction, for every path through an output of a used spare or a moved

@@ -60,7 +60,7 @@ SIGNOFF_METAL_LEVEL = SIGNOFF_NAME=$(DESIGN_TOP)_metal SIGNOFF_LAYOUT=metal-layo
                     ROUTED_RESULTS=$(METAL_RESULTS) ROUTED_CHECKS_DIR=$(BUILD)/checks-metal \
                     ROUTED_POWER_DIR=$(BUILD)/power-metal MEASURE_DIR=$(BUILD)/measure-metal \
                     TRIAGE_DIR=$(BUILD)/triage-metal POWER_BENCH='$(METAL_BENCH_FILES)' \
-                    SIGNOFF_EXTRA='metal-spares metal-saturation metal-paths'
+                    SIGNOFF_EXTRA='metal-spares metal-spares-repeat metal-saturation metal-paths'
 
 signoff:
 	status=0; \

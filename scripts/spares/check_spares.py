@@ -791,7 +791,7 @@ def main():
                     f"{len(changes)} connections of the table, {len(unlike)} unlike the layout;"
                     f" {len(used)} spares used in {sum(1 for entry in groups.values() if entry['in_use'])} groups",
                     details, {"connections": len(changes), "unlike": unlike[:50], "used": sorted(used),
-                              "by_master": dict(by_kind)})
+                              "by_master": dict(sorted(by_kind.items()))})
 
     return finish()
 
