@@ -59,6 +59,7 @@ include tools/synth.mk
 -include eco/eco.mk
 -include spare/spare.mk
 -include metal/metal.mk
+-include grade/grade.mk
 
 .PHONY: all early check-placed ci clean
 
