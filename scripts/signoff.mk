@@ -17,6 +17,7 @@ SIGNOFF_NAME      ?= $(DESIGN_TOP)
 SIGNOFF_LAYOUT    ?= layout
 SIGNOFF_HANDOFF   ?= 1
 SIGNOFF_EXTRA     ?=
+SIGNOFF_HANDOFF_ARGS ?=
 
 SIGNOFF_DIR       ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
 SIGNOFF_FAILED     = $(BUILD)/signoff/$(SIGNOFF_NAME).failed
@@ -38,14 +39,14 @@ include tools/measure.mk
 # exits 1 on FAIL and 2 on ERROR, and 0 on OPEN.
 signoff_step = $(2) || echo "$(1) (exit $$?)" >> $(SIGNOFF_FAILED)
 
-.PHONY: signoff signoff-level signoff-record signoff-record-level measure measure-bad
+.PHONY: signoff signoff-releases signoff-release-1.4 signoff-level signoff-record signoff-record-level measure measure-bad
 
 # The frozen release 1.1, its ECO (release 1.2), the spare cells on that
 # (release 1.3) and the metal-only change on those (release 1.4) are signed
-# off one after the other, each with its own configuration, folders and own
-# checks. All four always run, after every layout is built and each rebuilt
-# start DEF is compared with its release run's. The hand-off views are those
-# of 1.4.
+# off one after the other by make signoff-releases, each with its own
+# configuration, folders and own checks, after every layout is built and
+# each rebuilt DEF is compared with its release run's. The hand-off views of
+# 1.4 stay in views/.
 SIGNOFF_ECO_LEVEL = SIGNOFF_NAME=$(DESIGN_TOP)_eco SIGNOFF_LAYOUT=eco-layout SIGNOFF_HANDOFF=0 \
                     ROUTED_RESULTS=$(ECO_RESULTS) ROUTED_CHECKS_DIR=$(BUILD)/checks-eco \
                     ROUTED_POWER_DIR=$(BUILD)/power-eco MEASURE_DIR=$(BUILD)/measure-eco \
@@ -62,7 +63,29 @@ SIGNOFF_METAL_LEVEL = SIGNOFF_NAME=$(DESIGN_TOP)_metal SIGNOFF_LAYOUT=metal-layo
                     TRIAGE_DIR=$(BUILD)/triage-metal POWER_BENCH='$(METAL_BENCH_FILES)' \
                     SIGNOFF_EXTRA='metal-spares metal-spares-repeat metal-saturation metal-paths'
 
+# Release 2.0, the 133 MHz grade, is laid out anew from its own copy and
+# signed off with its own constraints, bench clock, power budgets (section
+# 18) and views
+SIGNOFF_GRADE_LEVEL = SIGNOFF_NAME=$(GRADE_NAME) SIGNOFF_LAYOUT=grade-layout SIGNOFF_HANDOFF=1 \
+                    SIGNOFF_HANDOFF_ARGS='HANDOFF_DIR=$(GRADE_DIR)/handoff HANDOFF_FUNC_SDC=$(GRADE_SDC)' \
+                    ROUTED_RESULTS=$(GRADE_RESULTS) ROUTED_CHECKS_DIR=$(BUILD)/checks-grade \
+                    ROUTED_POWER_DIR=$(BUILD)/power-grade MEASURE_DIR=$(BUILD)/measure-grade \
+                    TRIAGE_DIR=$(BUILD)/triage-grade POWER_BENCH='$(GRADE_BENCH_FILES)' \
+                    FUNC_SDC=$(GRADE_SDC) POWER_SDC=$(GRADE_SDC) POWER_PLUSARGS=+period_ns=$(GRADE_PERIOD) \
+                    POWER_BUDGETS='$(GRADE_POWER_BUDGETS)' \
+                    SIGNOFF_EXTRA='grade-spares grade-saturation grade-pins grade-pins-bad power-budget-bad'
+
+# The five layouts are built, the rebuilt DEFs of 1.1 to 1.4 compared with
+# their release runs', and the grade signed off
 signoff:
+	status=0; \
+	$(MAKE) --no-print-directory metal-layout || status=1; \
+	$(MAKE) --no-print-directory grade-layout || status=1; \
+	$(MAKE) --no-print-directory release-defs || status=1; \
+	$(MAKE) --no-print-directory signoff-level $(SIGNOFF_GRADE_LEVEL) || status=1; \
+	exit $$status
+
+signoff-releases:
 	status=0; \
 	$(MAKE) --no-print-directory metal-layout || status=1; \
 	$(MAKE) --no-print-directory release-defs || status=1; \
@@ -72,11 +95,20 @@ signoff:
 	$(MAKE) --no-print-directory signoff-level $(SIGNOFF_METAL_LEVEL) || status=1; \
 	exit $$status
 
+# One release level alone, for a release whose inputs changed
+signoff-release-1.4:
+	status=0; \
+	$(MAKE) --no-print-directory metal-layout || status=1; \
+	$(MAKE) --no-print-directory release-defs || status=1; \
+	$(MAKE) --no-print-directory signoff-level $(SIGNOFF_METAL_LEVEL) || status=1; \
+	exit $$status
+
 signoff-record:
 	$(MAKE) --no-print-directory signoff-record-level
 	$(MAKE) --no-print-directory signoff-record-level $(SIGNOFF_ECO_LEVEL)
 	$(MAKE) --no-print-directory signoff-record-level $(SIGNOFF_SPARE_LEVEL)
 	$(MAKE) --no-print-directory signoff-record-level $(SIGNOFF_METAL_LEVEL)
+	$(MAKE) --no-print-directory signoff-record-level $(SIGNOFF_GRADE_LEVEL)
 
 # The hand-off views are compared with the committed ones during sign-off,
 # and their timing models read the sign-off parasitics. The parasitics are
@@ -100,7 +132,7 @@ signoff-level: $(SIGNOFF_LAYOUT)
 	$(call signoff_step,parasitics,signoff run signoff/$(SIGNOFF_NAME).toml -j $(THREADS) --only parasitics \
 	    --out $(SIGNOFF_PARASITICS))
 	$(if $(filter 1,$(SIGNOFF_HANDOFF)),$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff \
-	    HANDOFF_RESULTS=$(ROUTED_RESULTS) HANDOFF_SPEF_DIR=$(SIGNOFF_PARASITICS)/parasitics))
+	    HANDOFF_RESULTS=$(ROUTED_RESULTS) HANDOFF_SPEF_DIR=$(SIGNOFF_PARASITICS)/parasitics $(SIGNOFF_HANDOFF_ARGS)))
 	$(call signoff_step,sign-off,signoff run signoff/$(SIGNOFF_NAME).toml -j $(THREADS) --release \
 	    --out $(SIGNOFF_DIR))
 	$(call signoff_step,scan-shift,$(MAKE) --no-print-directory scan-shift \

@@ -41,7 +41,8 @@ handoff_liberty = $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_$(HANDOFF_CELLS_$(1)).l
 handoff_spef    = $(HANDOFF_SPEF_DIR)/$(HANDOFF_CELLS_$(1)).spef
 
 HANDOFF_MODES        := func shift
-handoff_mode_sdc     = constraints/$(DESIGN_TOP)_$(1).sdc
+HANDOFF_FUNC_SDC     ?= constraints/$(DESIGN_TOP)_func.sdc
+handoff_mode_sdc     = $(if $(filter func,$(1)),$(HANDOFF_FUNC_SDC),constraints/$(DESIGN_TOP)_$(1).sdc)
 
 # Port budgets are placed at a register near the mean clock arrival of the
 # corner that is loaded. The mode SDCs are written at the slow corner, where
