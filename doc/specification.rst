@@ -1519,3 +1519,223 @@ are complete, and a complete group lies within 292.4 um of every logic cell
 24.8% of its cells have a dense group within 200 um (87.4% in 1.3). Every
 logic cell still has 20 logic spares and 2 spare flops within 450 um. The
 run record is ``runs/r12_metal_change.rst``.
+
+
+18 Release 2.0
+--------------
+
+Release 2.0 is a speed grade of release 1.4 with ``clk_comp`` at 7.5 ns
+(133.3 MHz), for scanners whose sensors are read faster. It has the function,
+register map and ``ID`` (0xBE5C0304) of 1.4 and four lanes. It is
+synthesized, placed and routed anew, in the outline of 1.1 to 1.4 and with
+every pin of the 1.4 abstract, so that the chip can take it in place of
+1.4. The RTL is the 1.4 copy (``eco/rtl.patch`` and ``eco/metal_rtl.patch``
+on the frozen RTL), and the testbench is the 1.4 copy with
+``grade/tb.patch``, which derives the fabric and compute lattice of two
+helpers from both clock periods (section 18.7). An RTL change that timing
+needs is a further patch on that copy, ``grade/rtl.patch``, named with the
+path report that called for it. The grade is built by ``grade/grade.mk``
+in its own build folder, with its own constraints
+(``constraints/berm_sec_133_func.sdc``), layout settings
+(``grade/config.mk``) and sign-off configuration
+(``signoff/berm_sec_133.toml``). Releases 1.1 to 1.4 keep their files and
+rebuild exactly.
+
+The figures of sections 18.1 and 18.2 come from the routed 1.4 layout
+(run M2, whose DEF M6 repeats) timed at 7.5 ns at the slow corner with the
+sign-off's slow extraction, 5% OCV and 0.25 ns of setup uncertainty. They
+are the start of the plan, before any layout of the grade.
+
+18.1 Macro read paths
+~~~~~~~~~~~~~~~~~~~~~
+
+Every macro output goes straight into a register at its pin edge, and each
+macro is clocked from its own copy of its unit gate on the root gate output
+(section 13). The budget of each read path is the period, plus the lead of
+the macro clock over the capturing register and the clock reconvergence
+credit, less the uncertainty and the register's setup. Clock-to-output is
+the Liberty figure with the 5% late derate, and wire is the rest of the
+data path. The table gives the worst read path of each macro.
+
+============ ========== ======== ======= ======= ======== ========
+Macro        Clock to   Wire     Setup   Lead    Slack    Slack
+             output     (ns)     (ns)    (ns)    (ns)     no lead
+============ ========== ======== ======= ======= ======== ========
+``u_map0``   6.769      0.128    0.311   0.723   +0.845   +0.122
+``u_map1``   6.775      0.126    0.308   0.900   +1.021   +0.121
+``u_page0``  6.772      0.118    0.315   0.751   +0.875   +0.124
+``u_page1``  6.772      0.131    0.322   0.861   +0.967   +0.106
+``u_hist_x`` 6.774      0.126    0.316   0.824   +0.938   +0.114
+``u_hist_y`` 6.771      0.122    0.316   0.833   +0.955   +0.122
+``u_coef``   5.454      1.236    0.573   0.843   +0.910   +0.067
+============ ========== ======== ======= ======= ======== ========
+
+Without a lead the 512x64 reads keep about 0.12 ns at 7.5 ns, which a
+longer wire or a slower register would take, so the lead of 1.4 is kept.
+The target stays 0.9 ns at the slow corner. The lead costs the macro inputs
+the same time, since their setup is taken at the early macro clock. The
+worst macro input paths at 7.5 ns, with their leads of 1.1 to 1.3 ns over the
+launching registers, are the following.
+
+============ ================ ========= ======== ========
+Macro        Pin              Setup     Lead     Slack
+                              (ns)      (ns)     (ns)
+============ ================ ========= ======== ========
+``u_page1``  ``A_DIN[46]``    -0.798    1.292    +0.324
+``u_map1``   ``A_MEN``        0.490     1.271    +0.773
+``u_page0``  ``A_MEN``        0.512     1.205    +0.775
+``u_coef``   ``A_MEN``        0.465     1.237    +1.232
+``u_hist_x`` ``A_MEN``        0.470     1.069    +1.512
+``u_map0``   ``A_MEN``        0.479     1.162    +1.605
+``u_hist_y`` ``A_MEN``        0.453     1.093    +2.598
+============ ================ ========= ======== ========
+
+A negative setup is the Liberty's own figure for ``A_DIN``, whose data may
+settle after the clock edge. No register shares a macro's branch, because
+the branch is a gate copy of its own, so the lead moves no other register.
+
+18.2 Worst paths by class
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the worst path of each class at 7.5 ns, the fix planned and
+the slack expected at sign-off. Register paths are given by the unit of
+their endpoint.
+
+=================== ========================================= ======== =========================== ==========
+Class               Endpoint                                  Slack    Fix planned                 Expected
+                                                                       (ns)                        (ns)
+=================== ========================================= ======== =========================== ==========
+register, error     ``u_error.error_clipped``                 -0.250   synthesis at 7.5 ns         >= 0
+register, metrics   ``u_metrics.window_square_x[47]``         +0.100   synthesis, placement repair > +0.1
+register, grid      ``u_grid.relative_x[31]``                 +0.140   synthesis, placement repair > +0.1
+register, fusion    ``u_fusion`` lane ``word[26]``            +0.150   synthesis, placement repair > +0.1
+register, ILC       ``u_ilc.ff_data[33]``                     +0.180   synthesis, placement repair > +0.1
+macro read          ``u_grid.map_capture[0][35]``             +0.845   lead kept (section 18.1)    > +0.5
+macro input         ``u_page1`` ``A_DIN[46]``                 +0.324   lead kept, input registers  > +0.2
+                                                                       at the pin edge
+output port         ``met_data[1]``                           +1.000   none                        > +0.5
+input port          ``rst_comp_n`` to its synchronizer        +6.450   none                        > +5
+clock gate enable   ``u_ingress`` register-level gate         +0.190   synthesis                   > 0
+root gate enable    ``u_clock.u_root_gate``                   +4.215   none                        > +3
+=================== ========================================= ======== =========================== ==========
+
+Only ``error_clipped`` fails. Its path runs from the coordinate queue of
+``u_fusion`` through the 34-bit difference of the error former and the clip
+compare, about 7.75 ns long. In 1.4 this cone is the ECO of release 1.2,
+synthesized and placed onto the routed 1.1 database, whose synthesis aimed
+at 8.333 ns. Synthesis of the whole copy at the grade's target rebuilds the
+difference and the compare as one cone, and its estimate for the copy meets
+6.75 ns, with the worst path in ``u_metrics``. If the routed grade still
+misses on that cone, the fallback is a register on the operands of the clip
+compare in ``grade/rtl.patch``. It adds one cycle to ``error_clipped`` and
+the flags and counters behind it, but not to the servo path, so the latency
+of section 4 stays at 49 cycles at worst.
+
+The synthesis target is 6.75 ns, derived as in release 1.1: the period less
+the 0.25 ns of uncertainty, the 5% late derate and about 2.5% for layout.
+Synthesis of the copy at that target gives 38,214 cells, 7,223 of them
+registers, against 37,914 for 1.4. Placement repairs setup with no margin,
+and the tree is followed by a repair with the SDC read again (section 13).
+
+18.3 Floorplan
+~~~~~~~~~~~~~~
+
+The floorplan of section 12 is kept. The data flow of the 1.4 layout runs
+from the west sensor pins through the ingress and the lanes in the main
+channel to the error former and the servo registers at the east, with the
+grid and ILC logic in the channel between the first two macro rows, and
+the worst paths above lie inside those regions rather than between them. The
+macros, their halos and the channels therefore keep their places, and so
+does every pin. The grade does not place pins by region: each signal pin is
+drawn from the 1.4 abstract (``views/berm_sec.lef``) with its layer and
+rectangle and fixed there (``grade/pins.tcl``), and the supply pins come from
+the grid script of 1.4. The port registers are placed by the tool near their
+fixed pins, as in 1.4, where the port budgets left at least 1.0 ns at
+7.5 ns.
+
+18.4 Hold
+~~~~~~~~~
+
+Hold does not depend on the period, so the margins of section 11.2 hold as
+in 1.4: at least 30 ps at every corner and in both modes, with the flow
+repairing to 0.1 ns on estimated wires and to 0.06 ns on extracted ones.
+1.4 ends at +0.095 ns at the fast corner. The macro lead works against hold
+on the read paths, because the macro output changes earlier against the
+capturing register's clock. A lead of 0.9 ns at the slow corner is about
+0.45 ns at the fast corner, and the fast read takes about 2.35 ns, so the read
+paths keep more than 1 ns of hold. A larger lead would help setup of no
+failing path and is not planned.
+
+18.5 Power, cells and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Power is taken as for release 1.4, from the 1.4 testbench's scanning,
+stepping and idle runs at 7.5 ns on the final netlist, at the typical corner
+with the sign-off's extraction. Dynamic power follows the clock, so 1.4's
+figures of run M6 scale by 8.333 / 7.5 = 1.111. The budgets below add 5% to
+the scaled scanning and stepping figures. Idle keeps the 1.171 mW of
+section 10, because the board's thermal budget at a park does not grow
+with the clock.
+
+=========== ============ ============ ============
+Run         1.4, M6      Scaled       Budget
+            (mW)         (mW)         (mW)
+=========== ============ ============ ============
+scanning    8.560        9.511        9.98
+stepping    5.636        6.262        6.57
+idle        1.073        1.192        1.171
+=========== ============ ============ ============
+
+Of the 1.073 mW idle in 1.4, about 0.06 mW runs at ``clk_fab`` (its tree
+and the fabric side of the register file) and does not scale, and the rest
+runs at ``clk_comp``: the port tree to the root gate (0.165 mW), the
+ingress (0.606 mW), ``u_clock`` (0.126 mW) and the metrics output register
+(0.106 mW). Scaled, idle would be about 1.185 mW, 1.2% over its budget, so
+idle is the tightest power figure of the grade and must come down by about
+0.015 mW against a plain scaling. The ratios do not move with the clock,
+so idle stays near 12.5% and stepping near 65.8% of scanning. The power
+script holds each run to its budget and fails on a figure over it.
+
+Cells after synthesis are 38,214 (1.4: 37,914). Placement starts at about
+53% of the core, as in 1.4 (52.99% routed), and the tree and repairs add
+their cells as before. Utilization is reported against the 53% of
+section 11.1.
+
+18.6 Spares
+~~~~~~~~~~~
+
+The spares of section 16 are designed into the grade rather than added after
+routing. After the tree and its repair, and ahead of global routing, the
+grade's flow makes the plan of section 16 from the placed block with the
+settings of 1.3 (``grade/spares.tcl``), places the groups and their ties on
+free sites and marks them do-not-touch, so the router lays their tie nets
+with the rest. ``make grade-spares`` checks the routed grade against that
+plan and the rules of sections 16.2 to 16.4.
+
+18.7 Testbench at 7.5 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two helpers of the 1.4 testbench assume the 120 MHz ratio of five fabric to
+twelve compute cycles. ``wait_fab_aligned`` of the ``err_sat_seen`` run
+waits for a fabric falling edge in the first fifth of a compute period, and
+the event trials of 1.2 fix the compute phase by the fabric cycle modulo
+five. At 7.5 ns the lattice is three fabric to eight compute cycles, whose
+fabric edges fall 1.75, 6.75 and 4.25 ns after a compute edge, so neither
+holds. ``grade/tb.patch`` derives the lattice and the window from both
+periods and changes no trial, sweep, expected value or check. At 8.333 ns
+the 1.4 copy's runs with and without it give the same logs, run times
+aside (``make grade-tb-compare``).
+
+18.8 Sign-off
+~~~~~~~~~~~~~
+
+``signoff/berm_sec_133.toml`` includes the locked limits of the grade,
+which are those of 1.1 with ``clk_comp`` and the crossing bound at 7.5 ns.
+Its ``[frozen]`` table takes the rebuilt 1.4 DEF as the start and keeps
+``ports``, ``pins``, ``pin_order`` and ``outline``, so that the sign-off
+holds the grade to the pins and outline of 1.4. ``make signoff`` builds the
+five layouts, compares the rebuilt 1.1 to 1.4 DEFs with those of their
+release runs, and signs off the grade with the own checks of 1.4 and those
+of the grade: the spares, the run at 0xFFFF on the grade's copy at 7.5 ns,
+the power budgets, and the pins of its abstract against the 1.4 abstract
+(``make grade-pins``). ``make signoff-releases`` signs off 1.1 to 1.4.
