@@ -758,3 +758,177 @@ The cases below were tried and the plan survives them.
    * - MR21
      - layers and cells
      - only Metal2 to Metal5 and their vias changed, and no cell
+
+
+8 Review of release 2.0
+-----------------------
+
+The plan of the 133 MHz grade (specification, section 18), its constraints,
+layout settings, pin and spare scripts, testbench patch and sign-off
+configuration were reviewed before any layout of the grade. They were held
+against the requirements, the interface, the locked limits of the grade, the
+1.4 power report and the routed 1.4 layout timed at 7.5 ns at the slow corner
+with the sign-off's slow extraction. The reviewer had no part in the plan.
+The findings are listed below with the fix that the plan took and the run
+or check that must cover each. The plan was changed for G1 to G5, G7 and
+G8 before the first layout, and the text for G6 and G9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - high
+     - Idle in 1.4 is 1.0727 mW. Scaled as section 18.5 does, it is about
+       1.185 mW against the budget of 1.171 mW, so the plan fails its own
+       power check unless idle falls by about 0.015 mW, and it names no
+       means. Synthesis at 6.75 ns adds 300 cells, which pushes the
+       figure up. ``u_ingress`` takes 0.606 mW of idle (0.310 mW logic,
+       0.185 mW registers) at a data rate of 0.0008.
+     - The toggling is on the sensor inputs, which the testbench drives in
+       the idle window too, and the port buffers of the 28 busiest take
+       0.274 mW in their 75 to 100 fF wires to the skid registers. The
+       grade holds those registers beside the sensor pins
+       (specification, section 18.5). The budget is not relaxed.
+     - ``make power`` on the grade (idle budget)
+   * - G2
+     - high
+     - Section 18.2 gives only ``error_clipped`` (-0.253 ns) for the error
+       former. ``error_x[15]`` and ``error_x[16]`` end at +0.05 ns,
+       ``error_x[14]`` at +0.09 ns and ``error_x[13]`` at +0.10 ns, on the
+       servo data, where the fallback does not reach. On both paths the
+       ``u_error`` capture clock arrives 0.32 to 0.36 ns before the
+       ``u_fusion`` launch clock (2.43 and 2.48 ns against 2.78 and
+       2.81 ns), which is more than the failing slack. Synthesis alone does
+       not move that skew.
+     - The rows are in section 18.2. The tree is built anew, and should the
+       error former's registers still lead, a delay goes on their leaf nets
+       ahead of the repair after the tree. No register is added to the error
+       words.
+     - 2.0 sign-off (slack), ``make measure`` (skew)
+   * - G3
+     - medium
+     - The fallback register on the clip compare moves ``CNT_ERR_SAT`` and
+       ``STATUS[3]`` one cycle later. The interface counts
+       ``CNT_ERR_SAT`` in the cycle after the frame's ``CNT_FRAME`` count
+       and sets the flag in the same cycle, so the grade would no longer
+       have the function of 1.4.
+     - The register is dropped. The fallback is a restructured clip compare
+       with no added register, so no cycle moves. The citation of the
+       latency is removed from section 18.2.
+     - bench runs ``err_sat_seen`` and ``saturation`` on the grade's copy,
+       equivalence against the patched copy
+   * - G4
+     - medium
+     - The input port row gives ``rst_comp_n`` at +6.45 ns, which is the
+       asynchronous group. The worst port paths of the functional groups
+       end at ``u_ingress.wake`` (+0.43 ns), a ``u_metrics`` clock gate
+       enable (+0.51 ns), a ``u_ingress`` gate enable (+0.60 ns) and
+       ``sns_ready`` (+0.61 ns). Section 18.3 claims at least 1.0 ns, which
+       holds only for outputs (``met_data[1]``, +1.00 ns). The wake register
+       starts the wake of a frame at idle (cycle 0 of section 3.2).
+     - The row now gives ``u_ingress.wake`` from ``sns_valid`` and section
+       18.3 the input figure. The skid registers are held beside the
+       sensor pins, and the rest of the sensor side is placed by the tool.
+     - 2.0 sign-off (slack, port budgets)
+   * - G5
+     - medium
+     - ``u_page1`` ``A_DIN[46]`` (+0.324 ns) is 6.51 ns of logic from
+       ``u_ilc.copy_limit[2]``, a compare chain and a select buffered to the
+       data bits. No input register at the pin edge exists in 1.4 or in any
+       patch, and one would delay the tail copy by a cycle. The lead has a
+       target but no upper bound, and a lead about 0.3 ns above the 1.292 ns
+       of 1.4 breaks this path.
+     - The lead is bounded at 1.5 ns over the launching registers at the
+       slow corner, and "input registers" is dropped (section 18.1).
+     - ``make measure`` (SRAM lead) on the grade, 2.0 sign-off (slack)
+   * - G6
+     - low
+     - The figures of sections 18.1 and 18.2 come from setup at the slow
+       corner alone, with scan port delays of 2.083 ns where the grade's
+       constraints give 1.875 ns. Hold and the fast corner at 7.5 ns were
+       not timed, so section 18.4 rests on reasoning.
+     - Section 18.2 says so. Hold does not depend on the period for the
+       paths of one clock, so no change is expected.
+     - 2.0 sign-off (hold, both corners)
+   * - G7
+     - low
+     - The spare plan is made from the placed block before global routing.
+       Repairs after global routing and the routed hold repair add cells
+       that its cover never saw, and the count of 550 to 750 cells is first
+       judged after the full route.
+     - The stage stops when the plan's count is outside 550 to 750, and
+       reach and supply are judged on the final layout (section 18.6).
+     - ``make grade-spares``
+   * - G8
+     - low
+     - The ``[[rebuilt]]`` entries name ``views/berm_sec_133``, which does
+       not exist, and the comment above them names a target
+       ``grade-handoff`` that the makefile does not have. The release run
+       fails there until the views of a grade layout are committed, and
+       section 18.8 does not say so.
+     - ``make grade-views`` is named in the comment and in section 18.8.
+     - 2.0 sign-off (rebuilt views)
+   * - G9
+     - low
+     - Section 18.2 calls the ``error_clipped`` cone about 7.75 ns long
+       (its data path is 6.92 ns), gives "synthesis at 7.5 ns" where the
+       target is 6.75 ns, and says the estimate meets 6.75 ns, which holds
+       by 0.002 ns. The ideal-clock report of that synthesis ends at
+       -0.938 ns in ``u_metrics``.
+     - The text is corrected and the margin given.
+     - none needed
+
+The cases below were tried and the plan survives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 54
+
+   * - Id
+     - Case
+     - Result
+   * - G10
+     - macro reads at the slow corner
+     - every read meets with +0.845 to +1.021 ns, as section 18.1 gives
+   * - G11
+     - a macro lead that moves the hold of a neighbour
+     - each macro clock runs from its own gate copy on the root gate
+       output, and no register shares that branch
+   * - G12
+     - a frame at idle that the root gate's enable misses
+     - the enable meets with +4.215 ns at 7.5 ns and comes from a register
+   * - G13
+     - latency over 64 cycles after the fallback register
+     - the register is not on the path to tag 11, so the latency stays
+       ``15P + 4``, 49 cycles
+   * - G14
+     - the testbench's clock ratio
+     - the patch finds a lattice of 3 fabric cycles at 7.5 ns (exact) and 5
+       at 8.333 ns (4 ps off), and only the 1.75 ns lead lies in the 2.44 ns
+       window. The sign-off appends the compute period, which the bench
+       reads.
+   * - G15
+     - constraints at 7.5 ns
+     - only the clock, the reset and crossing bounds and the compute scan
+       ports differ from 1.4. Port budgets stay in ns as requirement 4 has
+       them, and the crossing paths keep more than 6 ns.
+   * - G16
+     - scanning and stepping budgets
+     - 9.98 and 6.57 mW follow from run M6 with the 1.111 scale and 5%, and
+       lie under the 12.48 and 7.664 mW of section 10
+   * - G17
+     - spare reach and supply with a denser placement
+     - both rules depend on where logic stands in the same outline, and the
+       plan's settings are those of section 16.2 (reach 200 um, allowance
+       20 um, channel 15 um, fix reach 450 um)
+   * - G18
+     - a pin off its 1.4 place
+     - every signal pin is drawn from the 1.4 abstract, whose origin is the
+       die corner as in the DEF, and ``make grade-pins-bad`` requires the
+       pin comparison to fail on a pin moved by one track

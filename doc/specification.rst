@@ -1591,7 +1591,11 @@ Macro        Pin              Setup     Lead     Slack
 ============ ================ ========= ======== ========
 
 A negative setup is the Liberty's own figure for ``A_DIN``, whose data may
-settle after the clock edge. No register shares a macro's branch, because
+settle after the clock edge. The ``u_page1`` data path is 6.51 ns of logic
+from ``u_ilc.copy_limit[2]``, so about 0.3 ns more lead than its 1.292 ns
+would break it. The lead is therefore bounded as well as aimed: at most
+1.5 ns over the launching registers of each macro at the slow corner, as
+``make measure`` reports it. No register shares a macro's branch, because
 the branch is a gate copy of its own, so the lead moves no other register.
 
 18.2 Worst paths by class
@@ -1605,31 +1609,45 @@ their endpoint.
 Class               Endpoint                                  Slack    Fix planned                 Expected
                                                                        (ns)                        (ns)
 =================== ========================================= ======== =========================== ==========
-register, error     ``u_error.error_clipped``                 -0.250   synthesis at 7.5 ns         >= 0
+register, error     ``u_error.error_clipped``                 -0.250   synthesis at 6.75 ns        >= 0
+register, error     ``u_error.error_x[15]``                   +0.050   tree built anew, leaf delay > +0.05
 register, metrics   ``u_metrics.window_square_x[47]``         +0.100   synthesis, placement repair > +0.1
 register, grid      ``u_grid.relative_x[31]``                 +0.140   synthesis, placement repair > +0.1
 register, fusion    ``u_fusion`` lane ``word[26]``            +0.150   synthesis, placement repair > +0.1
 register, ILC       ``u_ilc.ff_data[33]``                     +0.180   synthesis, placement repair > +0.1
 macro read          ``u_grid.map_capture[0][35]``             +0.845   lead kept (section 18.1)    > +0.5
-macro input         ``u_page1`` ``A_DIN[46]``                 +0.324   lead kept, input registers  > +0.2
-                                                                       at the pin edge
+macro input         ``u_page1`` ``A_DIN[46]``                 +0.324   lead bounded at 1.5 ns      > +0.2
 output port         ``met_data[1]``                           +1.000   none                        > +0.5
-input port          ``rst_comp_n`` to its synchronizer        +6.450   none                        > +5
+input port          ``u_ingress.wake`` from ``sns_valid``     +0.430   sensor registers at the     > +0.4
+                                                                       pins (section 18.5)
 clock gate enable   ``u_ingress`` register-level gate         +0.190   synthesis                   > 0
 root gate enable    ``u_clock.u_root_gate``                   +4.215   none                        > +3
 =================== ========================================= ======== =========================== ==========
 
 Only ``error_clipped`` fails. Its path runs from the coordinate queue of
 ``u_fusion`` through the 34-bit difference of the error former and the clip
-compare, about 7.75 ns long. In 1.4 this cone is the ECO of release 1.2,
+compare, a data path of 6.92 ns. In 1.4 this cone is the ECO of release 1.2,
 synthesized and placed onto the routed 1.1 database, whose synthesis aimed
 at 8.333 ns. Synthesis of the whole copy at the grade's target rebuilds the
 difference and the compare as one cone, and its estimate for the copy meets
-6.75 ns, with the worst path in ``u_metrics``. If the routed grade still
-misses on that cone, the fallback is a register on the operands of the clip
-compare in ``grade/rtl.patch``. It adds one cycle to ``error_clipped`` and
-the flags and counters behind it, but not to the servo path, so the latency
-of section 4 stays at 49 cycles at worst.
+6.75 ns by 0.002 ns, with the worst path in ``u_metrics``. If the routed
+grade still misses on that cone, the fallback is a restructured clip
+compare in ``grade/rtl.patch`` that decides the clip from the operands
+beside the difference, with no added register. A register would move the
+count of ``CNT_ERR_SAT`` and the set of ``STATUS[3]`` by a cycle against
+``CNT_FRAME`` (interface, section 4), so it is not planned.
+
+The error words themselves (``error_x[13]`` to ``error_x[16]``, +0.05 to
++0.10 ns) lose 0.32 to 0.36 ns to skew, because their capture clock arrives
+that much before the launch clock of the coordinate queue. The grade's tree
+is built anew with the rules of section 13. Should the error former's
+registers still lead, the planned fix is a delay on their leaf nets ahead of
+timing repair after the tree. The worst input paths of the functional mode
+end at ``u_ingress.wake`` (+0.43 ns from ``sns_valid``), at a ``u_metrics``
+clock gate (+0.51 ns) and at ``sns_ready`` (+0.61 ns). The figures above are
+setup at the slow corner, with the 1.4 scan port budget of 2.083 ns, where
+the grade's constraints give 1.875 ns. Hold was not timed at 7.5 ns for the
+plan (section 18.4).
 
 The synthesis target is 6.75 ns, derived as in release 1.1: the period less
 the 0.25 ns of uncertainty, the 5% late derate and about 2.5% for layout.
@@ -1650,8 +1668,9 @@ does every pin. The grade does not place pins by region: each signal pin is
 drawn from the 1.4 abstract (``views/berm_sec.lef``) with its layer and
 rectangle and fixed there (``grade/pins.tcl``), and the supply pins come from
 the grid script of 1.4. The port registers are placed by the tool near their
-fixed pins, as in 1.4, where the port budgets left at least 1.0 ns at
-7.5 ns.
+fixed pins, as in 1.4, where the output budgets left at least 1.0 ns at
+7.5 ns and the inputs at least 0.43 ns. The skid registers on the sensor
+inputs are the exception (section 18.5).
 
 18.4 Hold
 ~~~~~~~~~
@@ -1692,7 +1711,17 @@ runs at ``clk_comp``: the port tree to the root gate (0.165 mW), the
 ingress (0.606 mW), ``u_clock`` (0.126 mW) and the metrics output register
 (0.106 mW). Scaled, idle would be about 1.185 mW, 1.2% over its budget, so
 idle is the tightest power figure of the grade and must come down by about
-0.015 mW against a plain scaling. The ratios do not move with the clock,
+0.015 mW against a plain scaling.
+
+The testbench toggles the sensor data and tag inputs at about half the
+cycles in every run, the idle window included, and in 1.4 each of them
+drove its four skid registers over 75 to 100 fF of wire. The port buffers
+of the 28 busiest inputs take 0.274 mW of idle, nearly all of it in those
+wires. The grade therefore places the registers on every sensor input in
+the rows nearest the sensor pins, from the west edge of the core, and holds
+them there through placement (``grade/sensor_registers.tcl``), as 1.4 does
+with the macro read registers. With nets of about 20 fF, idle should fall
+by about 0.2 mW, and scanning and stepping by as much. The ratios do not move with the clock,
 so idle stays near 12.5% and stepping near 65.8% of scanning. The power
 script holds each run to its budget and fails on a figure over it.
 
@@ -1709,7 +1738,10 @@ routing. After the tree and its repair, and ahead of global routing, the
 grade's flow makes the plan of section 16 from the placed block with the
 settings of 1.3 (``grade/spares.tcl``), places the groups and their ties on
 free sites and marks them do-not-touch, so the router lays their tie nets
-with the rest. ``make grade-spares`` checks the routed grade against that
+with the rest. The stage stops if the plan holds fewer than 550 or more than
+750 cells with their ties. Repairs after global routing and the routed hold
+repair add cells that the plan did not see, so reach and supply are judged on
+the final layout: ``make grade-spares`` checks the routed grade against the
 plan and the rules of sections 16.2 to 16.4.
 
 18.7 Testbench at 7.5 ns
@@ -1738,4 +1770,7 @@ five layouts, compares the rebuilt 1.1 to 1.4 DEFs with those of their
 release runs, and signs off the grade with the own checks of 1.4 and those
 of the grade: the spares, the run at 0xFFFF on the grade's copy at 7.5 ns,
 the power budgets, and the pins of its abstract against the 1.4 abstract
-(``make grade-pins``). ``make signoff-releases`` signs off 1.1 to 1.4.
+(``make grade-pins``). The hand-off views of the grade are written by
+``make grade-views`` into ``views/berm_sec_133`` and compared at sign-off by
+its configuration, and those of 1.4 stay in ``views``. ``make
+signoff-releases`` signs off 1.1 to 1.4.

@@ -175,6 +175,8 @@ export MACRO_DIODE_CELL       = sg13g2_antennanp
 export GRADE_SPARE_PLAN_ARGS  = --reach 200 --spread 20 --pin-channel 15 --edge 3 --grid 20 --fix-gates 20 \
                                 --fix-flops 2 --fix-reach 450 --hot u_regs u_error u_metrics u_ilc u_ingress \
                                 --hot-share 0.85
+export GRADE_SPARE_COUNT_MIN  = 550
+export GRADE_SPARE_COUNT_MAX  = 750
 
 export PRE_DETAIL_ROUTE_TCL   = $(BERM_FLOW)/route_fill.tcl
 export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2

@@ -21,7 +21,7 @@ GRADE_SYNTH_PERIOD  = 6.75
 
 # Every stage of the grade runs in its own build folder with its own
 # netlist, constraints and layout settings
-GRADE_HOOKS         = grade/config.mk grade/pins.tcl grade/global_route.tcl grade/spares.tcl \
+GRADE_HOOKS         = grade/config.mk grade/pins.tcl grade/sensor_registers.tcl grade/global_route.tcl grade/spares.tcl \
                       flow/config.mk views/berm_sec.lef scripts/spares/plan.py
 GRADE_MAKE          = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) RTL_FILES='$(GRADE_RTL_FILES)' \
                       FUNC_SDC=$(GRADE_SDC) SYNTH_PERIOD=$(GRADE_SYNTH_PERIOD) \
@@ -29,7 +29,7 @@ GRADE_MAKE          = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) RTL_FILES=
                       PNR_EXTRA_INPUTS='$(GRADE_HOOKS)'
 
 .PHONY: grade-sources grade-synth grade-equiv-synth grade-place grade-equiv-place grade-layout \
-        grade-check-floorplan grade-check-placed grade-early grade-bench grade-tb-compare
+        grade-check-floorplan grade-check-placed grade-early grade-bench grade-tb-compare grade-scan-shift
 
 # ---------------------------------------------------------------------------
 # Patched copy
@@ -67,15 +67,19 @@ grade-bench: $(GRADE_SOURCES_STAMP)
 	    BENCH_TESTS='$(BENCH_TESTS) $(METAL_BENCH_TEST)' BENCH_PERIOD=$(GRADE_PERIOD)
 
 # The grade's testbench patch must leave the 1.4 runs at 8.333 ns as they
-# were: both copies run every 1.4 run there, and the logs are compared with
-# their run times blanked
-GRADE_TB_COMPARE = $(GRADE_DIR)/at8333
+# were: the 1.4 copy and the grade's copy run every 1.4 run there and the run
+# at 0xFFFF, each in a fresh folder, and the logs are compared with their run
+# times blanked
+GRADE_TB_COMPARE = $(GRADE_DIR)/compare
+GRADE_TB_RUNS    = $(BENCH_TESTS) $(METAL_BENCH_TEST) saturation
 
 grade-tb-compare: $(GRADE_SOURCES_STAMP) $(METAL_SOURCES_STAMP)
-	-$(MAKE) --no-print-directory metal-bench
-	-$(MAKE) --no-print-directory -f $(GRADE_SRC)/tb/bench.mk bench BUILD=$(GRADE_TB_COMPARE) PDK_ROOT=$(PDK_ROOT) \
-	    BENCH_TESTS='$(BENCH_TESTS) $(METAL_BENCH_TEST)' BENCH_PERIOD=8.333
-	bash grade/compare_bench.sh $(METAL_DIR)/bench $(GRADE_TB_COMPARE)/bench
+	rm -rf $(GRADE_TB_COMPARE)/1.4/bench/*.log $(GRADE_TB_COMPARE)/grade/bench/*.log
+	-$(MAKE) --no-print-directory -f $(METAL_SRC)/tb/bench.mk bench BUILD=$(GRADE_TB_COMPARE)/1.4 \
+	    PDK_ROOT=$(PDK_ROOT) BENCH_TESTS='$(GRADE_TB_RUNS)' BENCH_PERIOD=8.333
+	-$(MAKE) --no-print-directory -f $(GRADE_SRC)/tb/bench.mk bench BUILD=$(GRADE_TB_COMPARE)/grade \
+	    PDK_ROOT=$(PDK_ROOT) BENCH_TESTS='$(GRADE_TB_RUNS)' BENCH_PERIOD=8.333
+	bash grade/compare_bench.sh $(GRADE_TB_COMPARE)/1.4/bench $(GRADE_TB_COMPARE)/grade/bench
 
 # ---------------------------------------------------------------------------
 # Synthesis and equivalence
@@ -106,6 +110,9 @@ grade-check-floorplan: grade-place
 grade-check-placed: grade-place
 	signoff run signoff/$(GRADE_NAME).toml -j $(THREADS) --only placement,macros,grid \
 	    -D layout=$(GRADE_RESULTS)/3_place --out $(BUILD)/signoff/$(GRADE_NAME).placed
+
+grade-scan-shift: grade-place
+	$(GRADE_MAKE) scan-shift scan-shift-bad
 
 grade-early: grade-place
 	signoff run signoff/$(GRADE_NAME).toml -j $(THREADS) --early $(GRADE_RESULTS)/3_place.def \

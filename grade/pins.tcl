@@ -61,3 +61,6 @@ if { [dict size $pins] > 0 } {
   utl::error FLW 997 "Pins of the abstract missing from the design: [dict keys $pins]"
 }
 utl::info FLW 998 "Pins: $placed signal pins fixed at their places in the abstract."
+
+# Skid registers beside the fixed sensor pins
+source $::env(GRADE_FLOW)/sensor_registers.tcl

@@ -49,6 +49,12 @@ if { [llength $cells] == 0 } {
   utl::error FLW 962 "The spare plan $plan_file lists no cell."
 }
 
+# The count of section 16.3, ties included, is held before any cell goes in
+if { [llength $cells] < $::env(GRADE_SPARE_COUNT_MIN) || [llength $cells] > $::env(GRADE_SPARE_COUNT_MAX) } {
+  utl::error FLW 934 "The spare plan lists [llength $cells] cells, outside\
+    $::env(GRADE_SPARE_COUNT_MIN) to $::env(GRADE_SPARE_COUNT_MAX)."
+}
+
 # ---------------------------------------------------------------------------
 # Cells
 # ---------------------------------------------------------------------------

@@ -160,7 +160,7 @@ patch = "grade/faults/mutant108_lane_zero.patch"
 fails = "bench"
 
 # ---------------------------------------------------------------------------
-# Hand-off views, built by make grade-handoff from the grade's layout
+# Hand-off views, written by make grade-views from the grade's layout
 # ---------------------------------------------------------------------------
 
 [[rebuilt]]
