@@ -844,8 +844,9 @@ G8 before the first layout, and the text for G6 and G9.
        patch, and one would delay the tail copy by a cycle. The lead has a
        target but no upper bound, and a lead about 0.3 ns above the 1.292 ns
        of 1.4 breaks this path.
-     - The lead is bounded at 1.5 ns over the launching registers at the
-       slow corner, and "input registers" is dropped (section 18.1).
+     - No lead above 1.5 ns over the launching registers is planned, the
+       setup check on the macro inputs holds it, and "input registers" is
+       dropped (section 18.1).
      - ``make measure`` (SRAM lead) on the grade, 2.0 sign-off (slack)
    * - G6
      - low

@@ -1593,9 +1593,10 @@ Macro        Pin              Setup     Lead     Slack
 A negative setup is the Liberty's own figure for ``A_DIN``, whose data may
 settle after the clock edge. The ``u_page1`` data path is 6.51 ns of logic
 from ``u_ilc.copy_limit[2]``, so about 0.3 ns more lead than its 1.292 ns
-would break it. The lead is therefore bounded as well as aimed: at most
-1.5 ns over the launching registers of each macro at the slow corner, as
-``make measure`` reports it. No register shares a macro's branch, because
+would break it. The lead is therefore bounded as well as aimed: no more
+than 1.5 ns over the launching registers of a macro at the slow corner is
+planned, and the sign-off's setup check on the macro inputs holds it.
+``make measure`` reports the lead over the read registers. No register shares a macro's branch, because
 the branch is a gate copy of its own, so the lead moves no other register.
 
 18.2 Worst paths by class
