@@ -101,6 +101,7 @@ export SCAN_CHAINS       = 8
 export SCAN_SYNC_STAGE   = stage1
 export SCAN_STRIP_WIDTH  = 40
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BERM_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(GRADE_FLOW)/sensor_release.tcl
 
 # ---------------------------------------------------------------------------
 # Placement and repair

@@ -21,7 +21,7 @@ GRADE_SYNTH_PERIOD  = 6.75
 
 # Every stage of the grade runs in its own build folder with its own
 # netlist, constraints and layout settings
-GRADE_HOOKS         = grade/config.mk grade/pins.tcl grade/sensor_registers.tcl grade/global_route.tcl grade/spares.tcl \
+GRADE_HOOKS         = grade/config.mk grade/pins.tcl grade/sensor_registers.tcl grade/sensor_release.tcl grade/global_route.tcl grade/spares.tcl \
                       flow/config.mk views/berm_sec.lef scripts/spares/plan.py
 GRADE_MAKE          = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) RTL_FILES='$(GRADE_RTL_FILES)' \
                       FUNC_SDC=$(GRADE_SDC) SYNTH_PERIOD=$(GRADE_SYNTH_PERIOD) \
