@@ -10,6 +10,7 @@ GRADE_SOURCES_STAMP = $(GRADE_SRC)/patched
 GRADE_RTL_FILES     = $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_FILES))
 GRADE_DESIGN        = $(GRADE_DIR)/design.json
 GRADE_SDC           = constraints/$(GRADE_NAME)_func.sdc
+GRADE_SHIFT_SDC     = constraints/$(GRADE_NAME)_shift.sdc
 GRADE_BENCH_FILES   = $(GRADE_SRC)/tb/berm_sec_model.sv $(GRADE_SRC)/tb/berm_sec_tb.sv
 GRADE_RESULTS       = $(GRADE_DIR)/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/base
 GRADE_FINAL         = $(GRADE_DIR)/final/$(GRADE_NAME)
@@ -178,5 +179,6 @@ grade-pins-bad:
 # The committed views of the grade
 grade-views:
 	$(MAKE) --no-print-directory views HANDOFF_DIR=$(GRADE_DIR)/handoff HANDOFF_FUNC_SDC=$(GRADE_SDC) \
+	    HANDOFF_SHIFT_SDC=$(GRADE_SHIFT_SDC) \
 	    HANDOFF_RESULTS=$(GRADE_RESULTS) HANDOFF_SPEF_DIR=$(BUILD)/signoff/$(GRADE_NAME).parasitics/parasitics \
 	    VIEWS_DIR=views/$(GRADE_NAME)

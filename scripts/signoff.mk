@@ -67,7 +67,7 @@ SIGNOFF_METAL_LEVEL = SIGNOFF_NAME=$(DESIGN_TOP)_metal SIGNOFF_LAYOUT=metal-layo
 # signed off with its own constraints, bench clock, power budgets (section
 # 18) and views
 SIGNOFF_GRADE_LEVEL = SIGNOFF_NAME=$(GRADE_NAME) SIGNOFF_LAYOUT=grade-layout SIGNOFF_HANDOFF=1 \
-                    SIGNOFF_HANDOFF_ARGS='HANDOFF_DIR=$(GRADE_DIR)/handoff HANDOFF_FUNC_SDC=$(GRADE_SDC)' \
+                    SIGNOFF_HANDOFF_ARGS='HANDOFF_DIR=$(GRADE_DIR)/handoff HANDOFF_FUNC_SDC=$(GRADE_SDC) HANDOFF_SHIFT_SDC=$(GRADE_SHIFT_SDC)' \
                     ROUTED_RESULTS=$(GRADE_RESULTS) ROUTED_CHECKS_DIR=$(BUILD)/checks-grade \
                     ROUTED_POWER_DIR=$(BUILD)/power-grade MEASURE_DIR=$(BUILD)/measure-grade \
                     TRIAGE_DIR=$(BUILD)/triage-grade POWER_BENCH='$(GRADE_BENCH_FILES)' \

@@ -26,7 +26,7 @@ sdc  = ["constraints/berm_sec_133_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/berm_sec_shift.sdc"]
+sdc  = ["constraints/berm_sec_133_shift.sdc"]
 
 # ---------------------------------------------------------------------------
 # Ports outside the interface budgets

@@ -42,7 +42,8 @@ handoff_spef    = $(HANDOFF_SPEF_DIR)/$(HANDOFF_CELLS_$(1)).spef
 
 HANDOFF_MODES        := func shift
 HANDOFF_FUNC_SDC     ?= constraints/$(DESIGN_TOP)_func.sdc
-handoff_mode_sdc     = $(if $(filter func,$(1)),$(HANDOFF_FUNC_SDC),constraints/$(DESIGN_TOP)_$(1).sdc)
+HANDOFF_SHIFT_SDC    ?= constraints/$(DESIGN_TOP)_shift.sdc
+handoff_mode_sdc     = $(if $(filter func,$(1)),$(HANDOFF_FUNC_SDC),$(HANDOFF_SHIFT_SDC))
 
 # Port budgets are placed at a register near the mean clock arrival of the
 # corner that is loaded. The mode SDCs are written at the slow corner, where
