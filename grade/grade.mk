@@ -182,3 +182,13 @@ grade-views:
 	    HANDOFF_SHIFT_SDC=$(GRADE_SHIFT_SDC) \
 	    HANDOFF_RESULTS=$(GRADE_RESULTS) HANDOFF_SPEF_DIR=$(BUILD)/signoff/$(GRADE_NAME).parasitics/parasitics \
 	    VIEWS_DIR=views/$(GRADE_NAME)
+
+# ---------------------------------------------------------------------------
+# Picture
+# ---------------------------------------------------------------------------
+
+.PHONY: grade-picture
+
+# The routed grade, written to the reports of its layout
+grade-picture:
+	$(GRADE_MAKE) picture-route
