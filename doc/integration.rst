@@ -512,3 +512,46 @@ The following limits apply to the views and figures of run R9.
   stays at 4.
 * Mutant 97 survives the testbench. It changes no port in functional mode
   (*berm-sec Specification*, section 14.2).
+
+
+10 Release 2.0
+--------------
+
+Release 2.0 is a speed grade of release 1.4 with ``clk_comp`` at 7.5 ns
+(133.3 MHz). Its function, registers, ``ID`` (0xBE5C0304) and ports are those
+of 1.4. It is placed and routed anew in the outline of 1.1 to 1.4 with every
+pin of the 1.4 abstract, so the chip takes it in place of 1.4 with no change
+of pin place, routing to the block or floorplan. What changes for the chip is
+listed below.
+
+* ``clk_comp`` runs at 7.5 ns. The chip's constraints for the block's
+  compute-side ports keep the port budgets of section 6 in nanoseconds, and
+  ``clk_fab`` stays at 20 ns.
+* The views of the grade are in ``views/berm_sec_133/`` (LEF, Liberty per
+  corner and the mode SDCs), written by ``make grade-views`` from the routed
+  grade and the sign-off extraction. Those of 1.4 stay in ``views/``. The
+  SDCs set ``clk_comp`` to 7.5 ns and the crossing and reset bounds to
+  7.5 ns in both modes.
+* Every pin keeps its name, direction, use, layer, shape and place, supply
+  pins included, and the outline is that of 1.4 (``make grade-pins`` compares
+  the grade's LEF with the 1.4 LEF). The antenna figures of 273 pins differ,
+  since the wires behind them are new, and so do the Liberty capacitances of
+  271 of the 274 ports (by -0.128 to +0.167 pF at the slow corner).
+* The timing models change with the new layout. The figures below are from
+  ``check_lib.py`` on the grade's views of run G1.
+
+========== =================== ================== ================================== =====
+View       ``clk_comp`` min    ``clk_fab`` min    Late clock to output, least,       Run
+           period (ns)         period (ns)        median, greatest (ns)
+========== =================== ================== ================================== =====
+slow       7.244               5.611              3.365, 5.399, 6.446                G1
+typ        4.406               3.497              2.157, 3.488, 4.084                G1
+fast       2.981               2.356              1.424, 2.301, 2.653                G1
+========== =================== ================== ================================== =====
+
+The power at 7.5 ns (*berm-sec Specification*, section 18.5) is 9.351 mW
+scanning, 6.028 mW stepping and 0.942 mW idle for the standard cells in run
+G1, against 8.560, 5.636 and 1.073 mW of 1.4 at 8.333 ns. Idle is lower
+than in 1.4 although the clock is faster, because the skid registers of the
+sensor inputs now stand beside the sensor pins. The known limits of
+section 9 hold for the grade as for 1.4.

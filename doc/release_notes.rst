@@ -7,7 +7,104 @@
 berm-sec Release Notes
 =========================
 
-1 Release 1.4
+1 Release 2.0
+-------------
+
+Release 2.0 is the 133 MHz grade of release 1.4, ``berm_sec`` with
+``clk_comp`` at 7.5 ns, laid out anew in the outline and with the pins of
+1.4. It is the layout of run G1, made in the working build, and of the
+release run G2: ``make signoff`` from a clean clone of commit @RELEASE@
+with an empty build folder, which rebuilt releases 1.1 to 1.4 exactly,
+compared their DEFs with those of their release runs, laid the grade out
+again to G1's DEF and signed it off with every own check. Run M7,
+``make signoff-release-1.4`` from a clean clone of the same commit, signed
+off release 1.4 again, whose spares check changed.
+
+1.1 What changed
+~~~~~~~~~~~~~~~~
+
+The scanner's next generation reads its sensors faster, and the grade runs
+the compute clock 11% faster than 1.4. Function, register map, ``ID``
+(0xBE5C0304), lanes, ports and pins are those of 1.4, and the chip takes the
+grade in place of 1.4 (integration notes, section 10). The grade is the 1.4
+copy of the RTL, synthesized at 6.75 ns and placed and routed by its own
+flow (``grade/``) with the 1.4 floorplan. Every signal pin is fixed at its
+place in the 1.4 abstract, the skid registers of the sensor inputs stand
+beside their pins, and the spares of section 16 of the specification are
+planned and placed by the flow before routing. No RTL change was needed.
+The testbench is the 1.4 copy with ``grade/tb.patch``, which derives from
+both clock periods what the 1.4 runs had fixed for 120 MHz, and runs the
+same trials at 8.333 ns. The views are in ``views/berm_sec_133/``.
+
+1.2 Figures beside 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+The table sets release 1.4 (M6) beside the grade (G1), both from the
+sign-off and own checks of their level.
+
+============================================ ================ ================
+Figure                                       M6, 1.4          G1, 2.0
+============================================ ================ ================
+``clk_comp`` period                          8.333 ns         7.5 ns
+Setup slack, slow corner, 5% OCV             +0.580 ns        +0.258 ns
+Hold slack, fast, typical, slow              +0.095, +0.186,  +0.100, +0.187,
+                                             +0.327 ns        +0.324 ns
+Port register skew                           0.324 ns         0.234 ns
+Latency, worst over the runs                 49 cycles        49 cycles
+Frame throughput, workload                   80.00 cycles     80.00 cycles
+Standard-cell power, scanning                8.560 mW         9.351 mW
+Standard-cell power, stepping                5.636 mW         6.028 mW
+Standard-cell power, idle                    1.073 mW         0.942 mW
+Idle and stepping over scanning              12.5% and 65.8%  10.1% and 64.5%
+Flops behind clock gates                     98.2%            98.2%
+Cells after synthesis                        37,914           38,214
+Placed cells without fill                    48,490           49,381
+Spare cells with ties                        729 (13 in use)  712
+============================================ ================ ================
+
+1.3 Known limits
+~~~~~~~~~~~~~~~~
+
+The limits of release 1.4 (section 2.3) hold for the grade, with these
+changes:
+
+* The spares are those of a new plan, none in use. The flag and counter of
+  1.2 and 1.4 are in the RTL, not in spares.
+* The four-state check after reset runs its own testbench at 8.333 ns. It
+  simulates without cell delays, so the period does not change what it
+  checks.
+
+1.4 Contents and rebuilding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release holds the items of release 1.4, the grade's folder ``grade/``
+(its make include, layout settings, hooks, testbench patch and faults), its
+constraints ``constraints/berm_sec_133_func.sdc`` and
+``constraints/berm_sec_133_shift.sdc``, its configuration
+``signoff/berm_sec_133.toml`` with the locked limits
+``signoff/berm_sec_133.limits.toml``, and its views. From a clean clone of
+commit @RELEASE@, with ``build`` a link to an empty folder outside the
+checkout::
+
+   ln -s /var/cache/berm-sec/build build
+   make signoff
+
+``make signoff`` builds the five layouts, compares the rebuilt 1.1 to 1.4
+DEFs with the MD5s of their release runs in ``runs/release_defs.md5``, and
+signs off the grade. The grade's layout alone is ``make grade-layout``, and
+``build/grade/final/berm_sec_133.def`` and ``.gds`` are its results. ``make
+signoff-releases`` signs off 1.1 to 1.4 as M6 did, and ``make
+signoff-release-1.4`` the 1.4 level alone. The DRC with the kit's extra
+rules is run on its own::
+
+   signoff run signoff/berm_sec_133.toml -j 2 --only drc --out build/signoff/berm_sec_133.drc_extra
+
+Release 1.4 stays buildable from commit 41c04c1 as section 2.4 gives, and
+``make signoff-releases`` of this commit rebuilds and signs off 1.1 to 1.4,
+whose designs and scripts are unchanged.
+
+
+2 Release 1.4
 -------------
 
 Release 1.4 is the ``berm_sec`` block of run M2, a metal-only change on the
@@ -20,7 +117,7 @@ the DEF of M2 and gave ``SIGNOFF PASS`` on all four levels (31, 32, 32 and
 48caaaf failed its 1.4 level for want of the 1.4 copy, which its layout
 target did not make; commit 221e2ea makes it.
 
-1.1 What changed
+2.1 What changed
 ~~~~~~~~~~~~~~~~
 
 Firmware polls for a saturated error during a lot and must not clear
@@ -36,7 +133,7 @@ pins and outline are those of 1.1. The LEF equals that of 1.3. The timing
 views differ from those of 1.3 by the flag's clock sink and the moved wires.
 The masks that change are Via1 to Via4 and Metal2 to Metal5.
 
-1.2 Figures before and after
+2.2 Figures before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table below sets release 1.3 (S4) beside release 1.4 (M2, whose DEF M3
@@ -69,10 +166,10 @@ idle spare flops are counted as registers behind no gate. M6 gave
 rules passed on the 1.4 GDS in a run of its own. ``tb/pending`` is empty. The record is
 ``runs/r12_metal_change.rst``.
 
-1.3 Known limits
+2.3 Known limits
 ~~~~~~~~~~~~~~~~
 
-The limits of release 1.3 (section 2.3) still hold, with these changes:
+The limits of release 1.3 (section 3.3) still hold, with these changes:
 
 * The metal-only change has its stage (``flow/metal.tcl``) and was made.
 * Groups g37 and g46 are in use, so a complete group lies within 292.4 um
@@ -82,7 +179,7 @@ The limits of release 1.3 (section 2.3) still hold, with these changes:
 * The exact cycle of a set is not seen at the ports, and a read of
   ``STATUS`` in that cycle may return either value.
 
-1.4 Contents and rebuilding
+2.4 Contents and rebuilding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The release holds the items of release 1.3, the patches
@@ -105,15 +202,15 @@ the kit's extra rules is run on its own::
 
    signoff run signoff/berm_sec_metal.toml -j 4 --only drc --out build/signoff/berm_sec_metal.drc_extra
 
-Release 1.3 stays buildable from commit 0d4c70d as section 2.4 gives,
-release 1.2 from commit 9ae45e9 as section 3.4 gives, release 1.1 from
-commit ef1dd12 as section 4.4 gives, and release 1.0 from commit 4699ed4 as
-section 5.4 gives. ``make spare-layout`` of this commit also rebuilds the
+Release 1.3 stays buildable from commit 0d4c70d as section 3.4 gives,
+release 1.2 from commit 9ae45e9 as section 4.4 gives, release 1.1 from
+commit ef1dd12 as section 5.4 gives, and release 1.0 from commit 4699ed4 as
+section 6.4 gives. ``make spare-layout`` of this commit also rebuilds the
 1.1, 1.2 and 1.3 databases exactly, since their designs and scripts are
 unchanged.
 
 
-2 Release 1.3
+3 Release 1.3
 -------------
 
 Release 1.3 is the ``berm_sec`` block of run S4, the release 1.2 layout with
@@ -123,7 +220,7 @@ eight threads. That run rebuilt releases 1.1 and 1.2 exactly, signed both off
 again, placed the spares on the 1.2 database and signed the result off with
 its own configuration.
 
-2.1 What changed
+3.1 What changed
 ~~~~~~~~~~~~~~~~
 
 The block is built for the scanner's long supply life, so a fix found after
@@ -138,7 +235,7 @@ are unchanged, and the views in ``views/`` are those of 1.3. The LEF equals
 that of 1.2, and the timing views differ from those of 1.2 at a few
 ``ahb_haddr`` inputs, whose wires the router moved.
 
-2.2 Figures before and after
+3.2 Figures before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table below sets release 1.2 (E2) beside release 1.3 (S4), both from
@@ -169,10 +266,10 @@ The release run gave ``SIGNOFF PASS`` with the release bars for the three
 levels, and every own check of the three passed. ``tb/pending`` is empty.
 The record is ``runs/r11_spare_cells.rst``.
 
-2.3 Known limits
+3.3 Known limits
 ~~~~~~~~~~~~~~~~
 
-The limits of release 1.2 (section 3.3) still hold, with these changes:
+The limits of release 1.2 (section 4.3) still hold, with these changes:
 
 * The gated share of the power script counts the 91 spare flops as
   registers behind no gate (98.2%). The clocked registers are gated as in
@@ -181,7 +278,7 @@ The limits of release 1.2 (section 3.3) still hold, with these changes:
 * The metal-only change that the spares serve has no script yet
   (specification, section 16.7).
 
-2.4 Contents and rebuilding
+3.4 Contents and rebuilding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The release holds the items of release 1.2, the spare plan and its script
@@ -204,14 +301,14 @@ rules is run on its own::
 
    signoff run signoff/berm_sec_spare.toml -j 4 --only drc --out build/signoff/berm_sec_spare.drc_extra
 
-Release 1.2 stays buildable from commit 9ae45e9 as section 3.4 gives,
-release 1.1 from commit ef1dd12 as section 4.4 gives, and release 1.0 from
-commit 4699ed4 as section 5.4 gives. ``make eco-layout`` of this commit also
+Release 1.2 stays buildable from commit 9ae45e9 as section 4.4 gives,
+release 1.1 from commit ef1dd12 as section 5.4 gives, and release 1.0 from
+commit 4699ed4 as section 6.4 gives. ``make eco-layout`` of this commit also
 rebuilds the 1.1 and 1.2 databases exactly, since the frozen designs and
 their scripts are unchanged.
 
 
-3 Release 1.2
+4 Release 1.2
 -------------
 
 Release 1.2 is the ``berm_sec`` block of run E2, an ECO on the routed
@@ -220,7 +317,7 @@ database of release 1.1, built and signed off from a clean clone of commit
 threads. That run rebuilt release 1.1 exactly, signed it off again, applied
 the ECO and signed the result off with its own configuration.
 
-3.1 What changed
+4.1 What changed
 ~~~~~~~~~~~~~~~~
 
 The servo side needs to know how often the error former clips, because a
@@ -242,7 +339,7 @@ moved. The LEF holds the pins and outline of 1.1, and only the antenna
 figures of three ``ahb_haddr`` pins differ. The hand-off views in ``views/``
 are those of 1.2.
 
-3.2 Figures before and after
+4.2 Figures before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table below sets release 1.1 (R9) beside release 1.2 (E2), both from the
@@ -280,10 +377,10 @@ The release run gave ``SIGNOFF PASS`` with the release bars for both
 levels, and every own check of both passed. ``tb/pending`` is empty. The
 record is ``runs/r10_eco_saturation.rst``.
 
-3.3 Known limits
+4.3 Known limits
 ~~~~~~~~~~~~~~~~
 
-The limits of release 1.1 (section 4.3) still hold, with these changes:
+The limits of release 1.1 (section 5.3) still hold, with these changes:
 
 * Setup slack is +0.580 ns, down from +0.938 ns, on the new clip flag's path
   through the error former.
@@ -291,7 +388,7 @@ The limits of release 1.1 (section 4.3) still hold, with these changes:
 * The counters at 0xFFFF are tested by a run of the patched testbench that
   the sign-off does not run (``make eco-saturation``).
 
-3.4 Contents and rebuilding
+4.4 Contents and rebuilding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The release holds the items of release 1.1, the ECO's patches and scripts
@@ -309,13 +406,13 @@ its own::
 
    signoff run signoff/berm_sec_eco.toml -j 4 --only drc --out build/signoff/berm_sec_eco.drc_extra
 
-Release 1.1 stays buildable from commit ef1dd12 as section 4.4 gives, and
-release 1.0 from commit 4699ed4 as section 5.4 gives. ``make layout`` of this
+Release 1.1 stays buildable from commit ef1dd12 as section 5.4 gives, and
+release 1.0 from commit 4699ed4 as section 6.4 gives. ``make layout`` of this
 commit also rebuilds the 1.1 database exactly, since the frozen design is
 unchanged.
 
 
-4 Release 1.1
+5 Release 1.1
 -------------
 
 Release 1.1 is the routed ``berm_sec`` block of run R9, built from a clean
@@ -324,7 +421,7 @@ then ``make handoff``, at the default eight threads. The RTL, the
 testbench, the constraints and the limits are those of release 1.0, and the
 function does not change. The release recovers clock power.
 
-4.1 What changed
+5.1 What changed
 ~~~~~~~~~~~~~~~~
 
 Synthesis runs with a weight on power. It then puts every register of one
@@ -343,7 +440,7 @@ and the root gate enable's slack, ``make clock-power`` splits a power run's
 clock power by tree level, the triage names the corner of each report, and
 the open items stand in ``tb/pending``. The runs default to eight threads.
 
-4.2 Figures before and after
+5.2 Figures before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table below sets R7 beside R9. Power is standard-cell power at the
@@ -382,10 +479,10 @@ was run once on R9's GDS and passed with no marker in 240 minutes. The
 record is
 ``runs/r09_clock_power.rst``.
 
-4.3 Known limits
+5.3 Known limits
 ~~~~~~~~~~~~~~~~
 
-The limits of release 1.0 (section 5.3) still hold, with these changes:
+The limits of release 1.0 (section 6.3) still hold, with these changes:
 
 * The idle and stepping ratios are nearer their limits (12.5% of 15% and
   65.8% of 70%), because the recovered power was mostly that of the
@@ -398,10 +495,10 @@ The limits of release 1.0 (section 5.3) still hold, with these changes:
 * The RTL equivalence rests 88 of 23,797 compare points on 20,000
   random cycles instead of a proof.
 
-4.4 Contents and rebuilding
+5.4 Contents and rebuilding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The release holds the items of section 5.1, with the views rebuilt by the
+The release holds the items of section 6.1, with the views rebuilt by the
 release run, and adds the clock power report ``runs/clock_power.rst``. From a
 clean clone of commit ef1dd12, with ``build`` a link to an empty folder
 outside the checkout::
@@ -414,9 +511,9 @@ The DRC with the kit's extra rules is run on its own after ``make signoff``::
 
    signoff run signoff/berm_sec.toml -j 2 --only drc --out build/signoff/berm_sec.drc_extra
 
-Release 1.0 stays buildable from commit 4699ed4, as section 5.4 gives.
+Release 1.0 stays buildable from commit 4699ed4, as section 6.4 gives.
 
-5 Release 1.0
+6 Release 1.0
 -------------
 
 Release 1.0 is the routed ``berm_sec`` block of run R7, built from a clean
@@ -430,7 +527,7 @@ passed, two not applicable), and every own check passed. ``make signoff``
 took 21 minutes and ``make handoff`` 15 seconds. Nothing is open in
 ``signoff/pending``.
 
-5.1 Contents
+6.1 Contents
 ~~~~~~~~~~~~
 
 The release holds the sources, the flow and the views below. The views in
@@ -453,7 +550,7 @@ Power report, three runs        ``runs/power_report.rst``
 Integration notes               *berm-sec Integration*
 =============================== ======================================================
 
-5.2 Figures
+6.2 Figures
 ~~~~~~~~~~~
 
 The figures below are from the release run R7. Its record is
@@ -480,7 +577,7 @@ Coverage, lines and branches                 98.4% and 97.5%
 Mutants caught, all and control              28 of 30, 18 of 20
 ============================================ ======================================
 
-5.3 Known limits
+6.3 Known limits
 ~~~~~~~~~~~~~~~~
 
 * The lane count stays 4, so the block has 38,939 cells against the planned
@@ -499,7 +596,7 @@ Mutants caught, all and control              28 of 30, 18 of 20
 * The insertion delay of ``clk_comp`` is 2.85 ns at the slow corner, held up
   by the SRAMs' early clock.
 
-5.4 Rebuilding
+6.4 Rebuilding
 ~~~~~~~~~~~~~~
 
 From a clean clone of commit 4699ed4, with ``build`` a link to an empty

@@ -1754,8 +1754,12 @@ waits for a fabric falling edge in the first fifth of a compute period, and
 the event trials of 1.2 fix the compute phase by the fabric cycle modulo
 five. At 7.5 ns the lattice is three fabric to eight compute cycles, whose
 fabric edges fall 1.75, 6.75 and 4.25 ns after a compute edge, so neither
-holds. ``grade/tb.patch`` derives the lattice and the window from both
-periods and changes no trial, sweep, expected value or check. At 8.333 ns
+holds. A third assumption came out in the first runs at 7.5 ns: the trials
+of the bus events wait 23 fabric cycles before their access, 55.2 compute
+cycles at 8.333 ns but 61.3 at 7.5 ns, which put the access out of the
+twelve-shift sweep of ``ahb`` and ``err_sat_seen``. ``grade/tb.patch``
+derives the lattice, the window and that wait (21 fabric cycles at 7.5 ns)
+from both periods and changes no trial, sweep, expected value or check. At 8.333 ns
 the 1.4 copy's runs with and without it give the same logs, run times
 aside (``make grade-tb-compare``).
 

@@ -66,3 +66,66 @@ strobes         PASS    47
 ilc             PASS    47
 err_sat_seen    PASS    48
 =============== ======= ================
+
+2 Plan against the first layout
+===============================
+
+The plan (specification, section 18) and its review (design review,
+section 8) came before the first layout. The review changed the plan in
+seven places, the largest of them the idle budget: 1.4's idle of 1.073 mW
+scales to about 1.185 mW at 7.5 ns against the 1.171 mW of section 10. The
+1.4 idle run's instance power showed that the port buffers of the sensor
+inputs, which the testbench toggles in the idle window too, took 0.274 mW in
+75 to 100 fF wires to their skid registers. The grade's flow therefore holds
+the 144 skid registers in the rows beside the sensor pins through global
+placement (``grade/sensor_registers.tcl``) and releases them after it
+(``grade/sensor_release.tcl``), because repair buffers that landed among
+them could not be legalized around FIRM cells on the first try
+(DPL-0033). Every signal pin is fixed at its place in the 1.4 abstract, and
+the spares are planned and placed after the tree and before global routing.
+No RTL change was needed, so ``grade/rtl.patch`` does not exist.
+
+Run G1 is ``make grade-layout`` at eight threads in the working build on
+commit dcf915c's flow, from synthesis to GDS in 3 minutes, followed by the
+whole grade level of ``make signoff``. The table sets the plan beside G1.
+
+=================================== ======================== ========================
+Item                                Plan (section 18)        G1
+=================================== ======================== ========================
+Setup, slow corner, 5% OCV          >= 0                     +0.258 ns
+Hold, fast corner                   >= +0.03 ns              +0.100 ns
+``error_clipped`` (1.4 at 7.5 ns)   >= 0 (-0.250)            +0.74 ns
+Error words (``error_x``)           > +0.05 ns               +0.88 ns
+Macro reads                         > +0.5 ns                +0.868 to +1.049 ns
+Macro inputs                        > +0.2 ns                +1.030 to +2.613 ns
+``u_ingress.wake`` from the port    > +0.4 ns                +0.80 ns
+Output ports                        > +0.5 ns                +1.06 ns
+Root gate enable                    > +3 ns                  +3.89 ns
+Cells after synthesis               38,214                   38,214 (38,207 counted
+                                                             by the sign-off)
+Spare cells with ties               550 to 750               712 (planned by the flow)
+Idle power                          <= 1.171 mW              0.942 mW
+Scanning and stepping power         <= 9.98 and 6.57 mW      9.351 and 6.028 mW
+=================================== ======================== ========================
+
+The worst setup paths of G1 at the slow corner, from the sign-off's timing
+report, are the following. The error former's cone, which failed in 1.4 at
+7.5 ns, was rebuilt by synthesis at 6.75 ns. The class figures of the table
+come from a timing session on G1's database with the sign-off's slow
+extraction, as for the plan.
+
+.. code-block:: text
+
+   slack    group      startpoint                        endpoint
+   +0.258   clk_comp   u_fusion.mem_ack                  u_regs.read_hold[13]
+   +0.315   clk_comp   u_fusion.mem_ack                  u_regs.read_hold[12]
+   +0.546   clk_comp   u_metrics.bin_square_y[0]         u_metrics.bin_square_y[39]
+   +0.554   clk_comp   u_metrics.bin_square_y[0]         u_metrics.bin_square_y[37]
+   +0.564   clk_comp   u_metrics.product_x[1]            u_metrics.product_x[63]
+
+The first sign-off checks of G1 found one fault in the constraints. The
+grade's locked limits bound every mode's longest ``set_max_delay`` by
+7.5 ns, and the shift mode still read the 1.4 SDC, whose reset and
+crossing bounds are 8.333 ns (``fail limits/shift: set_max_delay: 8.333
+(at most 7.5)``). ``constraints/berm_sec_133_shift.sdc`` sets them to
+7.5 ns, and the shift view was written again from it.

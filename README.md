@@ -7,8 +7,70 @@ into 12 stage coordinates, and turned into the x, y and rz synchronization
 error of the two stages. Coordinates and errors go to the servo. During a scan
 the block also bins the errors into moving average and moving standard
 deviation figures, and plays back and learns a feedforward trajectory. It is
-one flat block on IHP SG13G2 with a 120 MHz compute clock, a 50 MHz AHB-Lite
+one flat block on IHP SG13G2 with a 120 MHz compute clock (133 MHz in release
+2.0), a 50 MHz AHB-Lite
 fabric clock, about 38,000 standard cells and seven SRAM macros.
+
+Release 2.0 is the 133 MHz grade: the function of release 1.4 with the
+compute clock at 7.5 ns, synthesized, placed and routed anew in the outline
+and with the pins of 1.4, so that the chip can take it in place of 1.4. It
+is the layout of run G1 in the working build, which the release run G2
+(`make signoff` at eight threads from a clean clone of commit @RELEASE@ with
+an empty build folder) rebuilt to the same DEF and signed off with every own
+check. G2 also rebuilt releases 1.1 to 1.4 and found their DEFs equal to
+those of their release runs, and run M7 (`make signoff-release-1.4` from a
+clean clone of the same commit) signed off 1.4 again. The grade's record is
+`runs/r13_speed_grade.rst`, and its plan and review are section 18 of the
+specification and section 8 of the design review.
+
+![Routed berm_sec_133 of run G1, the 133 MHz grade](runs/berm_sec_133_routed.png)
+
+## Which part is which
+
+Each release is one level of the build, with its own configuration, build
+folder and views. Releases 1.2 to 1.4 are changes on the routed database of
+the level before, and 2.0 is a new layout of the 1.4 copy.
+
+| Release | Level | Sign-off configuration | Layout target, result | RTL and testbench | Views |
+|---------|-------|------------------------|-----------------------|-------------------|-------|
+| 1.1 | frozen block, 120 MHz | `signoff/berm_sec.toml` | `make layout`, `build/final/berm_sec.def` | `rtl/`, `tb/` | not kept |
+| 1.2 | ECO on 1.1: `CNT_ERR_SAT` | `signoff/berm_sec_eco.toml` | `make eco-layout`, `build/final/berm_sec_eco.def` | `eco/rtl.patch`, `eco/tb.patch` | not kept |
+| 1.3 | spare cells on 1.2 | `signoff/berm_sec_spare.toml` | `make spare-layout`, `build/final/berm_sec_spare.def` | as 1.2 | not kept |
+| 1.4 | metal-only change on 1.3: `STATUS[3]` | `signoff/berm_sec_metal.toml` | `make metal-layout`, `build/final/berm_sec_metal.def` | `eco/metal_rtl.patch`, `eco/metal_tb.patch` | `views/` |
+| 2.0 | 133 MHz grade of 1.4, new layout | `signoff/berm_sec_133.toml` | `make grade-layout`, `build/grade/final/berm_sec_133.def` | the 1.4 copy, `grade/tb.patch` | `views/berm_sec_133/` |
+
+## Release 2.0 targets and results
+
+Each figure names the run that gave it. The 2.0 figures are from G2, the
+release run, whose grade DEF equals G1's by MD5. The limits are the locked
+ones of the grade (`signoff/berm_sec_133.limits.toml`) and the budgets of
+specification section 18.5, all at 7.5 ns.
+
+| Target (specification)                     | Limit                    | Result                                   | Run |
+|--------------------------------------------|--------------------------|------------------------------------------|-----|
+| Setup, clk_comp 133 MHz, slow, 5% OCV      | slack >= 0               | +0.258 ns routed, sign-off (1.4 +0.580 at 120 MHz) | G2  |
+| Setup and hold, both modes, all corners    | slack >= 0               | all 39 items pass                        | G2  |
+| Hold margin, every mode and corner         | >= 30 ps                 | +0.100 ns (fast), +0.187 (typical), +0.324 (slow) | G2  |
+| Latency, last word to coordinate 11        | <= 64 cycles             | @LATENCY@ | G2  |
+| Frame throughput, workload                 | <= 80 cycles             | 80.00 cycles on the final netlist        | G2  |
+| Outline and pins                           | those of 1.4, die <= 3,470,000 um2 | 3,466,986 um2, every pin of the 1.4 LEF (frozen table and `make grade-pins`) | G2 |
+| Port registers, clock arrival              | 3% of the period or 0.5 ns from the mean | 0.234 ns (1.4 0.324)      | G2  |
+| SRAM early clock, slow corner              | 0.9 ns target            | @LEAD@ | G2  |
+| Static IR drop per rail                    | <= 3%                    | @IR@ worst rail (fed at every strap)   | G2  |
+| Standard-cell power, scanning              | <= 9.98 mW               | 9.351 mW (1.4 8.560 at 120 MHz)          | G2  |
+| Standard-cell power, stepping              | <= 6.57 mW               | 6.028 mW (1.4 5.636)                     | G2  |
+| Standard-cell power, idle                  | <= 1.171 mW              | 0.942 mW (1.4 1.073)                     | G2  |
+| Idle and stepping over scanning            | < 15% and < 70%          | 10.1% and 64.5%                          | G2  |
+| Flops behind clock gates                   | >= 92%                   | 98.2%                                    | G2  |
+| Spares, count (section 16.3)               | 550 to 750 cells, ties included | 712, planned and placed by the flow before routing | G2 |
+| Spares, reach and supply (section 16.2)    | a complete group within 200 um, 20 logic spares and 2 flops within 450 um | @SPARES@ | G2 |
+| Cells                                      | about 32,000             | 38,214 after synthesis (1.4 37,914), 49,381 placed without fill (1.4 48,490) | G2 |
+| DRC, kit deck                              | no marker                | @DRC@ | @DRCRUN@ |
+| LVS                                        | clean                    | pass                                     | G2  |
+| Coverage, lines and branches               | >= 90%                   | @COVERAGE@ | G2  |
+| Mutants caught, all and control            | 26 of 30, 14 of 20       | @MUTANTS@ | G2  |
+
+## Release 1.4 targets and results
 
 Release 1.4 is the routed block of run M6, `make signoff` at eight threads
 from a clean clone of commit 41c04c1 with an empty build folder. M6 rebuilt
@@ -37,7 +99,6 @@ frozen as of commit 3570b3f, with later RTL commits adding only assertions
 
 ![Routed berm_sec of run M2, whose DEF M6 repeats, with the 13 spares and 3 start cells of the metal-only change and its new nets highlighted](runs/berm_sec_metal_change.png)
 
-## Targets and results
 
 Each figure names the run that gave it. The runs are described in
 `runs/README.rst`. The record of M1 to M6, with release 1.3 beside it, is
@@ -83,7 +144,7 @@ The power targets from release 1.1 on are the specification's (section 10):
 scanning at least 15% below R7, stepping and idle no higher than R7, at the
 same runs, windows, matrix, corner and extraction.
 
-## Exit criteria
+## Release 1.4 exit criteria
 
 | Exit criterion                                         | Answer                                                        | Run, commit |
 |--------------------------------------------------------|---------------------------------------------------------------|-------------|
