@@ -169,9 +169,14 @@ export MACRO_CLOCK_STEP       = 1100
 # Routing
 # ---------------------------------------------------------------------------
 
-# Spares go onto the placed and repaired block ahead of the macro diodes,
-# so that the router lays their tie nets with the rest
-export PRE_GLOBAL_ROUTE_TCL   = $(GRADE_FLOW)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(BERM_FLOW)/macro_antennas.tcl
+
+# Spares go onto the block once the repairs of the global-route stage have
+# added and moved their cells, and their tie nets get global routes there,
+# so that the detailed router lays them with the rest. Planned ahead of
+# those repairs, the spares of run G1 left repair cells at the spine's south
+# end 206 um from the nearest group.
+export POST_GLOBAL_ROUTE_TCL  = $(GRADE_FLOW)/global_route.tcl
 export MACRO_DIODE_CELL       = sg13g2_antennanp
 export GRADE_SPARE_PLAN_ARGS  = --reach 200 --spread 20 --pin-channel 15 --edge 3 --grid 20 --fix-gates 20 \
                                 --fix-flops 2 --fix-reach 450 --hot u_regs u_error u_metrics u_ilc u_ingress \

@@ -1,6 +1,7 @@
 # ---------------------------------------------------------------------------
-# global_route.tcl    Spares and macro diodes before global routing
+# global_route.tcl    Spares and their tie routes after global routing
 # ---------------------------------------------------------------------------
 
+global_route -start_incremental
 source $::env(GRADE_FLOW)/spares.tcl
-source $::env(BERM_FLOW)/macro_antennas.tcl
+global_route -end_incremental
