@@ -1735,11 +1735,13 @@ section 11.1.
 ~~~~~~~~~~~
 
 The spares of section 16 are designed into the grade rather than added after
-routing. After the tree and its repair, and ahead of global routing, the
-grade's flow makes the plan of section 16 from the placed block with the
-settings of 1.3 (``grade/spares.tcl``), places the groups and their ties on
-free sites and marks them do-not-touch, so the router lays their tie nets
-with the rest. The stage stops if the plan holds fewer than 550 or more than
+routing. Once global routing and its repairs are done, and ahead of detailed
+routing, the grade's flow makes the plan of section 16 from the placed block
+with the settings of 1.3 (``grade/spares.tcl``), places the groups and their
+ties on free sites, marks them do-not-touch and gives their tie nets global
+routes, so the detailed router lays them with the rest. The first layout
+(G1) made the plan before global routing, and the repairs of that stage then
+left cells at the south end of the spine 206 um from the nearest group. The stage stops if the plan holds fewer than 550 or more than
 750 cells with their ties. Repairs after global routing and the routed hold
 repair add cells that the plan did not see, so reach and supply are judged on
 the final layout: ``make grade-spares`` checks the routed grade against the
