@@ -24,19 +24,19 @@ berm_sec_133,bench_frame_cycles,80
 berm_sec_133,bench_idle_end_ns,74498
 berm_sec_133,bench_idle_start_ns,44498
 berm_sec_133,bench_latency_cycles,47
-berm_sec_133,cell_area_um2,849879
+berm_sec_133,cell_area_um2,850319
 berm_sec_133,core_area_um2,3.38445e+06
 berm_sec_133,die_area_um2,3.46699e+06
 berm_sec_133,excepted_endpoints,1984
 berm_sec_133,exceptions,16
-berm_sec_133,hold_slack_ns,0.100022
-berm_sec_133,max_delays_ns,15.833
+berm_sec_133,hold_slack_ns,0.103229
+berm_sec_133,max_delays_ns,7.5
 berm_sec_133,period_ns,7.5
-berm_sec_133,power_mw,6.61686
-berm_sec_133,setup_slack_ns,0.258049
+berm_sec_133,power_mw,6.61825
+berm_sec_133,setup_slack_ns,0.572484
 berm_sec_133,synth_cells,38207
 berm_sec_133,timed_endpoints,31676
-berm_sec_133,wire_length_um,3.10515e+06
+berm_sec_133,wire_length_um,3.1062e+06
 berm_sec_eco,bench_activity_end_ns,173760
 berm_sec_eco,bench_activity_start_ns,92388
 berm_sec_eco,bench_frame_cycles,80
