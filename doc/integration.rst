@@ -536,22 +536,22 @@ listed below.
   pins included, and the outline is that of 1.4 (``make grade-pins`` compares
   the grade's LEF with the 1.4 LEF). The antenna figures of 273 pins differ,
   since the wires behind them are new, and so do the Liberty capacitances of
-  271 of the 274 ports (by -0.128 to +0.167 pF at the slow corner).
+  271 of the 274 ports (by -0.128 to +0.160 pF at the slow corner).
 * The timing models change with the new layout. The figures below are from
-  ``check_lib.py`` on the grade's views of run G1.
+  ``check_lib.py`` on the grade's views of run G2, which G3 rebuilt.
 
 ========== =================== ================== ================================== =====
 View       ``clk_comp`` min    ``clk_fab`` min    Late clock to output, least,       Run
            period (ns)         period (ns)        median, greatest (ns)
 ========== =================== ================== ================================== =====
-slow       7.244               5.611              3.365, 5.399, 6.446                G1
-typ        4.406               3.497              2.157, 3.488, 4.084                G1
-fast       2.981               2.356              1.424, 2.301, 2.653                G1
+slow       6.928               5.606              3.356, 5.400, 6.439                G2
+typ        4.367               3.494              2.151, 3.491, 4.079                G2
+fast       2.953               2.356              1.422, 2.302, 2.649                G2
 ========== =================== ================== ================================== =====
 
-The power at 7.5 ns (*berm-sec Specification*, section 18.5) is 9.351 mW
-scanning, 6.028 mW stepping and 0.942 mW idle for the standard cells in run
-G1, against 8.560, 5.636 and 1.073 mW of 1.4 at 8.333 ns. Idle is lower
+The power at 7.5 ns (*berm-sec Specification*, section 18.5) is @SCAN@
+scanning, @STEP@ stepping and @IDLE@ idle for the standard cells in run
+G3, against 8.560, 5.636 and 1.073 mW of 1.4 at 8.333 ns. Idle is lower
 than in 1.4 although the clock is faster, because the skid registers of the
 sensor inputs now stand beside the sensor pins. The known limits of
 section 9 hold for the grade as for 1.4.

@@ -12,11 +12,11 @@ berm-sec Release Notes
 
 Release 2.0 is the 133 MHz grade of release 1.4, ``berm_sec`` with
 ``clk_comp`` at 7.5 ns, laid out anew in the outline and with the pins of
-1.4. It is the layout of run G1, made in the working build, and of the
-release run G2: ``make signoff`` from a clean clone of commit @RELEASE@
+1.4. It is the layout of run G2, made in the working build, and of the
+release run G3: ``make signoff`` from a clean clone of commit 6e64f38
 with an empty build folder, which rebuilt releases 1.1 to 1.4 exactly,
 compared their DEFs with those of their release runs, laid the grade out
-again to G1's DEF and signed it off with every own check. Run M7,
+again to G2's DEF and signed it off with every own check. Run M7,
 ``make signoff-release-1.4`` from a clean clone of the same commit, signed
 off release 1.4 again, whose spares check changed.
 
@@ -39,27 +39,27 @@ same trials at 8.333 ns. The views are in ``views/berm_sec_133/``.
 1.2 Figures beside 1.4
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The table sets release 1.4 (M6) beside the grade (G1), both from the
+The table sets release 1.4 (M6) beside the grade (G3), both from the
 sign-off and own checks of their level.
 
 ============================================ ================ ================
-Figure                                       M6, 1.4          G1, 2.0
+Figure                                       M6, 1.4          G3, 2.0
 ============================================ ================ ================
 ``clk_comp`` period                          8.333 ns         7.5 ns
-Setup slack, slow corner, 5% OCV             +0.580 ns        +0.258 ns
-Hold slack, fast, typical, slow              +0.095, +0.186,  +0.100, +0.187,
-                                             +0.327 ns        +0.324 ns
-Port register skew                           0.324 ns         0.234 ns
+Setup slack, slow corner, 5% OCV             +0.580 ns        @SETUP@
+Hold slack, fast, typical, slow              +0.095, +0.186,  @HOLD1@
+                                             +0.327 ns        @HOLD2@
+Port register skew                           0.324 ns         @PORTSKEW@
 Latency, worst over the runs                 49 cycles        49 cycles
 Frame throughput, workload                   80.00 cycles     80.00 cycles
-Standard-cell power, scanning                8.560 mW         9.351 mW
-Standard-cell power, stepping                5.636 mW         6.028 mW
-Standard-cell power, idle                    1.073 mW         0.942 mW
-Idle and stepping over scanning              12.5% and 65.8%  10.1% and 64.5%
-Flops behind clock gates                     98.2%            98.2%
+Standard-cell power, scanning                8.560 mW         @SCAN@
+Standard-cell power, stepping                5.636 mW         @STEP@
+Standard-cell power, idle                    1.073 mW         @IDLE@
+Idle and stepping over scanning              12.5% and 65.8%  @RATIOS@
+Flops behind clock gates                     98.2%            @GATED@
 Cells after synthesis                        37,914           38,214
-Placed cells without fill                    48,490           49,381
-Spare cells with ties                        729 (13 in use)  712
+Placed cells without fill                    48,490           @PLACED@
+Spare cells with ties                        729 (13 in use)  @SPARECOUNT@
 ============================================ ================ ================
 
 1.3 Known limits
@@ -83,7 +83,7 @@ constraints ``constraints/berm_sec_133_func.sdc`` and
 ``constraints/berm_sec_133_shift.sdc``, its configuration
 ``signoff/berm_sec_133.toml`` with the locked limits
 ``signoff/berm_sec_133.limits.toml``, and its views. From a clean clone of
-commit @RELEASE@, with ``build`` a link to an empty folder outside the
+commit 6e64f38, with ``build`` a link to an empty folder outside the
 checkout::
 
    ln -s /var/cache/berm-sec/build build

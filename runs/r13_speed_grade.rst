@@ -129,3 +129,29 @@ grade's locked limits bound every mode's longest ``set_max_delay`` by
 crossing bounds are 8.333 ns (``fail limits/shift: set_max_delay: 8.333
 (at most 7.5)``). ``constraints/berm_sec_133_shift.sdc`` sets them to
 7.5 ns, and the shift view was written again from it.
+
+3 Spares after the global-route repairs (G2)
+============================================
+
+The whole grade level of ``make signoff`` on G1 passed every sign-off check
+but ``sdc`` (the shift SDC above), and its own checks passed power (9.351,
+6.028 and 0.942 mW against budgets of 9.98, 6.57 and 1.171 mW), but the
+spares check failed its reach:
+
+.. code-block:: text
+
+   reach  FAIL  206.2 um at most (limit 200), cell hold19858 at (1509.6, 13.2)
+                to g02, 6 of 46,218 logic cells beyond
+
+The cells beyond were made by the repairs of the global-route stage, which
+ran after the plan, at the south end of the spine where the placed block had
+no cell for the plan to cover. A plan with a smaller reach or a larger group
+allowance would have covered them, but on G1's block it asked for 754 to
+829 cells, over the 750 of section 16.3. The grade's flow therefore makes
+the plan after those repairs, in the global-route stage's own hook, and gives
+the tie nets their global routes there (commit e8871aa). Run G2 is that
+layout, ``make grade-layout`` at eight threads in the working build: 746
+spare cells with their ties, every logic cell within 199.3 um of a complete
+group, setup +0.572 ns and hold +0.103 ns at sign-off, and no router
+violation. The views were written again from G2 (commit a36deb9), and the
+main figures recorded (commit 6e64f38).

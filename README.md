@@ -14,16 +14,16 @@ fabric clock, about 38,000 standard cells and seven SRAM macros.
 Release 2.0 is the 133 MHz grade: the function of release 1.4 with the
 compute clock at 7.5 ns, synthesized, placed and routed anew in the outline
 and with the pins of 1.4, so that the chip can take it in place of 1.4. It
-is the layout of run G1 in the working build, which the release run G2
-(`make signoff` at eight threads from a clean clone of commit @RELEASE@ with
+is the layout of run G2 in the working build, which the release run G3
+(`make signoff` at eight threads from a clean clone of commit 6e64f38 with
 an empty build folder) rebuilt to the same DEF and signed off with every own
-check. G2 also rebuilt releases 1.1 to 1.4 and found their DEFs equal to
+check. G3 also rebuilt releases 1.1 to 1.4 and found their DEFs equal to
 those of their release runs, and run M7 (`make signoff-release-1.4` from a
 clean clone of the same commit) signed off 1.4 again. The grade's record is
 `runs/r13_speed_grade.rst`, and its plan and review are section 18 of the
 specification and section 8 of the design review.
 
-![Routed berm_sec_133 of run G1, the 133 MHz grade](runs/berm_sec_133_routed.png)
+![Routed berm_sec_133 of run G2, the 133 MHz grade](runs/berm_sec_133_routed.png)
 
 ## Which part is which
 
@@ -41,34 +41,34 @@ the level before, and 2.0 is a new layout of the 1.4 copy.
 
 ## Release 2.0 targets and results
 
-Each figure names the run that gave it. The 2.0 figures are from G2, the
-release run, whose grade DEF equals G1's by MD5. The limits are the locked
+Each figure names the run that gave it. The 2.0 figures are from G3, the
+release run, whose grade DEF equals G2's by MD5. The limits are the locked
 ones of the grade (`signoff/berm_sec_133.limits.toml`) and the budgets of
 specification section 18.5, all at 7.5 ns.
 
 | Target (specification)                     | Limit                    | Result                                   | Run |
 |--------------------------------------------|--------------------------|------------------------------------------|-----|
-| Setup, clk_comp 133 MHz, slow, 5% OCV      | slack >= 0               | +0.258 ns routed, sign-off (1.4 +0.580 at 120 MHz) | G2  |
-| Setup and hold, both modes, all corners    | slack >= 0               | all 39 items pass                        | G2  |
-| Hold margin, every mode and corner         | >= 30 ps                 | +0.100 ns (fast), +0.187 (typical), +0.324 (slow) | G2  |
-| Latency, last word to coordinate 11        | <= 64 cycles             | @LATENCY@ | G2  |
-| Frame throughput, workload                 | <= 80 cycles             | 80.00 cycles on the final netlist        | G2  |
-| Outline and pins                           | those of 1.4, die <= 3,470,000 um2 | 3,466,986 um2, every pin of the 1.4 LEF (frozen table and `make grade-pins`) | G2 |
-| Port registers, clock arrival              | 3% of the period or 0.5 ns from the mean | 0.234 ns (1.4 0.324)      | G2  |
-| SRAM early clock, slow corner              | 0.9 ns target            | @LEAD@ | G2  |
-| Static IR drop per rail                    | <= 3%                    | @IR@ worst rail (fed at every strap)   | G2  |
-| Standard-cell power, scanning              | <= 9.98 mW               | 9.351 mW (1.4 8.560 at 120 MHz)          | G2  |
-| Standard-cell power, stepping              | <= 6.57 mW               | 6.028 mW (1.4 5.636)                     | G2  |
-| Standard-cell power, idle                  | <= 1.171 mW              | 0.942 mW (1.4 1.073)                     | G2  |
-| Idle and stepping over scanning            | < 15% and < 70%          | 10.1% and 64.5%                          | G2  |
-| Flops behind clock gates                   | >= 92%                   | 98.2%                                    | G2  |
-| Spares, count (section 16.3)               | 550 to 750 cells, ties included | 712, planned and placed by the flow before routing | G2 |
-| Spares, reach and supply (section 16.2)    | a complete group within 200 um, 20 logic spares and 2 flops within 450 um | @SPARES@ | G2 |
-| Cells                                      | about 32,000             | 38,214 after synthesis (1.4 37,914), 49,381 placed without fill (1.4 48,490) | G2 |
+| Setup, clk_comp 133 MHz, slow, 5% OCV      | slack >= 0               | @SETUP@ routed, sign-off (1.4 +0.580 at 120 MHz) | G3  |
+| Setup and hold, both modes, all corners    | slack >= 0               | all 39 items pass                        | G3  |
+| Hold margin, every mode and corner         | >= 30 ps                 | @HOLD@ | G3  |
+| Latency, last word to coordinate 11        | <= 64 cycles             | @LATENCY@ | G3  |
+| Frame throughput, workload                 | <= 80 cycles             | 80.00 cycles on the final netlist        | G3  |
+| Outline and pins                           | those of 1.4, die <= 3,470,000 um2 | 3,466,986 um2, every pin of the 1.4 LEF (frozen table and `make grade-pins`) | G3 |
+| Port registers, clock arrival              | 3% of the period or 0.5 ns from the mean | @PORTSKEW@ (1.4 0.324)      | G3  |
+| SRAM early clock, slow corner              | 0.9 ns target            | @LEAD@ | G3  |
+| Static IR drop per rail                    | <= 3%                    | @IR@ worst rail (fed at every strap)   | G3  |
+| Standard-cell power, scanning              | <= 9.98 mW               | @SCAN@ (1.4 8.560 at 120 MHz)          | G3  |
+| Standard-cell power, stepping              | <= 6.57 mW               | @STEP@ (1.4 5.636)                     | G3  |
+| Standard-cell power, idle                  | <= 1.171 mW              | @IDLE@ (1.4 1.073)                     | G3  |
+| Idle and stepping over scanning            | < 15% and < 70%          | @RATIOS@                          | G3  |
+| Flops behind clock gates                   | >= 92%                   | @GATED@                                    | G3  |
+| Spares, count (section 16.3)               | 550 to 750 cells, ties included | @SPARECOUNT@, planned and placed by the flow before detailed routing | G3 |
+| Spares, reach and supply (section 16.2)    | a complete group within 200 um, 20 logic spares and 2 flops within 450 um | @SPARES@ | G3 |
+| Cells                                      | about 32,000             | 38,214 after synthesis (1.4 37,914), @PLACED@ placed without fill (1.4 48,490) | G3 |
 | DRC, kit deck                              | no marker                | @DRC@ | @DRCRUN@ |
-| LVS                                        | clean                    | pass                                     | G2  |
-| Coverage, lines and branches               | >= 90%                   | @COVERAGE@ | G2  |
-| Mutants caught, all and control            | 26 of 30, 14 of 20       | @MUTANTS@ | G2  |
+| LVS                                        | clean                    | pass                                     | G3  |
+| Coverage, lines and branches               | >= 90%                   | @COVERAGE@ | G3  |
+| Mutants caught, all and control            | 26 of 30, 14 of 20       | @MUTANTS@ | G3  |
 
 ## Release 1.4 targets and results
 
@@ -184,6 +184,24 @@ give R9's power in detail, which M6's matches within 0.01 mW.
 
 ## Open items
 
+Release 2.0:
+
+- Mutant 19 of the sign-off's draw (the ILC's copy read granted on the page
+  that playback reads) survives the testbench at 7.5 ns, where 1.4's run at
+  8.333 ns caught it. The `ilc` run's playback during the tail copy meets the
+  copy reads of one page at 8.333 ns but not at 7.5 ns. A test that makes
+  that meeting at any clock is owed. The draw still passes (@MUTANTS@).
+- The spare plan holds @SPARECOUNT@ cells against the 750 of section 16.3, and
+  the farthest logic cell is @SPAREREACH@ from a complete group, so a later
+  layout of the grade may need the plan's settings looked at again.
+- The four-state check after reset runs its own testbench at 8.333 ns. It
+  simulates without cell delays, so the period does not change what it
+  checks.
+- Static IR drop, the RTL equivalence's random cycles, the DRC's black boxes
+  and the other notes of the sign-off below hold for the grade as for 1.4.
+
+Release 1.4 and earlier:
+
 - The metal-only change used groups g37 and g46 by the register file's
   decode. A complete group now lies within 292.4 um of every logic cell
   (200 um in 1.3), and 24.8% of the cells of `u_regs` have a dense group
@@ -296,7 +314,15 @@ Make `build` a link to a folder outside the checkout first, for example
 | `make clock-power` | the clock part of a power run by tree level, gate opening and enable |
 | `make scan-shift`  | a shift simulation through all eight scan chains           |
 | `make xcheck`      | a four-state simulation with no unknown control output     |
-| `make signoff`     | the four layouts (release 1.1, the ECO of 1.2 on it, the spare cells of 1.3 on that and the metal-only change of 1.4 on those), the comparison of the rebuilt 1.1 to 1.3 DEFs with their release runs', then each level's whole sign-off with the release bars and the scan, four-state, power, clock power, measurement and triage scripts, and the hand-off views of 1.4 |
+| `make signoff`     | the five layouts (release 1.1, the ECO of 1.2 on it, the spare cells of 1.3 on that, the metal-only change of 1.4 on those, and the 2.0 grade), the comparison of the rebuilt 1.1 to 1.4 DEFs with their release runs', then the grade's whole sign-off with the release bars, its hand-off views and its own checks (scan, four-state, power with its budgets, clock power, measurement, triage, spares, the run at 0xFFFF and the pins against 1.4's) |
+| `make signoff-releases` | the four layouts of 1.1 to 1.4, their DEF comparison and the sign-off of each of the four levels, as the release run of 1.4 made it |
+| `make signoff-release-1.4` | the 1.4 level alone, after the layouts and the DEF comparison |
+| `make grade-layout` | the grade from its copy's synthesis to GDS, `build/grade/final/berm_sec_133.def` and `.gds` |
+| `make grade-bench` | the twelve testbench runs of the grade's copy at 7.5 ns      |
+| `make grade-tb-compare` | the 1.4 copy and the grade's copy at 8.333 ns, logs compared |
+| `make grade-spares` | the spares of the grade against the plan that its flow made |
+| `make grade-pins`  | the pins and outline of the grade's LEF against the 1.4 LEF  |
+| `make grade-views` | the grade's hand-off views into `views/berm_sec_133/`        |
 | `make eco-layout`  | the 1.1 layout and the ECO on it, `build/final/berm_sec_eco.def` and `.gds` |
 | `make eco-bench`   | the testbench runs of the patched copy on the patched RTL    |
 | `make picture-eco` | pictures of the ECO's cells on its layout                  |
@@ -316,18 +342,21 @@ Make `build` a link to a folder outside the checkout first, for example
 | `make handoff`     | GDS, LEF, netlists, SDC, SPEF and Liberty views in `build/handoff/` |
 | `make triage`      | the worst setup and hold paths grouped by unit, clock and depth |
 | `make cells`       | the placed cells by kind                                    |
-| `make ci`          | the test command: model tests, sign-off bench checks, flow through placement and its checks |
+| `make ci`          | the test command: model tests, the 1.1 coverage and mutants, the grade's synthesis, equivalence and flow through placement with its checks, and the bench checks of 1.2, 1.4 and the grade |
 
 `make ci` is what `.ci/run` calls. Only `SIGNOFF PASS` from the sign-off
 command counts as signed off. `THREADS` (sign-off, synthesis and checks) and
 `PNR_CORES` (layout) are 8 by default, as in the release runs. At these
-settings the release run of 1.3 took 90 minutes for `make signoff`
-from an empty build folder on the release run's machine, and four levels
-take about a third longer, a time that varies
-between machines of the same kind. The layout is repeated exactly only at
+settings the release run of 2.0 (G3) took @G3MIN@ minutes for `make signoff`
+from an empty build folder beside the 1.4 level's run M7, which took
+@M7MIN@ minutes, and the four levels of `make signoff-releases` took 217
+minutes in M6, times that vary between machines of the same kind. The layout is repeated exactly only at
 the same `PNR_CORES`. The DRC with the kit's extra rules is not part of
 `make signoff`. It is run once on a release's GDS with
-`signoff run signoff/berm_sec_metal.toml -j 4 --only drc --out build/signoff/berm_sec_metal.drc_extra`,
+`signoff run signoff/berm_sec_133.toml -j 2 --only drc --out build/signoff/berm_sec_133.drc_extra`
+for the grade and
+`signoff run signoff/berm_sec_metal.toml -j 4 --only drc --out build/signoff/berm_sec_metal.drc_extra`
+for 1.4,
 which took 246 minutes on the 1.4 GDS beside other runs on the same machine (98 minutes on the 1.3 GDS, 89 on the 1.2
 GDS, and 240 minutes at two threads on R9's).
 
@@ -337,5 +366,5 @@ GDS, and 240 minutes at two threads on R9's).
 - `doc/interface.rst`: ports, registers, memory windows and collisions.
 - `doc/design_review.rst`: the review findings and the tests that cover them.
 - `doc/integration.rst`: integration notes for the chip.
-- `doc/release_notes.rst`: what releases 1.0 to 1.4 hold and how to rebuild them.
+- `doc/release_notes.rst`: what releases 1.0 to 2.0 hold and how to rebuild them.
 - `runs/`: the table of layout runs and a record of each run that decided something.
