@@ -13,12 +13,12 @@ berm-sec Release Notes
 Release 2.0 is the 133 MHz grade of release 1.4, ``berm_sec`` with
 ``clk_comp`` at 7.5 ns, laid out anew in the outline and with the pins of
 1.4. It is the layout of run G2, made in the working build, and of the
-release run G3: ``make signoff`` from a clean clone of commit 6e64f38
+release run G3: ``make signoff`` from a clean clone of commit ababf7b
 with an empty build folder, which rebuilt releases 1.1 to 1.4 exactly,
 compared their DEFs with those of their release runs, laid the grade out
-again to G2's DEF and signed it off with every own check. Run M7,
-``make signoff-release-1.4`` from a clean clone of the same commit, signed
-off release 1.4 again, whose spares check changed.
+again to G2's DEF and signed it off with every own check. Release 1.4,
+whose spares check changed, was not signed off again on this commit (section
+1.3).
 
 1.1 What changed
 ~~~~~~~~~~~~~~~~
@@ -68,6 +68,15 @@ Spare cells with ties                        729 (13 in use)  @SPARECOUNT@
 The limits of release 1.4 (section 2.3) hold for the grade, with these
 changes:
 
+* ``make signoff-releases`` was not run on the release commit. Release 1.4's
+  changed spares check (``make metal-spares`` and ``make
+  metal-spares-repeat``) passed on its layout, whose DEF G3 rebuilt exactly,
+  and 1.4's last whole sign-off is M6's.
+* The DRC with the kit's extra rules was not run to its end on the grade's
+  GDS.
+* Mutant 19 (the ILC's copy read granted on the page that playback reads)
+  survives the testbench at 7.5 ns, and a test that catches it at any clock
+  is owed.
 * The spares are those of a new plan, none in use. The flag and counter of
   1.2 and 1.4 are in the RTL, not in spares.
 * The four-state check after reset runs its own testbench at 8.333 ns. It
@@ -83,7 +92,7 @@ constraints ``constraints/berm_sec_133_func.sdc`` and
 ``constraints/berm_sec_133_shift.sdc``, its configuration
 ``signoff/berm_sec_133.toml`` with the locked limits
 ``signoff/berm_sec_133.limits.toml``, and its views. From a clean clone of
-commit 6e64f38, with ``build`` a link to an empty folder outside the
+commit ababf7b, with ``build`` a link to an empty folder outside the
 checkout::
 
    ln -s /var/cache/berm-sec/build build

@@ -155,3 +155,37 @@ spare cells with their ties, every logic cell within 199.3 um of a complete
 group, setup +0.572 ns and hold +0.103 ns at sign-off, and no router
 violation. The views were written again from G2 (commit a36deb9), and the
 main figures recorded (commit 6e64f38).
+
+4 Release run
+=============
+
+The first attempt of the release runs, ``make signoff`` and ``make
+signoff-release-1.4`` from clean clones of commit 6e64f38, ran side by side
+with a DRC of the extra rules and a CI run. The machine ran out of memory,
+and the simulator builds of G3's mutant check and of the 1.4 level's
+coverage check were killed (``c++: fatal error: Killed signal terminated
+program cc1plus``, ``ERROR mutants``, ``ERROR coverage``). All four were
+stopped. G3 is ``make signoff`` at eight threads from a clean clone of
+commit ababf7b (docs changed since 6e64f38) with an empty build folder and
+no other run on the machine. @G3TEXT@
+
+5 Failed or unchecked
+=====================
+
+* The 1.4 level was not signed off again on the release commit, for lack of
+  time after the first attempt. Its only changed input is the spares
+  check's order of the used spares, and ``make metal-spares`` and ``make
+  metal-spares-repeat`` passed on the 1.4 layout of the working build (DEF
+  equal to M6's by MD5).
+* The DRC with the kit's extra rules did not run to its end on the grade's
+  GDS (about four hours on one core). The sign-off's DRC with the release
+  bars passed.
+* Mutant 19 of the sign-off's draw survives at 7.5 ns: the ``ilc`` run's
+  playback during the tail copy meets the copy reads of one page at
+  8.333 ns, where 1.4 caught the mutant, but not at 7.5 ns. A test that
+  makes that meeting at any clock is owed. Mutants 14, 18 and 108 are
+  caught by the power-intent assertions planted as faults, and 97 is listed
+  in specification section 14.2.
+* CI (``.ci/run``) was run on a clean clone of the CI change only in parts
+  before the release run: the grade's synthesis, equivalence, placement and
+  its checks, scan shift and early sign-off, and the bench at 7.5 ns.

@@ -15,11 +15,11 @@ Release 2.0 is the 133 MHz grade: the function of release 1.4 with the
 compute clock at 7.5 ns, synthesized, placed and routed anew in the outline
 and with the pins of 1.4, so that the chip can take it in place of 1.4. It
 is the layout of run G2 in the working build, which the release run G3
-(`make signoff` at eight threads from a clean clone of commit 6e64f38 with
+(`make signoff` at eight threads from a clean clone of commit ababf7b with
 an empty build folder) rebuilt to the same DEF and signed off with every own
 check. G3 also rebuilt releases 1.1 to 1.4 and found their DEFs equal to
-those of their release runs, and run M7 (`make signoff-release-1.4` from a
-clean clone of the same commit) signed off 1.4 again. The grade's record is
+those of their release runs. The 1.4 level was not signed off again (see the
+open items). The grade's record is
 `runs/r13_speed_grade.rst`, and its plan and review are section 18 of the
 specification and section 8 of the design review.
 
@@ -186,6 +186,20 @@ give R9's power in detail, which M6's matches within 0.01 mW.
 
 Release 2.0:
 
+- `make signoff-releases` was not run on the release commit of 2.0. A first
+  attempt of the release runs, `make signoff` and `make
+  signoff-release-1.4` from clean clones of commit 6e64f38 beside a DRC and
+  the CI run, was stopped when the machine ran out of memory and killed the
+  simulator builds of their mutant and coverage checks. G3 was then run
+  alone, and time did not allow the 1.4 level after it. Of the 1.4 level's
+  inputs only its spares check changed (the sorted used-spare counts of
+  `make metal-spares`). `make metal-spares` and `make metal-spares-repeat`
+  passed on the 1.4 layout of the working build, whose DEF equals M6's by
+  MD5, and G3 rebuilt that DEF exactly. 1.4's last whole sign-off is M6's.
+- The DRC with the kit's extra rules was not run to its end on the grade's
+  GDS. It takes about four hours on one core, a run on G1's GDS was stopped
+  when G1 was replaced by G2, and the run on G2's GDS was stopped to leave
+  memory to G3. The sign-off's DRC with the release bars passed in G3.
 - Mutant 19 of the sign-off's draw (the ILC's copy read granted on the page
   that playback reads) survives the testbench at 7.5 ns, where 1.4's run at
   8.333 ns caught it. The `ilc` run's playback during the tail copy meets the
@@ -348,9 +362,9 @@ Make `build` a link to a folder outside the checkout first, for example
 command counts as signed off. `THREADS` (sign-off, synthesis and checks) and
 `PNR_CORES` (layout) are 8 by default, as in the release runs. At these
 settings the release run of 2.0 (G3) took @G3MIN@ minutes for `make signoff`
-from an empty build folder beside the 1.4 level's run M7, which took
-@M7MIN@ minutes, and the four levels of `make signoff-releases` took 217
-minutes in M6, times that vary between machines of the same kind. The layout is repeated exactly only at
+from an empty build folder with no other run, and the four levels of `make
+signoff-releases` took 217 minutes in M6, times that vary between machines
+of the same kind. The layout is repeated exactly only at
 the same `PNR_CORES`. The DRC with the kit's extra rules is not part of
 `make signoff`. It is run once on a release's GDS with
 `signoff run signoff/berm_sec_133.toml -j 2 --only drc --out build/signoff/berm_sec_133.drc_extra`
