@@ -549,8 +549,8 @@ typ        4.367               3.494              2.151, 3.491, 4.079           
 fast       2.953               2.356              1.422, 2.302, 2.649                G2
 ========== =================== ================== ================================== =====
 
-The power at 7.5 ns (*berm-sec Specification*, section 18.5) is @SCAN@
-scanning, @STEP@ stepping and @IDLE@ idle for the standard cells in run
+The power at 7.5 ns (*berm-sec Specification*, section 18.5) is 9.350 mW
+scanning, 6.025 mW stepping and 0.944 mW idle for the standard cells in run
 G3, against 8.560, 5.636 and 1.073 mW of 1.4 at 8.333 ns. Idle is lower
 than in 1.4 although the clock is faster, because the skid registers of the
 sensor inputs now stand beside the sensor pins. The known limits of

@@ -46,20 +46,20 @@ sign-off and own checks of their level.
 Figure                                       M6, 1.4          G3, 2.0
 ============================================ ================ ================
 ``clk_comp`` period                          8.333 ns         7.5 ns
-Setup slack, slow corner, 5% OCV             +0.580 ns        @SETUP@
-Hold slack, fast, typical, slow              +0.095, +0.186,  @HOLD1@
-                                             +0.327 ns        @HOLD2@
-Port register skew                           0.324 ns         @PORTSKEW@
+Setup slack, slow corner, 5% OCV             +0.580 ns        +0.572 ns
+Hold slack, fast, typical, slow              +0.095, +0.186,  +0.103, +0.187,
+                                             +0.327 ns        +0.330 ns
+Port register skew                           0.324 ns         0.212 ns
 Latency, worst over the runs                 49 cycles        49 cycles
 Frame throughput, workload                   80.00 cycles     80.00 cycles
-Standard-cell power, scanning                8.560 mW         @SCAN@
-Standard-cell power, stepping                5.636 mW         @STEP@
-Standard-cell power, idle                    1.073 mW         @IDLE@
-Idle and stepping over scanning              12.5% and 65.8%  @RATIOS@
-Flops behind clock gates                     98.2%            @GATED@
+Standard-cell power, scanning                8.560 mW         9.350 mW
+Standard-cell power, stepping                5.636 mW         6.025 mW
+Standard-cell power, idle                    1.073 mW         0.944 mW
+Idle and stepping over scanning              12.5% and 65.8%  10.1% and 64.4%
+Flops behind clock gates                     98.2%            98.2%
 Cells after synthesis                        37,914           38,214
-Placed cells without fill                    48,490           @PLACED@
-Spare cells with ties                        729 (13 in use)  @SPARECOUNT@
+Placed cells without fill                    48,490           49,401
+Spare cells with ties                        729 (13 in use)  746
 ============================================ ================ ================
 
 1.3 Known limits

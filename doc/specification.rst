@@ -1788,14 +1788,14 @@ signoff-releases`` signs off 1.1 to 1.4.
 Release 2.0 is the layout of run G2, signed off by the release run G3:
 ``make signoff`` from a clean clone of commit ababf7b with an empty build
 folder rebuilt 1.1 to 1.4 exactly, laid the grade out to G2's DEF and gave
-``SIGNOFF PASS`` on it (@G3PASSED@ passed) with every own check. At 7.5 ns
-the setup slack is @SETUP@ at the slow corner and the hold slack @HOLDFAST@ at
-the fast corner. Standard-cell power is @SCAN@, @STEP@ and @IDLE@ in the
+``SIGNOFF PASS`` on it (33 passed) with every own check. At 7.5 ns
+the setup slack is +0.572 ns at the slow corner and the hold slack +0.103 ns at
+the fast corner. Standard-cell power is 9.350 mW, 6.025 mW and 0.944 mW in the
 scanning, stepping and idle runs, within the budgets of section 18.5, and
 idle is lower than 1.4's at 8.333 ns because the sensor skid registers stand
 beside their pins. The plan's one failing path, ``error_clipped``, was
 rebuilt by synthesis, and no RTL change was needed. The review's findings
 and the first layout changed the flow twice: the shift SDC of the grade
 bounds its crossings at 7.5 ns, and the spares are placed after the
-global-route repairs (@SPARECOUNT@ cells, reach @SPAREREACH@). The run record
+global-route repairs (746 cells, reach 199.3 um). The run record
 is ``runs/r13_speed_grade.rst``.

@@ -90,7 +90,7 @@ M5    8087f60#   GDS    +0.580    0.000     +0.095    --            0         37
 M6    8087f60#   GDS    +0.580    0.000     +0.095    --            0         37,914   842,315
 G1    8087f60%   GDS    +0.258    0.000     +0.100    2 tr. (GRT)   0         38,214   849,879
 G2    8087f60%   GDS    +0.572    0.000     +0.103    1 tr. (GRT)   0 (rt.)   38,214   850,320
-G3    8087f60%   GDS    @G3WNS@    0.000     @G3HOLD@    --            0         38,214   @G3AREA@
+G3    8087f60%   GDS    +0.572    0.000     +0.103    --            0         38,214   850,319
 ====  =========  =====  ========  ========  ========  ============  ========  =======  =========
 
 Cells are those of the synthesized netlist, macros included. Cell area is the

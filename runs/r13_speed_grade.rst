@@ -167,7 +167,54 @@ coverage check were killed (``c++: fatal error: Killed signal terminated
 program cc1plus``, ``ERROR mutants``, ``ERROR coverage``). All four were
 stopped. G3 is ``make signoff`` at eight threads from a clean clone of
 commit ababf7b (docs changed since 6e64f38) with an empty build folder and
-no other run on the machine. @G3TEXT@
+no other run on the machine. It rebuilt the 1.1 to 1.4 DEFs equal to those of R9, E2, S4 and M6 by MD5,
+laid the grade out to G2's DEF (MD5 6756fb8a...) and gave:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  power        4 of 4 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  faults       3 of 3 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS berm_sec_133: 33 passed; not applicable: levels
+
+Its own checks gave, among others:
+
+.. code-block:: text
+
+   POWER scanning power: 9.350 mW PASS
+   POWER stepping power: 6.025 mW PASS
+   POWER idle power: 0.944 mW PASS
+   macro_early_clock   PASS  lead 0.994 to 1.211 ns, target 0.9 ns
+   count   PASS  746 cells (560 spares, 186 ties), plan 746, range 550..750
+   reach   PASS  199.3 um at most (limit 200), 0 of 46,214 logic cells beyond
+
+The table sets release 1.4 (M6, 8.333 ns) beside the grade (G3, 7.5 ns).
+
+=================================== ================ ================
+Figure                              M6, 1.4          G3, 2.0
+=================================== ================ ================
+Setup slack, slow corner            +0.580 ns        +0.572 ns
+Hold slack, fast corner             +0.095 ns        +0.103 ns
+Port register skew                  0.324 ns         0.212 ns
+SRAM lead, slow corner              1.001 to 1.186   0.994 to 1.211 ns
+Latency, worst over the runs        49 cycles        49 cycles
+Scanning, stepping, idle power      8.560, 5.636,    9.350, 6.025,
+                                    1.073 mW         0.944 mW
+Idle and stepping over scanning     12.5%, 65.8%     10.1%, 64.4%
+Static IR drop, worst rail          0.134%           0.035%
+Cells after synthesis               37,914           38,214
+Placed cells without fill           48,490           49,401
+Coverage, lines and branches        98.6%, 97.7%     98.9%, 98.0%
+Mutants caught, all and control     28/30, 18/20     27/30, 18/20
+=================================== ================ ================
+
+Scanning and stepping power rose by 9.2% and 6.9% over 1.4, less than the
+11.1% of the clock, because the skid registers beside the sensor pins cut
+the switching of the sensor wires in every run. Idle fell by 12%. The IR
+drop figure is the sign-off's static drop with the grid fed at every strap.
 
 5 Failed or unchecked
 =====================

@@ -48,27 +48,27 @@ specification section 18.5, all at 7.5 ns.
 
 | Target (specification)                     | Limit                    | Result                                   | Run |
 |--------------------------------------------|--------------------------|------------------------------------------|-----|
-| Setup, clk_comp 133 MHz, slow, 5% OCV      | slack >= 0               | @SETUP@ routed, sign-off (1.4 +0.580 at 120 MHz) | G3  |
+| Setup, clk_comp 133 MHz, slow, 5% OCV      | slack >= 0               | +0.572 ns routed, sign-off (1.4 +0.580 at 120 MHz) | G3  |
 | Setup and hold, both modes, all corners    | slack >= 0               | all 39 items pass                        | G3  |
-| Hold margin, every mode and corner         | >= 30 ps                 | @HOLD@ | G3  |
-| Latency, last word to coordinate 11        | <= 64 cycles             | @LATENCY@ | G3  |
+| Hold margin, every mode and corner         | >= 30 ps                 | +0.103 ns (fast), +0.187 (typical), +0.330 (slow) | G3  |
+| Latency, last word to coordinate 11        | <= 64 cycles             | 47 in the workload run, 49 worst over all runs, on the final netlist | G3  |
 | Frame throughput, workload                 | <= 80 cycles             | 80.00 cycles on the final netlist        | G3  |
 | Outline and pins                           | those of 1.4, die <= 3,470,000 um2 | 3,466,986 um2, every pin of the 1.4 LEF (frozen table and `make grade-pins`) | G3 |
-| Port registers, clock arrival              | 3% of the period or 0.5 ns from the mean | @PORTSKEW@ (1.4 0.324)      | G3  |
-| SRAM early clock, slow corner              | 0.9 ns target            | @LEAD@ | G3  |
-| Static IR drop per rail                    | <= 3%                    | @IR@ worst rail (fed at every strap)   | G3  |
-| Standard-cell power, scanning              | <= 9.98 mW               | @SCAN@ (1.4 8.560 at 120 MHz)          | G3  |
-| Standard-cell power, stepping              | <= 6.57 mW               | @STEP@ (1.4 5.636)                     | G3  |
-| Standard-cell power, idle                  | <= 1.171 mW              | @IDLE@ (1.4 1.073)                     | G3  |
-| Idle and stepping over scanning            | < 15% and < 70%          | @RATIOS@                          | G3  |
-| Flops behind clock gates                   | >= 92%                   | @GATED@                                    | G3  |
-| Spares, count (section 16.3)               | 550 to 750 cells, ties included | @SPARECOUNT@, planned and placed by the flow before detailed routing | G3 |
-| Spares, reach and supply (section 16.2)    | a complete group within 200 um, 20 logic spares and 2 flops within 450 um | @SPARES@ | G3 |
-| Cells                                      | about 32,000             | 38,214 after synthesis (1.4 37,914), @PLACED@ placed without fill (1.4 48,490) | G3 |
-| DRC, kit deck                              | no marker                | @DRC@ | @DRCRUN@ |
+| Port registers, clock arrival              | 3% of the period or 0.5 ns from the mean | 0.212 ns (1.4 0.324)      | G3  |
+| SRAM early clock, slow corner              | 0.9 ns target            | 0.994 to 1.211 ns | G3  |
+| Static IR drop per rail                    | <= 3%                    | 0.035% worst rail (fed at every strap)   | G3  |
+| Standard-cell power, scanning              | <= 9.98 mW               | 9.350 mW (1.4 8.560 at 120 MHz)          | G3  |
+| Standard-cell power, stepping              | <= 6.57 mW               | 6.025 mW (1.4 5.636)                     | G3  |
+| Standard-cell power, idle                  | <= 1.171 mW              | 0.944 mW (1.4 1.073)                     | G3  |
+| Idle and stepping over scanning            | < 15% and < 70%          | 10.1% and 64.4%                          | G3  |
+| Flops behind clock gates                   | >= 92%                   | 98.2%                                    | G3  |
+| Spares, count (section 16.3)               | 550 to 750 cells, ties included | 746, planned and placed by the flow before detailed routing | G3 |
+| Spares, reach and supply (section 16.2)    | a complete group within 200 um, 20 logic spares and 2 flops within 450 um | complete group within 199.3 um of every logic cell, supply met for every logic cell | G3 |
+| Cells                                      | about 32,000             | 38,214 after synthesis (1.4 37,914), 49,401 placed without fill (1.4 48,490) | G3 |
+| DRC, kit deck                              | no marker                | 0 with the release bars; the extra rules were not run to their end | G3 |
 | LVS                                        | clean                    | pass                                     | G3  |
-| Coverage, lines and branches               | >= 90%                   | @COVERAGE@ | G3  |
-| Mutants caught, all and control            | 26 of 30, 14 of 20       | @MUTANTS@ | G3  |
+| Coverage, lines and branches               | >= 90%                   | 98.9%, 98.0% | G3  |
+| Mutants caught, all and control            | 26 of 30, 14 of 20       | 27 of 30, 18 of 20 | G3  |
 
 ## Release 1.4 targets and results
 
@@ -204,9 +204,9 @@ Release 2.0:
   that playback reads) survives the testbench at 7.5 ns, where 1.4's run at
   8.333 ns caught it. The `ilc` run's playback during the tail copy meets the
   copy reads of one page at 8.333 ns but not at 7.5 ns. A test that makes
-  that meeting at any clock is owed. The draw still passes (@MUTANTS@).
-- The spare plan holds @SPARECOUNT@ cells against the 750 of section 16.3, and
-  the farthest logic cell is @SPAREREACH@ from a complete group, so a later
+  that meeting at any clock is owed. The draw still passes (27 of 30, 18 of 20).
+- The spare plan holds 746 cells against the 750 of section 16.3, and
+  the farthest logic cell is 199.3 um from a complete group, so a later
   layout of the grade may need the plan's settings looked at again.
 - The four-state check after reset runs its own testbench at 8.333 ns. It
   simulates without cell delays, so the period does not change what it
@@ -361,10 +361,11 @@ Make `build` a link to a folder outside the checkout first, for example
 `make ci` is what `.ci/run` calls. Only `SIGNOFF PASS` from the sign-off
 command counts as signed off. `THREADS` (sign-off, synthesis and checks) and
 `PNR_CORES` (layout) are 8 by default, as in the release runs. At these
-settings the release run of 2.0 (G3) took @G3MIN@ minutes for `make signoff`
-from an empty build folder with no other run, and the four levels of `make
-signoff-releases` took 217 minutes in M6, times that vary between machines
-of the same kind. The layout is repeated exactly only at
+settings the release run of 2.0 (G3) from an empty build folder, with no
+other run on the machine, reached `SIGNOFF PASS` on the grade 83 minutes in,
+after the five layouts and the DEF comparison, and its own checks followed.
+The four levels of `make signoff-releases` took 217 minutes in M6. Times
+vary between machines of the same kind. The layout is repeated exactly only at
 the same `PNR_CORES`. The DRC with the kit's extra rules is not part of
 `make signoff`. It is run once on a release's GDS with
 `signoff run signoff/berm_sec_133.toml -j 2 --only drc --out build/signoff/berm_sec_133.drc_extra`
