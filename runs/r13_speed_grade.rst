@@ -180,7 +180,11 @@ laid the grade out to G2's DEF (MD5 6756fb8a...) and gave:
    PASS  record       21 of 21 items passed
    SIGNOFF PASS berm_sec_133: 33 passed; not applicable: levels
 
-Its own checks gave, among others:
+G3 took 91 minutes and ended with "Sign-off and own checks passed": the scan
+shift, the four-state run, power with its budgets and the budget check that
+must fail, clock power, measurement, triage, the spares, the run at 0xFFFF
+at 7.5 ns (``saturation PASS``), and the pins against the 1.4 LEF with the
+moved pin that must fail. Its own checks gave, among others:
 
 .. code-block:: text
 

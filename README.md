@@ -362,8 +362,9 @@ Make `build` a link to a folder outside the checkout first, for example
 command counts as signed off. `THREADS` (sign-off, synthesis and checks) and
 `PNR_CORES` (layout) are 8 by default, as in the release runs. At these
 settings the release run of 2.0 (G3) from an empty build folder, with no
-other run on the machine, reached `SIGNOFF PASS` on the grade 83 minutes in,
-after the five layouts and the DEF comparison, and its own checks followed.
+other run on the machine, took 91 minutes: `SIGNOFF PASS` on the grade 83
+minutes in, after the five layouts and the DEF comparison, and "Sign-off and
+own checks passed" at the end.
 The four levels of `make signoff-releases` took 217 minutes in M6. Times
 vary between machines of the same kind. The layout is repeated exactly only at
 the same `PNR_CORES`. The DRC with the kit's extra rules is not part of
