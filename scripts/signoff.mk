@@ -72,7 +72,7 @@ SIGNOFF_GRADE_LEVEL = SIGNOFF_NAME=$(GRADE_NAME) SIGNOFF_LAYOUT=grade-layout SIG
                     ROUTED_POWER_DIR=$(BUILD)/power-grade MEASURE_DIR=$(BUILD)/measure-grade \
                     TRIAGE_DIR=$(BUILD)/triage-grade POWER_BENCH='$(GRADE_BENCH_FILES)' \
                     FUNC_SDC=$(GRADE_SDC) POWER_SDC=$(GRADE_SDC) POWER_PLUSARGS=+period_ns=$(GRADE_PERIOD) \
-                    POWER_BUDGETS='$(GRADE_POWER_BUDGETS)' \
+                    POWER_BUDGETS='$(GRADE_POWER_BUDGETS)' POWER_JUDGED=$(BUILD)/power-grade/summary.json \
                     SIGNOFF_EXTRA='grade-spares grade-saturation grade-pins grade-pins-bad power-budget-bad'
 
 # The five layouts are built, the rebuilt DEFs of 1.1 to 1.4 compared with

@@ -104,12 +104,21 @@ clock-power:
 clean::
 	rm -rf $(POWER_DIR)
 
-# Budgets set below the figures of the last run must fail it
+# Budgets set below the figures of the last run must fail it, on the budgets
+# and not on a missing or unreadable summary
 POWER_BUDGETS_BAD ?= scanning=1.0 stepping=1.0 idle=0.1
+POWER_JUDGED      ?= $(POWER_DIR)/summary.json
+POWER_BAD_LOG      = $(dir $(POWER_JUDGED))budget_bad.log
 
 power-budget-bad:
-	if python3 scripts/power/power.py --judge $(POWER_DIR)/summary.json \
-	    $(foreach budget,$(POWER_BUDGETS_BAD),--budget $(budget)); then \
-	  echo "power.py passed figures over their budgets"; exit 1; \
+	mkdir -p $(dir $(POWER_BAD_LOG))
+	if python3 scripts/power/power.py --judge $(POWER_JUDGED) \
+	    $(foreach budget,$(POWER_BUDGETS_BAD),--budget $(budget)) > $(POWER_BAD_LOG) 2>&1; then \
+	  cat $(POWER_BAD_LOG); echo "power.py passed figures over their budgets"; exit 1; \
 	fi
-	echo "power.py failed the figures over their budgets, as it must"
+	cat $(POWER_BAD_LOG)
+	if grep -q 'over its budget of' $(POWER_BAD_LOG); then \
+	  echo "power.py failed the figures over their budgets, as it must"; \
+	else \
+	  echo "power.py failed, but not on the budgets"; exit 1; \
+	fi
