@@ -74,7 +74,9 @@ A word is transferred at a ``clk_comp`` edge with ``sns_valid`` and
 ``sns_ready`` both high. The sender may hold ``sns_valid`` low for any number of
 cycles between words. ``sns_ready`` is low while the compute domain is in reset
 and when the four-word skid is full. In operation at the frame timing of the
-specification the skid never fills, so ``sns_ready`` stays high.
+specification the skid never fills, so ``sns_ready`` stays high. Frames may
+also come faster. ``sns_ready`` then throttles them and nothing is lost, but
+neither they nor the frames that wait behind them have the latency guarantee.
 
 2.2 Servo stream
 ~~~~~~~~~~~~~~~~
@@ -116,7 +118,8 @@ exact rule.
 Only 32-bit word transfers (``ahb_hsize`` = 2, ``ahb_haddr[1:0]`` = 0) to mapped
 addresses are supported. Every other NONSEQ or SEQ transfer gets a two-cycle
 ERROR response. IDLE and BUSY transfers get a zero-wait OKAY. Writes to the
-read-only registers are ignored with OKAY.
+read-only registers are ignored with OKAY. ``ahb_hreadyout`` is high whenever
+the slave has no data phase in progress, except in the fabric reset.
 
 Every access crosses to the compute domain by a 4-phase request and acknowledge
 pair, so its data phase has wait states. A register access takes about two
@@ -164,8 +167,9 @@ Offset   Name                 Access Reset     Fields
 0x05C    ``CNT_ERR_SAT``      CNT    0         [15:0] frames with a saturated error
 ======== ==================== ====== ========= ================================================
 
-A CNT register reads its count and is cleared by any write. Counters saturate
-at 0xFFFF. ``ID`` reads 0xBE5C0304 at ``LANES = 4``. ``ID[15:8]`` is the
+A clamp applies to the value of the field's bits, and bits outside a field
+are ignored on write. A CNT register reads its count and is cleared by any
+write. Counters saturate at 0xFFFF. ``ID`` reads 0xBE5C0304 at ``LANES = 4``. ``ID[15:8]`` is the
 release of the register map, 0x01 up to release 1.1, 0x02 in releases 1.2 and
 1.3, which added ``CNT_ERR_SAT``, and 0x03 from release 1.4, which added
 ``STATUS[3]``. ``STATUS[2]`` reads 1 in
@@ -221,7 +225,7 @@ staging register for all windows, it is not reset, and it holds until the next
 write to a +0 address. A read of +0 or +4 reads the whole word from the memory
 and returns that half. The history macros ``u_hist_x`` and ``u_hist_y`` have no
 window. Bits ``[63:48]`` of a page word are stored as written and ignored by
-the ILC. Learning writes them as zero.
+the ILC. Learning and the tail copy write them as zero.
 
 
 6 Resource conflicts
@@ -240,7 +244,9 @@ Macro            Unit use                         Outcome of a bus access
 ================ ================================ ==================================================
 ``u_coef``       one read in every issue cycle    performed only with no frame in the lanes, that
                                                   is between a frame's last pass and the next word 0,
-                                                  and held until then
+                                                  and held until then. At the frame timing the
+                                                  access waits less than a frame period, behind
+                                                  back-to-back frames until they stop
 ``u_coef``       parked incomplete frame          if the current bank's frame is stale (word 0 more
                                                   than 32 cycles ago), it is aborted and counted
                                                   and the access proceeds
@@ -279,6 +285,8 @@ saturated frame with ``CNT_ERR_SAT`` at      the flag is set, the counter stays 
 ``CNT_ERR_SAT`` write                        clears the counter, the flag stays as it is
 ``STATUS`` write with bit 3 set              clears the flag, ``CNT_ERR_SAT`` stays as it is
 ``ILC_PAGE`` write and swap in one cycle     the written value stays, the swap does not toggle it
+``ILC_PAGE`` write in a learning scan        written before the scan's swap, the swap toggles
+                                             the written value
 ``ILC_PAGE`` write while ``STATUS[1]`` = 1   selects the page of the next scan, the copy still
                                              fills the page chosen at the swap
 swap and scan start in one cycle             the new scan plays back the page after the swap
@@ -297,15 +305,17 @@ window rules themselves are given in the specification.
 Meeting                                      Outcome
 ============================================ =======================================================
 strobe 8 or more cycles before a word 0      acts on the frame of that word 0
-strobe from the cycle of word 0 onwards      acts on the next frame, so a strobe in
+strobe 7 cycles before to 1 after a word 0   acts on that frame or the next (order free)
+strobe 2 or more cycles after a word 0       acts on the next frame, so a strobe in
                                              mid-frame acts at the next word 0
-strobe 1 to 7 cycles before a word 0         acts on that frame or the next (order free)
-start and end in one cycle                   the open scan ends and a new one starts
+start and end in one cycle                   the open scan ends and a new one starts, and
+                                             with no scan open no end is counted
 strobe in the cycle the flags are taken      kept for the next take, never lost
 strobe held for several cycles               one edge
 end outside a window                         ignored, ``CNT_END_IGNORED`` + 1
 start then end with no frame between         no scan reaches metrics or ILC, no swap
-word 0 that aborts an incomplete frame       pending strobes wait for the end of the new frame
+word 0 that aborts an incomplete frame       takes the pending strobes as a word 0 between
+                                             frames does, so they act on the frame it starts
 ============================================ =======================================================
 
 
@@ -329,8 +339,8 @@ Port or state       Behaviour
 ``srv_valid``,      low in reset, a frame or bin in flight is lost
 ``ff_valid``,
 ``met_valid``
-strobes             ignored in reset, a strobe input high at release counts as one
-                    rising edge
+strobes             ignored in reset, a strobe input high on the third ``clk_comp``
+                    edge after ``rst_comp_n`` rises counts as one rising edge
 registers           reset values, counters 0, ``ILC_PAGE`` 0, ``STATUS[3]`` 0, a
                     frame whose errors are formed before the reset ends is not
                     counted in ``CNT_ERR_SAT`` and does not set ``STATUS[3]``, and

@@ -59,7 +59,8 @@ Tag    Source
 The sensor receivers start a frame every 80 ``clk_comp`` cycles (1.5 MS/s at
 120 MHz). The last word of a frame arrives at most 32 cycles after its first,
 with any gaps between. A frame that breaks this span is still processed and
-counted, without the latency guarantee of section 3.
+counted, without the latency guarantee of section 3, and so are the frames
+that wait in the lanes behind it.
 
 1.2 Coordinates
 ~~~~~~~~~~~~~~~
@@ -103,8 +104,9 @@ Tapeout Tile, Without Spending Money* (section "Why") is no bottleneck here.
 word makes. In pass ``p`` lane ``l`` accumulates coordinate ``p * LANES + l``.
 The coefficient RAM (``u_coef``, 64 x 64) holds the 12 x 16 matrix of signed
 Q1.14 coefficients. The word at address ``tag * P + p`` holds the coefficient of
-coordinate ``p * LANES + l`` in bits ``[16l+15:16l]``, and unused upper lane bits
-are zero. This takes 48 words at ``LANES = 4`` and 64 at ``LANES = 3``.
+coordinate ``p * LANES + l`` in bits ``[16l+15:16l]``. This takes 48 words at
+``LANES = 4`` and 64 at ``LANES = 3``. Unused words and lane bits are ignored by
+the lanes and read back as written.
 
 Each coordinate is computed as::
 
@@ -264,7 +266,10 @@ The lane count was decided on a three-lane build routed in a folder of its own
 cycles and every run but one stayed at 64 or less. The limits run gave 69,
 on the burst frame that follows a frame whose word 15 comes past the span,
 because the three-lane issue of that frame ends 12 cycles later than at four
-lanes. Four lanes give 49 cycles on the same frames, so ``LANES`` stays 4.
+lanes. Four lanes give 49 cycles on the same frames, in which word 15 alone
+comes late, and at most 50 cycles wherever word 15 alone breaks the span, so
+``LANES`` stays 4. Where earlier words come late as well, no lane count keeps
+the bound for the frames behind (section 1.1).
 
 The span rule keeps frames apart in the lanes. A frame whose word 0 comes at
 cycle 0 and whose words 1 to 15 come at cycles 18 to 32 issues word 1 at cycle
@@ -322,8 +327,8 @@ cycle as the take sets the flag again.
 
 Taken strobes act while the ingress is between frames, that is before the next
 word 0 is written. A strobe that comes in mid-frame therefore acts at the next
-frame. A word 0 that aborts an incomplete frame is not between frames, so
-pending strobes then wait for the end of the frame it starts. The rules are
+frame. A word 0 that aborts an incomplete frame takes the pending strobes as a
+word 0 between frames does, so they act on the frame that it starts. The rules are
 given in the table below.
 
 ===================== ===========================================================
@@ -468,8 +473,10 @@ after the last learning write, and ``ILC_PAGE`` toggles. The entries from
 the old playback page into the new one. Learned and copied entries together
 cover the page exactly. Until entry ``e`` is copied, a playback read of ``e`` is
 taken from the old playback page, so a scan may start during the copy. The copy
-moves an entry in a cycle or two, and a new learning scan writes at most one
-entry a bin, so the copy always reads an entry before it can be overwritten.
+moves one entry every four cycles in which playback and learning leave the
+macros free, so 511 entries take about 2,050 cycles. A new learning scan writes
+at most one entry a bin, so the copy always reads an entry before it can be
+overwritten.
 ``STATUS[1]`` is high during the copy. A scan without learning neither swaps
 nor copies.
 

@@ -251,7 +251,9 @@ Release 1.4 and earlier:
   not seen at the ports, and the testbench accepts one or two cycles there.
 - The lane count stays 4. A three-lane build (run L3) came nearer the planned
   32,000 cells (36,101) but gave 69 cycles in the limits run, on the burst
-  after a frame that breaks the span. The planned size is corrected in the
+  after a frame that breaks the span. Four lanes give 49 cycles on those
+  frames, in which word 15 alone comes late, and at most 50 wherever word 15
+  alone breaks the span. The planned size is corrected in the
   specification, section 14.3.
 - The idle and stepping ratios rose from 8.0% and 52.2% to 12.5% and 65.8%,
   because release 1.1 removed mostly clock power of the scanning-only units.
