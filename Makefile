@@ -86,24 +86,17 @@ clean::
 
 CI_SIGNOFF_CHECKS ?= lock,design,coverage,mutants
 CI_GRADE_CHECKS   ?= lock,design,bench
-CI_ECO_CHECKS     ?= design,bench
-# Release 1.3 has the function, RTL and testbench of release 1.2 (the same
-# [design] and [bench] in both configurations), so CI runs its bench once,
-# under the 1.2 configuration, and checks only the 1.3 design section here.
-# make signoff runs the bench of every level.
-CI_SPARE_CHECKS   ?= design
-CI_METAL_CHECKS   ?= design,bench
 
 # The grade is where the flow is new, so CI synthesizes it, proves it, takes
 # it through placement with the floorplan, placement and early checks, and
-# runs its bench at 7.5 ns. Those steps no longer run on the frozen 1.1
-# design, whose DEF make signoff compares with its release run.
+# runs its bench at 7.5 ns. The releases 1.2 to 1.4 are frozen, so their
+# benches run only by make signoff-releases. make signoff still rebuilds
+# their layouts, because the grade's pins and outline are held to the 1.4 DEF.
 ci:
 	python3 -m pytest -q -p no:cacheprovider model scripts/triage/test_triage.py scripts/power/test_power.py scripts/power/test_clock_power.py
 	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --only $(CI_SIGNOFF_CHECKS) \
 	    --out $(BUILD)/signoff/$(DESIGN_TOP).ci
 	$(MAKE) --no-print-directory xcheck xcheck-bad
-	$(MAKE) --no-print-directory eco-sources metal-sources
 	$(MAKE) --no-print-directory grade-equiv-synth
 	$(MAKE) --no-print-directory grade-place
 	$(MAKE) --no-print-directory grade-check-floorplan grade-check-placed
@@ -112,9 +105,3 @@ ci:
 	$(MAKE) --no-print-directory grade-early
 	signoff run signoff/$(DESIGN_TOP)_133.toml -j $(THREADS) --only $(CI_GRADE_CHECKS) \
 	    --out $(BUILD)/signoff/$(DESIGN_TOP)_133.ci
-	signoff run signoff/$(DESIGN_TOP)_eco.toml -j $(THREADS) --only $(CI_ECO_CHECKS) \
-	    --out $(BUILD)/signoff/$(DESIGN_TOP)_eco.ci
-	signoff run signoff/$(DESIGN_TOP)_spare.toml -j $(THREADS) --only $(CI_SPARE_CHECKS) \
-	    --out $(BUILD)/signoff/$(DESIGN_TOP)_spare.ci
-	signoff run signoff/$(DESIGN_TOP)_metal.toml -j $(THREADS) --only $(CI_METAL_CHECKS) \
-	    --out $(BUILD)/signoff/$(DESIGN_TOP)_metal.ci
