@@ -1757,20 +1757,33 @@ plan and the rules of sections 16.2 to 16.4.
 18.7 Testbench at 7.5 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
+The grade's testbench is the 1.4 testbench with ``grade/tb.patch``. Its
+fabric clock stays asynchronous to ``clk_comp`` at every compute period.
+Where 20 ns and the compute period form a lattice that repeats exactly, as
+three fabric to eight compute cycles do at 7.5 ns, the fabric period is
+lengthened by 0.8 ps to 20.0008 ns. The fabric edges then drift later
+against the compute edges by 4 ps every 100 ns, as they do at 8.333 ns, and
+the three fabric edges of the lattice together meet every compute phase in
+about 63 us. Every run, its
+gate-level runs and the coverage and mutant runs therefore see the
+synchronizers of the register, window and reset crossings at drifting
+phases. At 8.333 ns the fabric period stays 20 ns.
+
 Two helpers of the 1.4 testbench assume the 120 MHz ratio of five fabric to
 twelve compute cycles. ``wait_fab_aligned`` of the ``err_sat_seen`` run
 waits for a fabric falling edge in the first fifth of a compute period, and
 the event trials of 1.2 fix the compute phase by the fabric cycle modulo
 five. At 7.5 ns the lattice is three fabric to eight compute cycles, whose
-fabric edges fall 1.75, 6.75 and 4.25 ns after a compute edge, so neither
-holds. A third assumption came out in the first runs at 7.5 ns: the trials
-of the bus events wait 23 fabric cycles before their access, 55.2 compute
-cycles at 8.333 ns but 61.3 at 7.5 ns, which put the access out of the
-twelve-shift sweep of ``ahb`` and ``err_sat_seen``. ``grade/tb.patch``
-derives the lattice, the window and that wait (21 fabric cycles at 7.5 ns)
-from both periods and changes no trial, sweep, expected value or check. At 8.333 ns
-the 1.4 copy's runs with and without it give the same logs, run times
-aside (``make grade-tb-compare``).
+fabric edges fall near 1.75, 4.25 and 6.75 ns after a compute edge, so
+neither holds. The trials of the bus events also wait 23 fabric cycles
+before their access, 55.2 compute cycles at 8.333 ns but 61.3 at 7.5 ns,
+which puts the access out of the twelve-shift sweep of ``ahb`` and
+``err_sat_seen``. ``grade/tb.patch`` derives the lattice, the window and
+that wait (21 fabric cycles at 7.5 ns) from both periods and changes no
+trial, sweep, expected value or check. The window lies just after a compute
+edge, and the drift carries the fabric edges away from that edge over a
+trial, as at 8.333 ns. At 8.333 ns the 1.4 copy's runs with and without the
+patch give the same logs, run times aside (``make grade-tb-compare``).
 
 18.8 Sign-off
 ~~~~~~~~~~~~~

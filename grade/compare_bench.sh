@@ -33,9 +33,11 @@ fi
 # times. Their figures are blanked, but the simulated time at $finish is
 # kept. The memory on the CPU line is blanked too, because it changes with
 # the build of the bench (48 MB against 49 MB for limits). A closing line
-# of another form is reported, not passed.
+# of another form is reported, not passed. The source line of $finish is
+# blanked as well, since the grade's patch inserts lines above it.
 strip_times() {
   sed -E \
+    -e 's/^- (tb\/berm_sec_tb\.sv):[0-9]+: Verilog \$finish$/- \1:-: Verilog $finish/' \
     -e '/^- Verilator: \$finish at /s/; walltime [0-9.]+ s; speed [0-9.]+ [a-z]*s\/s$/; walltime -; speed -/' \
     -e 's/^- Verilator: cpu [0-9.]+ s on ([0-9]+) threads; allocated [0-9]+ [KMG]?B$/- Verilator: cpu - on \1 threads; allocated -/' \
     -- "$1"
