@@ -12,6 +12,7 @@ GRADE_DESIGN        = $(GRADE_DIR)/design.json
 GRADE_SDC           = constraints/$(GRADE_NAME)_func.sdc
 GRADE_SHIFT_SDC     = constraints/$(GRADE_NAME)_shift.sdc
 GRADE_BENCH_FILES   = $(GRADE_SRC)/tb/berm_sec_model.sv $(GRADE_SRC)/tb/berm_sec_tb.sv
+GRADE_BENCH_TESTS   = strobe_edges strobe_order copy_swap copy_chain fab_reset_read abort_grid span_idle span_wait
 GRADE_RESULTS       = $(GRADE_DIR)/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/base
 GRADE_FINAL         = $(GRADE_DIR)/final/$(GRADE_NAME)
 
@@ -41,7 +42,7 @@ GRADE_MAKE          = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) RTL_FILES=
 # the bench at 7.5 ns.
 $(GRADE_DIR)/stamps/sources.sha256: FORCE
 	$(call content_stamp,$(RTL_FILES) $(wildcard tb/*.sv tb/*.mk tb/models/*) $(wildcard tests/cases/*) \
-	    $(ECO_PATCHES) $(METAL_PATCHES) $(GRADE_PATCHES) design.json,$(METAL_BENCH_TEST) $(GRADE_PERIOD) $(GRADE_SDC))
+	    $(ECO_PATCHES) $(METAL_PATCHES) $(GRADE_PATCHES) design.json,$(METAL_BENCH_TEST) $(GRADE_BENCH_TESTS) $(GRADE_PERIOD) $(GRADE_SDC))
 
 $(GRADE_SOURCES_STAMP): $(GRADE_DIR)/stamps/sources.sha256
 	rm -rf $(GRADE_SRC)
@@ -53,7 +54,7 @@ $(GRADE_SOURCES_STAMP): $(GRADE_DIR)/stamps/sources.sha256
 	python3 -c 'import json; d = json.load(open("design.json")); \
 	  d["files"] = ["$(GRADE_SRC)/" + f for f in d["files"]]; \
 	  d["bench"]["files"] = ["$(GRADE_SRC)/" + f for f in d["bench"]["files"]]; \
-	  d["bench"]["plusargs"].append("+test=$(METAL_BENCH_TEST)"); \
+	  d["bench"]["plusargs"] += ["+test=" + t for t in "$(METAL_BENCH_TEST) $(GRADE_BENCH_TESTS)".split()]; \
 	  clock = [c for c in d["clocks"] if c["port"] == "clk_comp"][0]; \
 	  clock["period_ns"] = clock["target_ns"] = $(GRADE_PERIOD); \
 	  d["flow"] = {"config": "grade/config.mk", "sdc": ["$(GRADE_SDC)"]}; \
@@ -65,7 +66,7 @@ grade-sources: $(GRADE_SOURCES_STAMP)
 # The bench of the copy at the grade's clock
 grade-bench: $(GRADE_SOURCES_STAMP)
 	$(MAKE) --no-print-directory -f $(GRADE_SRC)/tb/bench.mk bench BUILD=$(GRADE_DIR) PDK_ROOT=$(PDK_ROOT) \
-	    BENCH_TESTS='$(BENCH_TESTS) $(METAL_BENCH_TEST)' BENCH_PERIOD=$(GRADE_PERIOD)
+	    BENCH_TESTS='$(BENCH_TESTS) $(METAL_BENCH_TEST) $(GRADE_BENCH_TESTS)' BENCH_PERIOD=$(GRADE_PERIOD)
 
 # The grade's testbench patch must leave the 1.4 runs at 8.333 ns as they
 # were: the 1.4 copy and the grade's copy run every 1.4 run there and the run
