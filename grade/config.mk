@@ -178,7 +178,10 @@ export PRE_GLOBAL_ROUTE_TCL   = $(BERM_FLOW)/macro_antennas.tcl
 # end 206 um from the nearest group.
 export POST_GLOBAL_ROUTE_TCL  = $(GRADE_FLOW)/global_route.tcl
 export MACRO_DIODE_CELL       = sg13g2_antennanp
-export GRADE_SPARE_PLAN_ARGS  = --reach 200 --spread 20 --pin-channel 15 --edge 3 --grid 20 --fix-gates 20 \
+# Group centres are tried on a 10 um grid. On a 20 um grid the cover of the
+# repaired RTL's placement took 77 groups and 763 cells, over the count of
+# section 16.3, where the finer grid covers the same cells with 69 groups.
+export GRADE_SPARE_PLAN_ARGS  = --reach 200 --spread 20 --pin-channel 15 --edge 3 --grid 10 --fix-gates 20 \
                                 --fix-flops 2 --fix-reach 450 --hot u_regs u_error u_metrics u_ilc u_ingress \
                                 --hot-share 0.85
 export GRADE_SPARE_COUNT_MIN  = 550
