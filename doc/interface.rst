@@ -288,7 +288,7 @@ saturated frame with ``CNT_ERR_SAT`` at      the flag is set, the counter stays 
 ``ILC_PAGE`` write in a learning scan        written before the scan's swap, the swap toggles
                                              the written value
 ``ILC_PAGE`` write while ``STATUS[1]`` = 1   selects the page of the next scan, the copy still
-                                             fills the page chosen at the swap
+                                             fills the pages chosen at the swaps
 swap and scan start in one cycle             the new scan plays back the page after the swap
 configuration write during a scan            acts from the next scan (section 4)
 ``GRID_*`` write during a correction         used by that correction or the next (order free)
@@ -310,6 +310,9 @@ strobe 2 or more cycles after a word 0       acts on the next frame, so a strobe
                                              mid-frame acts at the next word 0
 start and end in one cycle                   the open scan ends and a new one starts, and
                                              with no scan open no end is counted
+strobes in mid-frame                         act at the next word 0, in the order and number in
+                                             which they came
+strobes one cycle apart or more              each acts once, in port order
 strobe in the cycle the flags are taken      kept for the next take, never lost
 strobe held for several cycles               one edge
 end outside a window                         ignored, ``CNT_END_IGNORED`` + 1
@@ -382,9 +385,12 @@ transfer in reset   a transfer selected in its address phase while in reset is h
                     and ends with ERROR after release, including one in the first
                     cycle after ``rst_fab_n`` rises with ``ahb_hready`` high from
                     another slave
-access in flight    dropped by the compute side if not yet performed, otherwise
-                    performed once, the next request waits for the acknowledge to
-                    fall
+access in flight    a data phase that the reset catches is held by the master and
+                    ends after release with a two-cycle ERROR, and an ERROR
+                    response that the reset cut is given again in full. The
+                    compute side drops the access if not yet performed, otherwise
+                    performs it once, and the next request waits for the
+                    acknowledge to fall
 =================== ===================================================================
 
 A read of ``CNT_ERR_SAT`` held from the first cycle after ``rst_fab_n`` rises

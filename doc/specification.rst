@@ -311,7 +311,8 @@ is low in compute reset and when the skid is full, and the frame timing never
 fills the skid.
 
 A frame whose word 15 comes more than 32 cycles after its word 0 is counted
-once in ``CNT_SPAN`` and processed normally. An incomplete frame whose word 0
+once in ``CNT_SPAN`` and processed normally. Both words are timed at the
+port, so the cycles that a word waits in the skid do not count. An incomplete frame whose word 0
 came more than 32 cycles ago is stale. It is aborted only when a coefficient
 access waits for it (section 9.1).
 
@@ -321,15 +322,21 @@ access waits for it (section 9.1).
 
 ``seq_scan_start`` and ``seq_scan_end`` are synchronous to ``clk_comp``. Each
 rising edge sets a flag on the always-on branch, so a strobe held for several
-cycles counts once and a strobe at idle is kept until the gated side runs. The
-ingress takes both flags as soon as its clock runs. A rising edge in the same
-cycle as the take sets the flag again.
+cycles counts once and a strobe at idle is kept until the gated side runs. Of
+two flags set in different cycles only the older is shown to the ingress,
+which takes what it is shown at every edge of its own clock. A flag is cleared
+on the edge that takes it, and a rising edge in that cycle sets it again.
+Every edge therefore acts once and in port order, whatever its spacing from
+the edge before.
 
 Taken strobes act while the ingress is between frames, that is before the next
-word 0 is written. A strobe that comes in mid-frame therefore acts at the next
-frame. A word 0 that aborts an incomplete frame takes the pending strobes as a
-word 0 between frames does, so they act on the frame that it starts. The rules are
-given in the table below.
+word 0 is written. Strobes taken in mid-frame act at the next word 0, in the
+order and number in which they came. An end among them is counted in
+``CNT_END_IGNORED`` as it is taken if the strobes before it leave no scan
+open. A word 0 that aborts an incomplete frame takes the pending strobes as a
+word 0 between frames does, so they act on the frame that it starts. A start
+and an end in one cycle act as a start alone, and no end is counted. The
+rules for each strobe are given in the table below.
 
 ===================== ===========================================================
 Strobes taken         Action
@@ -337,7 +344,6 @@ Strobes taken         Action
 start                 end the open scan, if any, then start a scan
 end, scan open        end the scan
 end, no scan open     ignored, counted in ``CNT_END_IGNORED``
-start and end         end the open scan, if any, then start a scan
 ===================== ===========================================================
 
 Starting a scan sets the window and owes a first-frame flag. Ending a scan
@@ -468,7 +474,8 @@ section 7.1.
 ~~~~~~~~~~~~~~~~~~~~~~
 
 When a learning scan with ``B`` complete bins ends, the pages swap at once,
-after the last learning write, and ``ILC_PAGE`` toggles. The entries from
+after the last learning write, and ``ILC_PAGE`` toggles. The tail is taken at
+the end of the scan with that scan's lead. The entries from
 ``max(0, min(B, 512) - lead)`` to 511 are then copied in ascending order from
 the old playback page into the new one. Learned and copied entries together
 cover the page exactly. Until entry ``e`` is copied, a playback read of ``e`` is
@@ -476,9 +483,19 @@ taken from the old playback page, so a scan may start during the copy. The copy
 moves one entry every four cycles in which playback and learning leave the
 macros free, so 511 entries take about 2,050 cycles. A new learning scan writes
 at most one entry a bin, so the copy always reads an entry before it can be
-overwritten.
-``STATUS[1]`` is high during the copy. A scan without learning neither swaps
-nor copies.
+overwritten. ``STATUS[1]`` is high during the copy. A scan without learning
+neither swaps nor copies.
+
+A learning scan that ends during a copy swaps at once as well, and a copy read
+then in flight is dropped. The copy restarts at the new tail and runs to entry
+511, and the entries that the cut-short copy had not reached are still copied
+into the page that lacks them. Reads of an entry that the copy will still
+write go to the other page. When the copies end, the new playback page holds
+the learned entries and above them the entries that the scan played, and the
+old playback page holds every entry that the scan played. The copy keeps
+three turn points for chains of copies cut short. The testbench's chains
+reach two at the sensor rate and three with frames 48 cycles apart, and an
+assertion flags a fourth in simulation. No proof bounds the chain.
 
 The cases below fix the copy range.
 
@@ -540,7 +557,8 @@ Reset              Effect
                    ``sns_ready`` low, bus accesses end with ERROR until the
                    compute-ready flag has crossed again
 ``rst_fab_n``      AHB slave reset, ``ahb_hreadyout`` low until release, a transfer
-                   started in reset ends with ERROR after release, frames continue
+                   started in reset or caught in its data phase ends with ERROR
+                   after release, frames continue
 ================== =================================================================
 
 9.3 Test mode
