@@ -178,10 +178,13 @@ export PRE_GLOBAL_ROUTE_TCL   = $(BERM_FLOW)/macro_antennas.tcl
 # end 206 um from the nearest group.
 export POST_GLOBAL_ROUTE_TCL  = $(GRADE_FLOW)/global_route.tcl
 export MACRO_DIODE_CELL       = sg13g2_antennanp
-# Group centres are tried on a 10 um grid. On a 20 um grid the cover of the
-# repaired RTL's placement took 77 groups and 763 cells, over the count of
-# section 16.3, where the finer grid covers the same cells with 69 groups.
-export GRADE_SPARE_PLAN_ARGS  = --reach 200 --spread 20 --pin-channel 15 --edge 3 --grid 10 --fix-gates 20 \
+# Group centres are tried on a 10 um grid, and two groups of the greedy
+# cover that one centre can serve are merged. The greedy cover alone took
+# 763 to 769 cells on the repaired RTL's placements, over the count of
+# section 16.3. Placed groups are held to 1.5 um inside the reach, since the
+# hold repair after routing adds cells that the plan does not see.
+export GRADE_SPARE_PLAN_ARGS  = --reach 200 --spread 20 --pin-channel 15 --edge 3 --grid 10 --merge-pairs \
+                                --reach-margin 1.5 --fix-gates 20 \
                                 --fix-flops 2 --fix-reach 450 --hot u_regs u_error u_metrics u_ilc u_ingress \
                                 --hot-share 0.85
 export GRADE_SPARE_COUNT_MIN  = 550

@@ -134,6 +134,10 @@ def main():
                         help="keep-out in front of a macro pin edge, past the halo, um")
     parser.add_argument("--edge", type=float, default=12.0, help="keep-out from core and macro edges, um")
     parser.add_argument("--grid", type=float, default=20.0, help="pitch of candidate centres, um")
+    parser.add_argument("--merge-pairs", action="store_true",
+                        help="replace two cover groups by one candidate that serves both")
+    parser.add_argument("--reach-margin", type=float, default=0.0,
+                        help="margin below the reach that placed groups are held to, um")
     parser.add_argument("--window", type=float, default=20.0, help="half side of the free-area window, um")
     parser.add_argument("--free-share", type=float, default=0.30, help="least free share of the window")
     parser.add_argument("--hot", nargs="+", default=["u_regs", "u_error", "u_metrics", "u_ilc", "u_ingress"],
@@ -229,6 +233,32 @@ def main():
         others = [other for other in chosen if other != index]
         if cover[:, others].any(axis=1).all():
             chosen = others
+
+    # Two groups whose cells one candidate can serve alone are replaced by
+    # it, since the greedy pick leaves such pairs where it started from
+    # the densest areas
+    improved = args.merge_pairs
+    while improved:
+        improved = False
+        counts = cover[:, chosen].sum(axis=1)
+        for a in range(len(chosen)):
+            for b in range(a + 1, len(chosen)):
+                first, second = chosen[a], chosen[b]
+                if np.abs(cand[first] - cand[second]).sum() > 2 * radius:
+                    continue
+                need = (cover[:, first] | cover[:, second]) & \
+                    (counts - cover[:, first] - cover[:, second] == 0)
+                if not need.any():
+                    continue
+                fits = cover[need].all(axis=0)
+                if not fits.any():
+                    continue
+                best = int(np.argmax(np.where(fits, cover.sum(axis=0), -1)))
+                chosen = [index for index in chosen if index not in (first, second)] + [best]
+                improved = True
+                break
+            if improved:
+                break
     kinds = {index: "standard" for index in chosen}
     print(f"Cover: {len(chosen)} groups")
 
@@ -388,8 +418,8 @@ def main():
     while True:
         far = np.array([farthest(group["xy"]) for group in groups])
         worst = far.min(axis=0)
-        if worst.max() > args.reach:
-            beyond = worst > args.reach
+        if worst.max() > args.reach - args.reach_margin:
+            beyond = worst > args.reach - args.reach_margin
             gain = cover[beyond].sum(axis=0)
             for group in groups:
                 gain[group["index"]] = -1
@@ -444,6 +474,9 @@ def main():
         out.write(f"# reach {args.reach:g} um, spread {args.spread:g} um, pin channel {args.pin_channel:g} um,"
                   f" edge {args.edge:g} um, grid {args.grid:g} um, free share {args.free_share:g} within"
                   f" {args.window:g} um\n")
+        if args.merge_pairs or args.reach_margin:
+            out.write(f"# pairs merged {'yes' if args.merge_pairs else 'no'}, placed groups held to"
+                      f" {args.reach - args.reach_margin:g} um\n")
         out.write(f"# fix {args.fix_gates} logic spares and {args.fix_flops} flops within {args.fix_reach:g} um,"
                   f" hot units {' '.join(args.hot)} at {args.hot_share:g}\n")
         out.write("group\tkind\tinstance\tmaster\tx_um\ty_um\torient\tpin\tnet\n")
