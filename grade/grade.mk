@@ -13,6 +13,11 @@ GRADE_SDC           = constraints/$(GRADE_NAME)_func.sdc
 GRADE_SHIFT_SDC     = constraints/$(GRADE_NAME)_shift.sdc
 GRADE_BENCH_FILES   = $(GRADE_SRC)/tb/berm_sec_model.sv $(GRADE_SRC)/tb/berm_sec_tb.sv
 GRADE_BENCH_TESTS   = strobe_edges strobe_order copy_swap copy_chain fab_reset_read abort_grid span_idle span_wait
+
+# The sign-off allows twelve runs, so the grade's runs for its repairs go
+# into the runs of 1.4 that test the same logic, each from its own reset
+GRADE_BENCH_MORE    = arrival:span_idle,span_wait reset_fab:fab_reset_read limits:copy_chain errors:abort_grid \
+                      strobes:strobe_edges,strobe_order ilc:copy_swap
 GRADE_RESULTS       = $(GRADE_DIR)/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/base
 GRADE_FINAL         = $(GRADE_DIR)/final/$(GRADE_NAME)
 
@@ -42,7 +47,7 @@ GRADE_MAKE          = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) RTL_FILES=
 # the bench at 7.5 ns.
 $(GRADE_DIR)/stamps/sources.sha256: FORCE
 	$(call content_stamp,$(RTL_FILES) $(wildcard tb/*.sv tb/*.mk tb/models/*) $(wildcard tests/cases/*) \
-	    $(ECO_PATCHES) $(METAL_PATCHES) $(GRADE_PATCHES) design.json,$(METAL_BENCH_TEST) $(GRADE_BENCH_TESTS) $(GRADE_PERIOD) $(GRADE_SDC))
+	    $(ECO_PATCHES) $(METAL_PATCHES) $(GRADE_PATCHES) design.json,$(METAL_BENCH_TEST) $(GRADE_BENCH_MORE) $(GRADE_PERIOD) $(GRADE_SDC))
 
 $(GRADE_SOURCES_STAMP): $(GRADE_DIR)/stamps/sources.sha256
 	rm -rf $(GRADE_SRC)
@@ -54,7 +59,9 @@ $(GRADE_SOURCES_STAMP): $(GRADE_DIR)/stamps/sources.sha256
 	python3 -c 'import json; d = json.load(open("design.json")); \
 	  d["files"] = ["$(GRADE_SRC)/" + f for f in d["files"]]; \
 	  d["bench"]["files"] = ["$(GRADE_SRC)/" + f for f in d["bench"]["files"]]; \
-	  d["bench"]["plusargs"] += ["+test=" + t for t in "$(METAL_BENCH_TEST) $(GRADE_BENCH_TESTS)".split()]; \
+	  more = dict(item.split(":") for item in "$(GRADE_BENCH_MORE)".split()); \
+	  d["bench"]["plusargs"] = [p + (" +more=" + more[p[6:]] if p[6:] in more else "") \
+	                            for p in d["bench"]["plusargs"]] + ["+test=$(METAL_BENCH_TEST)"]; \
 	  clock = [c for c in d["clocks"] if c["port"] == "clk_comp"][0]; \
 	  clock["period_ns"] = clock["target_ns"] = $(GRADE_PERIOD); \
 	  d["flow"] = {"config": "grade/config.mk", "sdc": ["$(GRADE_SDC)"]}; \
