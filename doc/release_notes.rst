@@ -187,6 +187,8 @@ The limits of release 1.3 (section 3.3) still hold, with these changes:
   spares and 2 spare flops within 450 um.
 * The exact cycle of a set is not seen at the ports, and a read of
   ``STATUS`` in that cycle may return either value.
+* The five RTL faults of release 1.1 (section 5.3) are present, and
+  release 2.0 repairs them.
 
 2.4 Contents and rebuilding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -286,6 +288,8 @@ The limits of release 1.2 (section 4.3) still hold, with these changes:
 * 20.5% of logic cells have no spare clock gate within 400 um.
 * The metal-only change that the spares serve has no script yet
   (specification, section 16.7).
+* The five RTL faults of release 1.1 (section 5.3) are present, and
+  release 2.0 repairs them.
 
 3.4 Contents and rebuilding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -396,6 +400,8 @@ The limits of release 1.1 (section 5.3) still hold, with these changes:
 * The ECO rerouted 992 nets against a goal of 1,000.
 * The counters at 0xFFFF are tested by a run of the patched testbench that
   the sign-off does not run (``make eco-saturation``).
+* The five RTL faults of release 1.1 (section 5.3) are present, and
+  release 2.0 repairs them.
 
 4.4 Contents and rebuilding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -503,6 +509,16 @@ The limits of release 1.0 (section 6.3) still hold, with these changes:
   the 1.1 LEF.
 * The RTL equivalence rests 88 of 23,797 compare points on 20,000
   random cycles instead of a proof.
+* The RTL holds five faults that release 2.0 repairs (section 1.1). A
+  strobe edge that comes one or two cycles after another can be lost, and
+  strobes taken in mid-frame act as one start and one end, whatever their
+  order and number. A learning scan that ends during the tail copy of the
+  scan before can leave wrong entries on the playback page. A read whose
+  data phase the fabric reset catches ends with OKAY and stale data. The
+  frame after an aborted window frame is corrected with the aborted frame's
+  grid origin and shift. A frame whose word 0 waits in the skid, as it does
+  at idle, is timed short by its wait, so a span of exactly 33 cycles is not
+  counted in ``CNT_SPAN``.
 
 5.4 Contents and rebuilding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1555,11 +1555,14 @@ register map and ``ID`` (0xBE5C0304) of 1.4 and four lanes. It is
 synthesized, placed and routed anew, in the outline of 1.1 to 1.4 and with
 every pin of the 1.4 abstract, so that the chip can take it in place of
 1.4. The RTL is the 1.4 copy (``eco/rtl.patch`` and ``eco/metal_rtl.patch``
-on the frozen RTL), and the testbench is the 1.4 copy with
-``grade/tb.patch``, which derives the fabric and compute lattice of two
-helpers from both clock periods (section 18.7). An RTL change that timing
-needs is a further patch on that copy, ``grade/rtl.patch``, named with the
-path report that called for it. The grade is built by ``grade/grade.mk``
+on the frozen RTL) with the repairs of ``grade/rtl.patch``, which keep
+every strobe edge in port order (section 5), correct the swap during a tail
+copy (section 7.3), end a data phase caught by the fabric reset with ERROR
+(interface, section 7.2), request a correction at every window word 0 and
+time the span at the port (section 4). The testbench is the 1.4 copy with
+``grade/tb.patch``, which runs the fabric clock asynchronously at 7.5 ns,
+derives the lattice of two helpers from both clock periods and adds a run
+for each repair (section 18.7). The grade is built by ``grade/grade.mk``
 in its own build folder, with its own constraints
 (``constraints/berm_sec_133_func.sdc``), layout settings
 (``grade/config.mk``) and sign-off configuration
@@ -1800,8 +1803,14 @@ which puts the access out of the twelve-shift sweep of ``ahb`` and
 that wait (21 fabric cycles at 7.5 ns) from both periods and changes no
 trial, sweep, expected value or check. The window lies just after a compute
 edge, and the drift carries the fabric edges away from that edge over a
-trial, as at 8.333 ns. At 8.333 ns the 1.4 copy's runs with and without the
-patch give the same logs, run times aside (``make grade-tb-compare``).
+trial, as at 8.333 ns.
+
+The patch adds the runs ``strobe_edges``, ``strobe_order``, ``copy_swap``,
+``copy_chain``, ``fab_reset_read``, ``abort_grid``, ``span_idle`` and
+``span_wait``, one or two for each repair. Each fails on the copy without
+the repairs. The sign-off allows twelve runs, so the grade's design file
+runs them after the 1.4 runs that test the same logic, each from its own
+reset (``+test=strobes +more=strobe_edges,strobe_order``, and so on).
 
 18.8 Sign-off
 ~~~~~~~~~~~~~

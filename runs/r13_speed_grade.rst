@@ -181,10 +181,13 @@ laid the grade out to G2's DEF (MD5 6756fb8a...) and gave:
    SIGNOFF PASS berm_sec_133: 33 passed; not applicable: levels
 
 G3 took 91 minutes and ended with "Sign-off and own checks passed": the scan
-shift, the four-state run, power with its budgets and the budget check that
-must fail, clock power, measurement, triage, the spares, the run at 0xFFFF
-at 7.5 ns (``saturation PASS``), and the pins against the 1.4 LEF with the
-moved pin that must fail. Its own checks gave, among others:
+shift, the four-state run, power with its budgets, clock power,
+measurement, triage, the spares, the run at 0xFFFF at 7.5 ns (``saturation
+PASS``), and the pins against the 1.4 LEF with the moved pin that must fail.
+The budget check that must fail is not among them. As G3 ran it, it judged
+``build/power/summary.json``, which the grade's level never writes, and
+passed on the missing summary, so it proved nothing (repaired for R14). Its
+own checks gave, among others:
 
 .. code-block:: text
 
