@@ -518,8 +518,11 @@ The following limits apply to the views and figures of run R9.
 --------------
 
 Release 2.0 is a speed grade of release 1.4 with ``clk_comp`` at 7.5 ns
-(133.3 MHz). Its function, registers, ``ID`` (0xBE5C0304) and ports are those
-of 1.4. It is placed and routed anew in the outline of 1.1 to 1.4 with every
+(133.3 MHz). Its registers, ``ID`` (0xBE5C0304) and ports are those of 1.4,
+and its function is that of 1.4 with five repairs (release notes, section
+1.1). Firmware sees them as strobes that are never lost, ILC pages that stay
+right when scans end during a copy, and an ERROR on a read cut by the
+fabric reset, where 1.4 gave OKAY with stale data. It is placed and routed anew in the outline of 1.1 to 1.4 with every
 pin of the 1.4 abstract, so the chip takes it in place of 1.4 with no change
 of pin place, routing to the block or floorplan. What changes for the chip is
 listed below.
@@ -534,24 +537,25 @@ listed below.
   7.5 ns in both modes.
 * Every pin keeps its name, direction, use, layer, shape and place, supply
   pins included, and the outline is that of 1.4 (``make grade-pins`` compares
-  the grade's LEF with the 1.4 LEF). The antenna figures of 273 pins differ,
-  since the wires behind them are new, and so do the Liberty capacitances of
-  271 of the 274 ports (by -0.128 to +0.160 pF at the slow corner).
+  the grade's LEF with the 1.4 LEF). The antenna figures of 268 pins differ
+  in G6's views, since the wires behind them are new, and so do the Liberty
+  capacitances of 270 of the 274 ports (by -0.131 to +0.148 pF at the slow
+  corner).
 * The timing models change with the new layout. The figures below are from
-  ``check_lib.py`` on the grade's views of run G2, which G3 rebuilt.
+  ``check_lib.py`` on the grade's views of run G6, which G8 rebuilt.
 
 ========== =================== ================== ================================== =====
 View       ``clk_comp`` min    ``clk_fab`` min    Late clock to output, least,       Run
            period (ns)         period (ns)        median, greatest (ns)
 ========== =================== ================== ================================== =====
-slow       6.928               5.606              3.356, 5.400, 6.439                G2
-typ        4.367               3.494              2.151, 3.491, 4.079                G2
-fast       2.953               2.356              1.422, 2.302, 2.649                G2
+slow       7.249               4.870              3.921, 5.462, 6.232                G6
+typ        4.561               3.116              2.587, 3.498, 3.935                G6
+fast       3.097               2.134              1.734, 2.320, 2.716                G6
 ========== =================== ================== ================================== =====
 
-The power at 7.5 ns (*berm-sec Specification*, section 18.5) is 9.350 mW
-scanning, 6.025 mW stepping and 0.944 mW idle for the standard cells in run
-G3, against 8.560, 5.636 and 1.073 mW of 1.4 at 8.333 ns. Idle is lower
+The power at 7.5 ns (*berm-sec Specification*, section 18.5) is 9.625 mW
+scanning, 5.964 mW stepping and 1.022 mW idle for the standard cells in run
+G8, against 8.560, 5.636 and 1.073 mW of 1.4 at 8.333 ns. Idle is lower
 than in 1.4 although the clock is faster, because the skid registers of the
 sensor inputs now stand beside the sensor pins. The known limits of
 section 9 hold for the grade as for 1.4.
