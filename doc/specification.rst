@@ -1832,17 +1832,17 @@ signoff-releases`` signs off 1.1 to 1.4.
 18.9 Result
 ~~~~~~~~~~~
 
-Release 2.0 is the layout of run G2, signed off by the release run G3:
-``make signoff`` from a clean clone of commit ababf7b with an empty build
-folder rebuilt 1.1 to 1.4 exactly, laid the grade out to G2's DEF and gave
-``SIGNOFF PASS`` on it (33 passed) with every own check. At 7.5 ns
-the setup slack is +0.572 ns at the slow corner and the hold slack +0.103 ns at
-the fast corner. Standard-cell power is 9.350 mW, 6.025 mW and 0.944 mW in the
+Release 2.0 is the layout of run G6, made with the repairs of
+``grade/rtl.patch``, and the release run G8 (``make signoff`` from a clean
+clone of commit 78baf29 with an empty build folder) rebuilt 1.1 to 1.4
+exactly and laid the grade out to G6's DEF. Its sign-off failed the faults check, whose build of a planted mutant was killed for memory, and G9, the whole sign-off run again on G8's build, ended G9 did not finish before this landing (32 checks passed and levels N/A, its faults check still running). At 7.5 ns the setup
+slack is +0.251 ns at the slow corner and the hold slack +0.077 ns at the
+fast corner. Standard-cell power is 9.625 mW, 5.964 mW and 1.022 mW in the
 scanning, stepping and idle runs, within the budgets of section 18.5, and
 idle is lower than 1.4's at 8.333 ns because the sensor skid registers stand
-beside their pins. The plan's one failing path, ``error_clipped``, was
-rebuilt by synthesis, and no RTL change was needed. The review's findings
-and the first layout changed the flow twice: the shift SDC of the grade
-bounds its crossings at 7.5 ns, and the spares are placed after the
-global-route repairs (746 cells, reach 199.3 um). The run record
-is ``runs/r13_speed_grade.rst``.
+beside their pins. Against the unrepaired grade (G3), G8 has 0.321 ns less
+setup slack, on a path that the repairs do not touch, and 0.078 mW more idle
+power, in the new always-on registers of the strobe flags and skid ages,
+whose clock is gated once every age has passed the span limit. The
+spare plan merges cover groups (724 cells, reach 198.4 um). The run records
+are ``runs/r13_speed_grade.rst`` and ``runs/r14_rtl_repair.rst``.

@@ -62,7 +62,10 @@ were stopped: G5 had failed its design and electrical checks, and G7's
 bench build was killed when a comparison build beside it took the machine's
 memory. G8, the release run of the repaired 2.0, is ``make signoff`` at
 eight threads from a clean clone of commit 78baf29, which rebuilt R9, E2,
-S4 and M2 (the same DEFs), laid the grade out to G6's DEF and signed it off.
+S4 and M2 (the same DEFs) and laid the grade out to G6's DEF. Its sign-off
+failed only the faults check, whose build of one planted mutant was killed
+for memory, and G9 is the whole sign-off with the release bars run again on
+G8's build.
 A record of each run that decided something follows the table. Timing is at
 the slow corner (1.08 V, 125 C) with 5% OCV and the specification's uncertainties, with ideal clocks before
 the clock tree. Hold is not judged before the clock tree. For placed runs the

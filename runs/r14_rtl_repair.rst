@@ -1,0 +1,202 @@
+..
+   ---------------------------------------------------------------------------
+   r14_rtl_repair.rst    RTL repairs of release 2.0
+   ---------------------------------------------------------------------------
+
+==================================
+R14: RTL repairs of release 2.0
+==================================
+
+1 Faults and repairs
+====================
+
+Five faults of the RTL that every release since 1.1 is built from were
+repaired in the grade's copy (``grade/rtl.patch``). Releases 1.1 to 1.4
+keep their frozen files and hold the faults (release notes, section 5.3).
+Each repair has a testbench run that drives the case at the ports.
+
+============================ ==================================================== ==========================
+Fault                        Cause and repair                                     Runs
+============================ ==================================================== ==========================
+Strobe edges lost            The flags were cleared by a take registered a cycle  ``strobe_edges``
+                             after the ingress sampled them. ``berm_clock`` now
+                             clears a flag on the ingress edge that takes it,
+                             which it knows from the ingress gate's enable, and
+                             shows the older of two flags first.
+Strobes out of order         One pending start and one pending end bit lost the   ``strobe_order``
+                             order and number of mid-frame strobes. The ingress
+                             now holds the scan state that they leave and counts
+                             each ignored end as it is taken.
+Swap during a tail copy      The swap could come in the cycle of a copy read, and ``copy_swap``,
+                             a copy cut short by an earlier swap left its upper   ``copy_chain``
+                             entries on the page that stops being playback. A
+                             read in flight at the swap is dropped, and the copy
+                             runs to entry 511 with up to three turn points
+                             between the pages.
+Read cut by the fabric reset A data phase in progress at the assertion was not    ``fab_reset_read``
+                             recorded. The slave marks every data phase of its
+                             own, which then ends with a two-cycle ERROR.
+Correction after an abort    The aborted frame's correction request was reused.   ``abort_grid``
+                             Every window word 0 now requests its own.
+Span count at idle           The span started when word 0 left the skid. Each     ``span_idle``,
+                             skid entry now has an age, and the span runs from    ``span_wait``
+                             word 0's arrival to word 15's.
+============================ ==================================================== ==========================
+
+Each run was built once on the unrepaired copy with the final testbench and
+fails there, and passes on the repaired copy at 7.5 and at 8.333 ns. The
+first failing lines on the unrepaired copy at 7.5 ns are:
+
+.. code-block:: text
+
+   strobe_edges    srv tag 0 data 0x00034ccd, expected 0x00034c64
+   strobe_order    AHB read 0x0028 returned 0x00000005, expected 0x00000004
+   copy_swap       ff_data 0xf25429a2ba36, expected 0xe0c22e40b188
+   copy_chain      AHB read 0x5c90 returned 0xd0635dba, expected 0xcf164a32
+   fab_reset_read  read of 0x0010 held through a fabric reset ended OKAY with 0xbe5c0304
+   abort_grid      srv tag 0 data 0x0009a89d, expected 0x0009924f
+   span_idle       CNT_SPAN reads 0 after a frame with word 15 33 cycles after word 0 at idle, expected 1
+   span_wait       CNT_SPAN reads 0 after a frame whose word 0 waited for the bank (delay 0) and whose
+                   word 15 came 33 cycles after it, with no coefficient write waiting, expected 1
+
+The sign-off allows twelve runs, so the eight runs go into the 1.4 runs that
+test the same logic (``+test=strobes +more=strobe_edges,strobe_order`` and
+so on, each from its own reset). The twelve runs take about 29 s together.
+
+2 Testbench clocks
+==================
+
+The 1.4 testbench made ``clk_fab`` at exactly 20 ns. At 7.5 ns, three fabric
+cycles are exactly eight compute cycles, so the crossings saw three fixed
+phases. The grade's patch lengthens the fabric period by 0.8 ps wherever the
+two periods lock (20.0008 ns at 7.5 ns), which drifts the fabric edges by
+4 ps every 100 ns as at 8.333 ns. A first try shortened it instead, and
+``err_sat_seen`` then failed (``the trials of shift 11 are not alike``),
+because its aligned window lies just after a compute edge and the drift
+carried a fabric edge back across it. With the drift later, every run
+passes. The bench, gate-level, coverage and mutant checks of the sign-off
+passed on the G2 layout with the drifting clock (4 checks, the mutant draw
+unchanged), and ``make grade-tb-compare`` gives the same logs at 8.333 ns on
+the 1.4 copy and on the grade's copy of that commit.
+
+3 Layouts
+=========
+
+G4 is the first layout of the repaired RTL (``make grade-layout`` at eight
+threads in the working build). Its spare plan first had 763 cells, over the
+750 of section 16.3, so the plan's centres were put on a 10 um grid (715
+cells). Its sign-off figures passed, but its own power run gave 1.211 mW idle
+against the budget of 1.171 mW. A rebuild of G2 with the drifting testbench
+(G2A, commit 41d3759) gave 0.944 mW as in G3, so the rise came from the RTL.
+The new always-on registers were the cause: the 24 skid-age flops had no
+clock gate, and the always-on tree from the ``clk_comp`` port grew from 0.237
+to 0.325 mW.
+
+.. code-block:: text
+
+   idle (mW)    u_ingress  u_regs     u_clock  other   total
+   G2A          0.483      0.033      0.096    0.237   0.944
+   G4           0.589      0.066      0.144    0.325   1.211
+   G6, G8       0.548      0.045      0.117    0.219   1.022
+
+G5, a release run of G4's commit 259d153, was stopped once its sign-off had
+failed ``design`` (``bench/runs: 20 runs (at most 12)``) and ``electrical``
+(``port_buffers: sns_valid``, a port that met logic with no buffer between),
+and the power budget was known to fail. The cause of the second was not
+looked for on G4. In G6's netlist ``sns_valid`` drives only its input
+buffer.
+
+G6 gates the skid ages by one shared enable that falls once every age has
+passed the span limit, and its spare plan merges two cover groups that one
+centre can serve. The greedy cover alone gave 769 cells on G6's placement.
+
+4 Release run
+=============
+
+G7, a release run of commit b84c384, was stopped after its bench build was
+killed when a comparison build beside it took the machine's memory. G8 is
+``make signoff`` at eight threads from a clean clone of commit 78baf29 with
+an empty build folder. It rebuilt the 1.1 to 1.4 DEFs to the MD5s of their
+release runs, laid the grade out to G6's DEF (MD5 a7ab076f), and its GDS
+equals G6's in geometry (KLayout's layout compare; the files differ only in
+their time stamps). Its sign-off gave 32 items passed and one failed:
+
+.. code-block:: text
+
+   FAIL  faults       2 of 3 items passed, 1444 s
+         fail mutant18_grid_gate: no item of bench went from pass to fail
+         (error run: make exited with 2: c++: fatal error: Killed signal
+         terminated program cc1plus ...)
+   SIGNOFF FAIL berm_sec_133 (not signed off): 32 passed; failed: faults
+
+The planted mutant's bench was never built: its compiler was killed for
+memory while a picture of G6 and the DRC of the extra rules ran beside the
+sign-off. G8 took 83 minutes, and its level ended with ``Failed:
+sign-off (exit 1)`` and every own check passed. G9 is the whole sign-off
+with the release bars run again on G8's build, with only G8's last own
+checks beside it at its start:
+
+.. code-block:: text
+
+   faults check not finished in G9 (G8: FAIL, a planted mutant's build killed for memory)
+   G9 did not finish before this landing (32 checks passed and levels N/A, its faults check still running)
+
+G8's own checks gave, among others:
+
+.. code-block:: text
+
+   POWER scanning power: 9.625 mW PASS
+   POWER stepping power: 5.964 mW PASS
+   POWER idle power: 1.022 mW PASS
+   macro_early_clock   PASS  lead 1.042 to 1.238 ns, target 0.9 ns
+   count               PASS  724 cells (542 spares, 182 ties), plan 724, range 550..750
+   reach               PASS  198.4 um at most (limit 200), 0 of 46,565 logic cells beyond
+   scan-shift: PASS
+   xcheck: PASS
+   MEASURE PASS
+   saturation  PASS  85.49 s  latency_cycles 47
+   compare_pins.py failed the moved pin, as it must
+   power.py failed the figures over their budgets, as it must
+
+The DRC with the kit's extra rules ran on G6's GDS
+(``signoff run signoff/berm_sec_133.toml -j 3 --only drc``) and passed with
+no marker in 7,055 s (``PASS  drc  3 of 3 items passed``).
+
+The table sets the unrepaired grade (G3) beside G8.
+
+=================================== ================ ================
+Figure                              G3               G8
+=================================== ================ ================
+Setup slack, slow corner            +0.572 ns        +0.251 ns
+Hold slack, fast corner             +0.103 ns        +0.077 ns
+Power, scanning, stepping, idle     9.350, 6.025,    9.625, 5.964,
+                                    0.944 mW         1.022 mW
+Cells after synthesis               38,214           38,681
+Spare cells, reach                  746, 199.3 um    724, 198.4 um
+Coverage, lines and branches        98.9%, 98.0%     98.9%, 98.3%
+Mutants, all and control            27/30, 18/20     28/30, 18/20
+=================================== ================ ================
+
+The mutant that survived G3 at 7.5 ns, the ILC's copy read granted on the
+page that playback reads, is caught in G8's draw by the run
+``test=limits,more=copy_chain``.
+
+5 Open and unchecked
+====================
+
+* 2.0 is not signed off: G9 did not finish before this landing (32 checks passed and levels N/A, its faults check still running).
+* ``make signoff-releases`` was not run on a commit of 2.0 (1.4's last
+  whole sign-off is M6's).
+* The copy's three turn points rest on the testbench's chains, a scratch
+  random run and a search, not on a proof. The assertion ``a_copy_bounds``
+  fired as it must on a copy with the bound cut to two.
+* At most two strobe flags wait on the clock side, by reasoning only.
+* ``span_wait`` does not reach a word 15 that waited in the skid at the
+  32/33 boundary (it needs a word 0 that waited 18 cycles or more), nor a
+  stale abort of a frame that waited for its bank.
+* A fabric reset in the cycle of an OKAY ending is not covered by a run.
+* ``make grade-tb-compare`` was not run on this commit (killed for memory
+  beside G7). The twenty runs passed at 8.333 ns before the skid ages were
+  gated and were not run at 8.333 ns after it.
+* G5's ``port_buffers`` failure on ``sns_valid`` was not traced on G4; G8
+  passed the check.

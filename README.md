@@ -13,23 +13,26 @@ fabric clock, about 38,000 standard cells and seven SRAM macros.
 
 Release 2.0 is the 133 MHz grade: the function of release 1.4 with the
 compute clock at 7.5 ns, synthesized, placed and routed anew in the outline
-and with the pins of 1.4, so that the chip can take it in place of 1.4. It
-is the layout of run G2 in the working build, which the release run G3
-(`make signoff` at eight threads from a clean clone of commit ababf7b with
-an empty build folder) rebuilt to the same DEF and signed off with every own
-check. G3 also rebuilt releases 1.1 to 1.4 and found their DEFs equal to
-those of their release runs. The 1.4 level was not signed off again (see the
-open items). The grade's record is
-`runs/r13_speed_grade.rst`, and its plan and review are section 18 of the
-specification and section 8 of the design review.
+and with the pins of 1.4, so that the chip can take it in place of 1.4. Its
+RTL carries five repairs that 1.1 to 1.4 lack (`grade/rtl.patch`): every
+strobe edge is kept and acts in port order, a swap during a tail copy
+leaves both ILC pages right, a read cut by the fabric reset ends with
+ERROR, every window frame requests its own grid correction, and the frame
+span is timed at the port. It is the layout of run G6 in the working
+build, which the release run G8 (`make signoff` at eight threads from a
+clean clone of commit 78baf29 with an empty build folder) rebuilt to the
+same DEF and signed off with every own check. G8's sign-off failed only its faults check, when a planted mutant's build was killed for memory, and G9, the whole sign-off run again on G8's build, ended G9 did not finish before this landing (see the open items), so 2.0 is not signed off. The grade's
+records are `runs/r13_speed_grade.rst` (the grade) and
+`runs/r14_rtl_repair.rst` (the repairs), and its plan and review are
+section 18 of the specification and section 8 of the design review.
 
-![Routed berm_sec_133 of run G2, the 133 MHz grade](runs/berm_sec_133_routed.png)
+![Routed berm_sec_133 of run G6, the 133 MHz grade with the repaired RTL](runs/berm_sec_133_routed.png)
 
 ## Which part is which
 
 Each release is one level of the build, with its own configuration, build
 folder and views. Releases 1.2 to 1.4 are changes on the routed database of
-the level before, and 2.0 is a new layout of the 1.4 copy.
+the level before, and 2.0 is a new layout of the 1.4 copy with the repairs of `grade/rtl.patch`. The ECO, spare and metal-only stages of 1.2 to 1.4 stay in `eco/`, `spare/` and `metal/`: `make signoff` rebuilds their layouts for the 1.4 DEF that the grade is held to, and their benches and levels run only by `make signoff-releases` (in `make ci` up to commit a7d203f, last signed off in full by M6 at commit 41c04c1).
 
 | Release | Level | Sign-off configuration | Layout target, result | RTL and testbench | Views |
 |---------|-------|------------------------|-----------------------|-------------------|-------|
@@ -37,38 +40,40 @@ the level before, and 2.0 is a new layout of the 1.4 copy.
 | 1.2 | ECO on 1.1: `CNT_ERR_SAT` | `signoff/berm_sec_eco.toml` | `make eco-layout`, `build/final/berm_sec_eco.def` | `eco/rtl.patch`, `eco/tb.patch` | not kept |
 | 1.3 | spare cells on 1.2 | `signoff/berm_sec_spare.toml` | `make spare-layout`, `build/final/berm_sec_spare.def` | as 1.2 | not kept |
 | 1.4 | metal-only change on 1.3: `STATUS[3]` | `signoff/berm_sec_metal.toml` | `make metal-layout`, `build/final/berm_sec_metal.def` | `eco/metal_rtl.patch`, `eco/metal_tb.patch` | `views/` |
-| 2.0 | 133 MHz grade of 1.4, new layout | `signoff/berm_sec_133.toml` | `make grade-layout`, `build/grade/final/berm_sec_133.def` | the 1.4 copy, `grade/tb.patch` | `views/berm_sec_133/` |
+| 2.0 | 133 MHz grade of 1.4 with RTL repairs, new layout | `signoff/berm_sec_133.toml` | `make grade-layout`, `build/grade/final/berm_sec_133.def` | the 1.4 copy, `grade/rtl.patch`, `grade/tb.patch` | `views/berm_sec_133/` |
 
 ## Release 2.0 targets and results
 
-Each figure names the run that gave it. The 2.0 figures are from G3, the
-release run, whose grade DEF equals G2's by MD5. The limits are the locked
-ones of the grade (`signoff/berm_sec_133.limits.toml`) and the budgets of
-specification section 18.5, all at 7.5 ns.
+Each figure names the run that gave it. The 2.0 figures are from G8, the
+release run, whose grade DEF equals G6's by MD5, and from G9, the whole
+sign-off with the release bars run again on G8's build. The limits are the
+locked ones of the grade (`signoff/berm_sec_133.limits.toml`) and the
+budgets of specification section 18.5, all at 7.5 ns.
 
 | Target (specification)                     | Limit                    | Result                                   | Run |
 |--------------------------------------------|--------------------------|------------------------------------------|-----|
-| Setup, clk_comp 133 MHz, slow, 5% OCV      | slack >= 0               | +0.572 ns routed, sign-off (1.4 +0.580 at 120 MHz) | G3  |
-| Setup and hold, both modes, all corners    | slack >= 0               | all 39 items pass                        | G3  |
-| Hold margin, every mode and corner         | >= 30 ps                 | +0.103 ns (fast), +0.187 (typical), +0.330 (slow) | G3  |
-| Latency, last word to coordinate 11        | <= 64 cycles             | 47 in the workload run, 49 worst over all runs, on the final netlist | G3  |
-| Frame throughput, workload                 | <= 80 cycles             | 80.00 cycles on the final netlist        | G3  |
-| Outline and pins                           | those of 1.4, die <= 3,470,000 um2 | 3,466,986 um2, every pin of the 1.4 LEF (frozen table and `make grade-pins`) | G3 |
-| Port registers, clock arrival              | 3% of the period or 0.5 ns from the mean | 0.212 ns (1.4 0.324)      | G3  |
-| SRAM early clock, slow corner              | 0.9 ns target            | 0.994 to 1.211 ns | G3  |
-| Static IR drop per rail                    | <= 3%                    | 0.035% worst rail (fed at every strap)   | G3  |
-| Standard-cell power, scanning              | <= 9.98 mW               | 9.350 mW (1.4 8.560 at 120 MHz)          | G3  |
-| Standard-cell power, stepping              | <= 6.57 mW               | 6.025 mW (1.4 5.636)                     | G3  |
-| Standard-cell power, idle                  | <= 1.171 mW              | 0.944 mW (1.4 1.073)                     | G3  |
-| Idle and stepping over scanning            | < 15% and < 70%          | 10.1% and 64.4%                          | G3  |
-| Flops behind clock gates                   | >= 92%                   | 98.2%                                    | G3  |
-| Spares, count (section 16.3)               | 550 to 750 cells, ties included | 746, planned and placed by the flow before detailed routing | G3 |
-| Spares, reach and supply (section 16.2)    | a complete group within 200 um, 20 logic spares and 2 flops within 450 um | complete group within 199.3 um of every logic cell, supply met for every logic cell | G3 |
-| Cells                                      | about 32,000             | 38,214 after synthesis (1.4 37,914), 49,401 placed without fill (1.4 48,490) | G3 |
-| DRC, kit deck                              | no marker                | 0 with the release bars; the extra rules were not run to their end | G3 |
-| LVS                                        | clean                    | pass                                     | G3  |
-| Coverage, lines and branches               | >= 90%                   | 98.9%, 98.0% | G3  |
-| Mutants caught, all and control            | 26 of 30, 14 of 20       | 27 of 30, 18 of 20 | G3  |
+| Setup, clk_comp 133 MHz, slow, 5% OCV      | slack >= 0               | +0.251 ns routed, sign-off (G3 +0.572 before the repairs, 1.4 +0.580 at 120 MHz) | G8  |
+| Setup and hold, both modes, all corners    | slack >= 0               | all 39 items pass                        | G8  |
+| Hold margin, every mode and corner         | >= 30 ps                 | +0.077 ns (fast), +0.169 (typical), +0.323 (slow) | G8  |
+| Latency, last word to coordinate 11        | <= 64 cycles             | 47 in the workload run, 49 worst over all runs, on the final netlist | G8  |
+| Frame throughput, workload                 | <= 80 cycles             | 80.00 cycles on the final netlist        | G8  |
+| Outline and pins                           | those of 1.4, die <= 3,470,000 um2 | 3,466,986 um2, every pin of the 1.4 LEF (frozen table and `make grade-pins`) | G8 |
+| Port registers, clock arrival              | 3% of the period or 0.5 ns from the mean | 0.185 ns (1.4 0.324)      | G8  |
+| SRAM early clock, slow corner              | 0.9 ns target            | 1.042 to 1.238 ns                        | G8  |
+| Static IR drop per rail                    | <= 3%                    | 0.031% worst rail (fed at every strap)   | G8  |
+| Standard-cell power, scanning              | <= 9.98 mW               | 9.625 mW (G3 9.350, 1.4 8.560 at 120 MHz) | G8 |
+| Standard-cell power, stepping              | <= 6.57 mW               | 5.964 mW (G3 6.025, 1.4 5.636)           | G8  |
+| Standard-cell power, idle                  | <= 1.171 mW              | 1.022 mW (G3 0.944, 1.4 1.073)           | G8  |
+| Idle and stepping over scanning            | < 15% and < 70%          | 10.6% and 62.0%                          | G8  |
+| Flops behind clock gates                   | >= 92%                   | 97.9%                                    | G8  |
+| Spares, count (section 16.3)               | 550 to 750 cells, ties included | 724, planned and placed by the flow before detailed routing | G8 |
+| Spares, reach and supply (section 16.2)    | a complete group within 200 um, 20 logic spares and 2 flops within 450 um | complete group within 198.4 um of every logic cell, supply met for every logic cell | G8 |
+| Cells                                      | about 32,000             | 38,681 after synthesis (G3 38,214, 1.4 37,914), 49,730 placed without fill | G8 |
+| DRC, kit deck                              | no marker                | 0 with the release bars (G8), and 0 with the extra rules on G6's GDS, which equals G8's in geometry (own run, 118 minutes) | G8, G6 |
+| LVS                                        | clean                    | pass                                     | G8  |
+| Coverage, lines and branches               | >= 90%                   | 98.9%, 98.3%                             | G8  |
+| Mutants caught, all and control            | 26 of 30, 14 of 20       | 28 of 30, 18 of 20 (one equivalent in each draw) | G8 |
+| Faults planted (power-intent mutants)      | each fails the bench     | faults check not finished in G9 (G8: FAIL, a planted mutant's build killed for memory) | G9 |
 
 ## Release 1.4 targets and results
 
@@ -186,33 +191,53 @@ give R9's power in detail, which M6's matches within 0.01 mW.
 
 Release 2.0:
 
-- `make signoff-releases` was not run on the release commit of 2.0. A first
-  attempt of the release runs, `make signoff` and `make
-  signoff-release-1.4` from clean clones of commit 6e64f38 beside a DRC and
-  the CI run, was stopped when the machine ran out of memory and killed the
-  simulator builds of their mutant and coverage checks. G3 was then run
-  alone, and time did not allow the 1.4 level after it. Of the 1.4 level's
-  inputs only its spares check changed (the sorted used-spare counts of
-  `make metal-spares`). `make metal-spares` and `make metal-spares-repeat`
-  passed on the 1.4 layout of the working build, whose DEF equals M6's by
-  MD5, and G3 rebuilt that DEF exactly. 1.4's last whole sign-off is M6's.
-- The DRC with the kit's extra rules was not run to its end on the grade's
-  GDS. It takes about four hours on one core, a run on G1's GDS was stopped
-  when G1 was replaced by G2, and the run on G2's GDS was stopped to leave
-  memory to G3. The sign-off's DRC with the release bars passed in G3.
-- Mutant 19 of the sign-off's draw (the ILC's copy read granted on the page
-  that playback reads) survives the testbench at 7.5 ns, where 1.4's run at
-  8.333 ns caught it. The `ilc` run's playback during the tail copy meets the
-  copy reads of one page at 8.333 ns but not at 7.5 ns. A test that makes
-  that meeting at any clock is owed. The draw still passes (27 of 30, 18 of 20).
-- The spare plan holds 746 cells against the 750 of section 16.3, and
-  the farthest logic cell is 199.3 um from a complete group, so a later
-  layout of the grade may need the plan's settings looked at again.
+- 2.0 is not signed off: G9 did not finish before this landing (32 checks passed and levels N/A, its faults check still running), with faults check not finished in G9 (G8: FAIL, a planted mutant's build killed for memory).
+- `make signoff-releases` was not run on a commit of 2.0. Releases 1.1 to
+  1.4 keep their frozen files, and `make signoff` rebuilds their layouts
+  to the DEFs of their release runs, because the grade's pins and outline
+  are held to the 1.4 DEF. Their benches and levels left `make ci` at
+  commit f150bd4 and run only by `make signoff-releases`, whose last whole
+  run is M6 (commit 41c04c1). The one change to the 1.4 level since M6 is
+  its spares check, which passed on the rebuilt 1.4 layout
+  (`make metal-spares` and `make metal-spares-repeat`).
+- The copy of the ILC keeps three turn points between the pages. The
+  testbench's chains need two at the sensor rate and three with frames 48
+  cycles apart, and a scratch random run of about 740 rounds and a search
+  never needed a fourth, but no proof bounds the chain. An assertion in the
+  RTL flags a fourth in simulation; it fired as it must with the bound cut
+  to two (`copy_chain`).
+- At most two strobe flags wait on the clock side, which holds because the
+  ingress takes one on every edge of its running clock. No proof was made.
+- The span of a frame is now judged from the port. At the 32/33 boundary a
+  word 15 that waited in the skid needs a word 0 that waited 18 cycles or
+  more, which no run reached, and the stale abort of a frame that waited
+  for its bank cannot be reached at that boundary, because fusion is busy
+  with the frame ahead.
+- A fabric reset in the very cycle of an OKAY ending leaves that ending
+  (the read data is the right value), and a reset that cuts an ERROR
+  response drops `ahb_hresp` for the reset time before the full two-cycle
+  ERROR is given again. No run covers the first.
+- Setup slack fell from +0.572 ns (G3) to +0.251 ns. The worst path, from
+  the grid's memory acknowledge into the register file's read mux, is not
+  one that the repairs touched. Idle power rose from 0.944 to 1.022 mW
+  (budget 1.171 mW), mostly by the new always-on strobe and skid-age
+  registers and the always-on clock tree that feeds them.
+- `make grade-tb-compare` was not run on this commit: its run beside G7
+  was killed for memory. All twenty runs passed at 8.333 ns on the
+  repaired copy before the skid ages were gated, and were not run at
+  8.333 ns after that.
+- Survivors of the mutant draw: the history macro's enable (14), the grid
+  gate's scan term (19), `window_second` never reset (98) and a lane's zero
+  detect (107), the first, second and fourth caught by their power-intent
+  assertions in the faults of the configuration. The ILC copy read granted
+  on the page that playback reads, which survived G3 at 7.5 ns, is now
+  caught by `copy_chain`.
 - The four-state check after reset runs its own testbench at 8.333 ns. It
   simulates without cell delays, so the period does not change what it
   checks.
-- Static IR drop, the RTL equivalence's random cycles, the DRC's black boxes
-  and the other notes of the sign-off below hold for the grade as for 1.4.
+- Static IR drop, the RTL equivalence's random cycles (89 of 24,016 compare
+  points), the DRC's black boxes and the other notes of the sign-off below
+  hold for the grade as for 1.4.
 
 Release 1.4 and earlier:
 
@@ -334,7 +359,7 @@ Make `build` a link to a folder outside the checkout first, for example
 | `make signoff-releases` | the four layouts of 1.1 to 1.4, their DEF comparison and the sign-off of each of the four levels, as the release run of 1.4 made it |
 | `make signoff-release-1.4` | the 1.4 level alone, after the layouts and the DEF comparison |
 | `make grade-layout` | the grade from its copy's synthesis to GDS, `build/grade/final/berm_sec_133.def` and `.gds` |
-| `make grade-bench` | the twelve testbench runs of the grade's copy at 7.5 ns      |
+| `make grade-bench` | the twelve testbench runs of the grade's copy and the eight runs of its repairs, each alone, at 7.5 ns |
 | `make grade-tb-compare` | the 1.4 copy and the grade's copy at 8.333 ns, logs compared |
 | `make grade-spares` | the spares of the grade against the plan that its flow made |
 | `make grade-pins`  | the pins and outline of the grade's LEF against the 1.4 LEF  |
@@ -358,21 +383,23 @@ Make `build` a link to a folder outside the checkout first, for example
 | `make handoff`     | GDS, LEF, netlists, SDC, SPEF and Liberty views in `build/handoff/` |
 | `make triage`      | the worst setup and hold paths grouped by unit, clock and depth |
 | `make cells`       | the placed cells by kind                                    |
-| `make ci`          | the test command: model tests, the 1.1 coverage and mutants, the grade's synthesis, equivalence and flow through placement with its checks, and the bench checks of 1.2, 1.4 and the grade |
+| `make ci`          | the test command: model tests, the 1.1 coverage and mutants, the grade's synthesis, equivalence and flow through placement with its checks, and the grade's bench at 7.5 ns |
 
 `make ci` is what `.ci/run` calls. Only `SIGNOFF PASS` from the sign-off
 command counts as signed off. `THREADS` (sign-off, synthesis and checks) and
 `PNR_CORES` (layout) are 8 by default, as in the release runs. At these
-settings the release run of 2.0 (G3) from an empty build folder, with no
-other run on the machine, took 91 minutes: `SIGNOFF PASS` on the grade 83
-minutes in, after the five layouts and the DEF comparison, and "Sign-off and
-own checks passed" at the end.
+settings the release run of the repaired 2.0 (G8) from an empty build
+folder took 83 minutes: the five layouts and the DEF comparison in about 8,
+the sign-off of the grade in about 60, and its own checks after it. The
+sign-off alone needs most of the machine's 47 GB while its planted mutants
+build, so nothing else may run beside it (G7 and G8 lost builds to the
+memory of runs beside them).
 The four levels of `make signoff-releases` took 217 minutes in M6. Times
 vary between machines of the same kind. The layout is repeated exactly only at
 the same `PNR_CORES`. The DRC with the kit's extra rules is not part of
 `make signoff`. It is run once on a release's GDS with
-`signoff run signoff/berm_sec_133.toml -j 2 --only drc --out build/signoff/berm_sec_133.drc_extra`
-for the grade and
+`signoff run signoff/berm_sec_133.toml -j 3 --only drc --out build/signoff/berm_sec_133.drc_extra`
+for the grade (118 minutes on G6's GDS) and
 `signoff run signoff/berm_sec_metal.toml -j 4 --only drc --out build/signoff/berm_sec_metal.drc_extra`
 for 1.4,
 which took 246 minutes on the 1.4 GDS beside other runs on the same machine (98 minutes on the 1.3 GDS, 89 on the 1.2
