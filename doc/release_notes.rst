@@ -85,7 +85,7 @@ Spare cells with ties                        729 (13 in use)  746              7
 The limits of release 1.4 (section 2.3) hold for the grade, with these
 changes:
 
-* The grade is not signed off: G9 ended G9 did not finish before this landing (32 checks passed and levels N/A, its faults check still running).
+* The grade is not signed off: G9 did not finish before this landing (32 checks passed and levels N/A, its faults check still running).
 * ``make signoff-releases`` was not run on a commit of 2.0. Release 1.4's
   changed spares check (``make metal-spares`` and ``make
   metal-spares-repeat``) passed on its layout, whose DEF G8 rebuilt exactly,

@@ -1835,7 +1835,7 @@ signoff-releases`` signs off 1.1 to 1.4.
 Release 2.0 is the layout of run G6, made with the repairs of
 ``grade/rtl.patch``, and the release run G8 (``make signoff`` from a clean
 clone of commit 78baf29 with an empty build folder) rebuilt 1.1 to 1.4
-exactly and laid the grade out to G6's DEF. Its sign-off failed the faults check, whose build of a planted mutant was killed for memory, and G9, the whole sign-off run again on G8's build, ended G9 did not finish before this landing (32 checks passed and levels N/A, its faults check still running). At 7.5 ns the setup
+exactly and laid the grade out to G6's DEF. Its sign-off failed the faults check, whose build of a planted mutant was killed for memory, and G9, the whole sign-off run again on G8's build, did not finish before this landing (32 checks passed and levels N/A, its faults check still running). At 7.5 ns the setup
 slack is +0.251 ns at the slow corner and the hold slack +0.077 ns at the
 fast corner. Standard-cell power is 9.625 mW, 5.964 mW and 1.022 mW in the
 scanning, stepping and idle runs, within the budgets of section 18.5, and

@@ -21,7 +21,7 @@ ERROR, every window frame requests its own grid correction, and the frame
 span is timed at the port. It is the layout of run G6 in the working
 build, which the release run G8 (`make signoff` at eight threads from a
 clean clone of commit 78baf29 with an empty build folder) rebuilt to the
-same DEF and signed off with every own check. G8's sign-off failed only its faults check, when a planted mutant's build was killed for memory, and G9, the whole sign-off run again on G8's build, ended G9 did not finish before this landing (see the open items), so 2.0 is not signed off. The grade's
+same DEF and passed every own check. G8's sign-off failed only its faults check, when a planted mutant's build was killed for memory, and G9, the whole sign-off run again on G8's build, did not finish before this landing (see the open items), so 2.0 is not signed off. The grade's
 records are `runs/r13_speed_grade.rst` (the grade) and
 `runs/r14_rtl_repair.rst` (the repairs), and its plan and review are
 section 18 of the specification and section 8 of the design review.
