@@ -542,7 +542,8 @@ listed below.
   capacitances of 270 of the 274 ports (by -0.131 to +0.148 pF at the slow
   corner).
 * The timing models change with the new layout. The figures below are from
-  ``check_lib.py`` on the grade's views of run G6, which G8 rebuilt.
+  ``check_lib.py`` on the grade's views of run G6, which the release runs G8
+  and G10 rebuilt.
 
 ========== =================== ================== ================================== =====
 View       ``clk_comp`` min    ``clk_fab`` min    Late clock to output, least,       Run
@@ -555,7 +556,7 @@ fast       3.097               2.134              1.734, 2.320, 2.716           
 
 The power at 7.5 ns (*berm-sec Specification*, section 18.5) is 9.625 mW
 scanning, 5.964 mW stepping and 1.022 mW idle for the standard cells in run
-G8, against 8.560, 5.636 and 1.073 mW of 1.4 at 8.333 ns. Idle is lower
+G10 (and G8), against 8.560, 5.636 and 1.073 mW of 1.4 at 8.333 ns. Idle is lower
 than in 1.4 although the clock is faster, because the skid registers of the
 sensor inputs now stand beside the sensor pins. The known limits of
 section 9 hold for the grade as for 1.4.

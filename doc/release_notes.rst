@@ -13,11 +13,12 @@ berm-sec Release Notes
 Release 2.0 is the 133 MHz grade of release 1.4, ``berm_sec`` with
 ``clk_comp`` at 7.5 ns, laid out anew in the outline and with the pins of
 1.4, and with five repairs of the RTL. It is the layout of run G6, made in
-the working build, and of the release run G8: ``make signoff`` from a clean
-clone of commit 78baf29 with an empty build folder, which rebuilt releases
+the working build, and of the release run G10: ``make signoff`` from a clean
+clone of commit c5e9803 with an empty build folder, which rebuilt releases
 1.1 to 1.4 exactly, compared their DEFs with those of their release runs,
-laid the grade out again to G6's DEF and signed it off with every own
-check. Release 1.4 was not signed off again on this commit (section 1.3).
+laid the grade out again to G6's DEF and signed it off (``SIGNOFF PASS
+berm_sec_133: 33 passed; not applicable: levels``) with every own check
+passed. Release 1.4 was not signed off again on this commit (section 1.3).
 
 1.1 What changed
 ~~~~~~~~~~~~~~~~
@@ -56,11 +57,12 @@ what the 1.4 runs had fixed for 120 MHz, and adds a run for each repair
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The table sets release 1.4 (M6), the grade before its repairs (G3) and the
-repaired grade (G8) side by side, each from the sign-off and own checks of
-its level.
+repaired grade (G10) side by side, each from the sign-off and own checks of
+its level. G8, the earlier release run of the repaired grade (commit
+78baf29), gave the same figures.
 
 ============================================ ================ ================ ================
-Figure                                       M6, 1.4          G3, 2.0 unrep.   G8, 2.0
+Figure                                       M6, 1.4          G3, 2.0 unrep.   G10, 2.0
 ============================================ ================ ================ ================
 ``clk_comp`` period                          8.333 ns         7.5 ns           7.5 ns
 Setup slack, slow corner, 5% OCV             +0.580 ns        +0.572 ns        +0.251 ns
@@ -85,10 +87,9 @@ Spare cells with ties                        729 (13 in use)  746              7
 The limits of release 1.4 (section 2.3) hold for the grade, with these
 changes:
 
-* The grade is not signed off: G9 did not finish before this landing (32 checks passed and levels N/A, its faults check still running).
 * ``make signoff-releases`` was not run on a commit of 2.0. Release 1.4's
   changed spares check (``make metal-spares`` and ``make
-  metal-spares-repeat``) passed on its layout, whose DEF G8 rebuilt exactly,
+  metal-spares-repeat``) passed on its layout, whose DEF G10 rebuilt exactly,
   and 1.4's last whole sign-off is M6's.
 * The ILC copy keeps three turn points between the pages. No proof bounds
   the chain of cut-short copies, and an assertion flags a fourth in

@@ -1833,14 +1833,16 @@ signoff-releases`` signs off 1.1 to 1.4.
 ~~~~~~~~~~~
 
 Release 2.0 is the layout of run G6, made with the repairs of
-``grade/rtl.patch``, and the release run G8 (``make signoff`` from a clean
-clone of commit 78baf29 with an empty build folder) rebuilt 1.1 to 1.4
-exactly and laid the grade out to G6's DEF. Its sign-off failed the faults check, whose build of a planted mutant was killed for memory, and G9, the whole sign-off run again on G8's build, did not finish before this landing (32 checks passed and levels N/A, its faults check still running). At 7.5 ns the setup
+``grade/rtl.patch``, and the release run G10 (``make signoff`` from a clean
+clone of commit c5e9803 with an empty build folder) rebuilt 1.1 to 1.4
+exactly, laid the grade out to G6's DEF and signed it off: ``SIGNOFF PASS``
+with 33 checks passed and levels not applicable, and every own check
+passed. At 7.5 ns the setup
 slack is +0.251 ns at the slow corner and the hold slack +0.077 ns at the
 fast corner. Standard-cell power is 9.625 mW, 5.964 mW and 1.022 mW in the
 scanning, stepping and idle runs, within the budgets of section 18.5, and
 idle is lower than 1.4's at 8.333 ns because the sensor skid registers stand
-beside their pins. Against the unrepaired grade (G3), G8 has 0.321 ns less
+beside their pins. Against the unrepaired grade (G3), G10 has 0.321 ns less
 setup slack, on a path that the repairs do not touch, and 0.078 mW more idle
 power, in the new always-on registers of the strobe flags and skid ages,
 whose clock is gated once every age has passed the span limit. The

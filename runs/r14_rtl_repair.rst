@@ -132,16 +132,37 @@ their time stamps). Its sign-off gave 32 items passed and one failed:
 The planted mutant's bench was never built: its compiler was killed for
 memory while a picture of G6 and the DRC of the extra rules ran beside the
 sign-off. G8 took 83 minutes, and its level ended with ``Failed:
-sign-off (exit 1)`` and every own check passed. G9 is the whole sign-off
-with the release bars run again on G8's build, with only G8's last own
-checks beside it at its start:
+sign-off (exit 1)`` and every own check passed. G9, the whole sign-off
+with the release bars run again on G8's build, had passed 32 checks and
+was still in its faults check (all three planted mutants had failed the
+bench, the clean bench was still running) when the session ended and
+stopped it.
+
+G10 is ``make signoff`` at eight threads from a clean clone of commit
+c5e9803 with an empty build folder, with nothing else running on the
+machine. It rebuilt the 1.1 to 1.4 DEFs to the MD5s of their release
+runs, laid the grade out to G6's DEF (MD5 a7ab076f) and its GDS equals
+G8's in geometry (KLayout's layout compare). Every figure of its
+sign-off report equals G8's except the bench's simulation time. It took
+88 minutes (layouts 7, parasitics and views 3, sign-off 65, own checks
+13), used at most 46.0 GB of the 47 GB (sampled every 30 s, in the faults
+check), and ended with ``Sign-off and own checks passed`` (exit 0):
 
 .. code-block:: text
 
-   faults check not finished in G9 (G8: FAIL, a planted mutant's build killed for memory)
-   G9 did not finish before this landing (32 checks passed and levels N/A, its faults check still running)
+   PASS  rebuilt      6 of 6 items passed, 1 s
+   PASS  slack        39 of 39 items passed, 237 s
+   PASS  lvs          11 of 11 items passed, 1107 s
+   PASS  drc          3 of 3 items passed, 1750 s
+   PASS  bench        16 of 16 items passed, 2078 s
+   PASS  gatesim      24 of 24 items passed, 2513 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  faults       3 of 3 items passed, 1396 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS berm_sec_133: 33 passed; not applicable: levels
 
-G8's own checks gave, among others:
+The own checks of G10 gave, among others (G8's gave the same lines but
+for the run time of the saturation run, 85.49 s):
 
 .. code-block:: text
 
@@ -154,7 +175,7 @@ G8's own checks gave, among others:
    scan-shift: PASS
    xcheck: PASS
    MEASURE PASS
-   saturation  PASS  85.49 s  latency_cycles 47
+   saturation  PASS  81.13 s  latency_cycles 47
    compare_pins.py failed the moved pin, as it must
    power.py failed the figures over their budgets, as it must
 
@@ -162,10 +183,10 @@ The DRC with the kit's extra rules ran on G6's GDS
 (``signoff run signoff/berm_sec_133.toml -j 3 --only drc``) and passed with
 no marker in 7,055 s (``PASS  drc  3 of 3 items passed``).
 
-The table sets the unrepaired grade (G3) beside G8.
+The table sets the unrepaired grade (G3) beside G10 (G8 the same).
 
 =================================== ================ ================
-Figure                              G3               G8
+Figure                              G3               G10
 =================================== ================ ================
 Setup slack, slow corner            +0.572 ns        +0.251 ns
 Hold slack, fast corner             +0.103 ns        +0.077 ns
@@ -178,13 +199,12 @@ Mutants, all and control            27/30, 18/20     28/30, 18/20
 =================================== ================ ================
 
 The mutant that survived G3 at 7.5 ns, the ILC's copy read granted on the
-page that playback reads, is caught in G8's draw by the run
+page that playback reads, is caught in G8's and G10's draw by the run
 ``test=limits,more=copy_chain``.
 
 5 Open and unchecked
 ====================
 
-* 2.0 is not signed off: G9 did not finish before this landing (32 checks passed and levels N/A, its faults check still running).
 * ``make signoff-releases`` was not run on a commit of 2.0 (1.4's last
   whole sign-off is M6's).
 * The copy's three turn points rest on the testbench's chains, a scratch

@@ -19,9 +19,11 @@ strobe edge is kept and acts in port order, a swap during a tail copy
 leaves both ILC pages right, a read cut by the fabric reset ends with
 ERROR, every window frame requests its own grid correction, and the frame
 span is timed at the port. It is the layout of run G6 in the working
-build, which the release run G8 (`make signoff` at eight threads from a
-clean clone of commit 78baf29 with an empty build folder) rebuilt to the
-same DEF and passed every own check. G8's sign-off failed only its faults check, when a planted mutant's build was killed for memory, and G9, the whole sign-off run again on G8's build, did not finish before this landing (see the open items), so 2.0 is not signed off. The grade's
+build, which the release run G10 (`make signoff` at eight threads from a
+clean clone of commit c5e9803 with an empty build folder) rebuilt to the
+same DEF and signed off: `SIGNOFF PASS berm_sec_133: 33 passed; not
+applicable: levels`, with every own check passed, in 88 minutes. The
+commits after c5e9803 change only documents and run records. The grade's
 records are `runs/r13_speed_grade.rst` (the grade) and
 `runs/r14_rtl_repair.rst` (the repairs), and its plan and review are
 section 18 of the specification and section 8 of the design review.
@@ -44,36 +46,37 @@ the level before, and 2.0 is a new layout of the 1.4 copy with the repairs of `g
 
 ## Release 2.0 targets and results
 
-Each figure names the run that gave it. The 2.0 figures are from G8, the
-release run, whose grade DEF equals G6's by MD5, and from G9, the whole
-sign-off with the release bars run again on G8's build. The limits are the
+Each figure names the run that gave it. The 2.0 figures are from G10, the
+release run, whose grade DEF equals G6's by MD5. Every figure in its
+sign-off report equals that of G8, the earlier release run of commit
+78baf29, except the bench's simulation time. The limits are the
 locked ones of the grade (`signoff/berm_sec_133.limits.toml`) and the
 budgets of specification section 18.5, all at 7.5 ns.
 
 | Target (specification)                     | Limit                    | Result                                   | Run |
 |--------------------------------------------|--------------------------|------------------------------------------|-----|
-| Setup, clk_comp 133 MHz, slow, 5% OCV      | slack >= 0               | +0.251 ns routed, sign-off (G3 +0.572 before the repairs, 1.4 +0.580 at 120 MHz) | G8  |
-| Setup and hold, both modes, all corners    | slack >= 0               | all 39 items pass                        | G8  |
-| Hold margin, every mode and corner         | >= 30 ps                 | +0.077 ns (fast), +0.169 (typical), +0.323 (slow) | G8  |
-| Latency, last word to coordinate 11        | <= 64 cycles             | 47 in the workload run, 49 worst over all runs, on the final netlist | G8  |
-| Frame throughput, workload                 | <= 80 cycles             | 80.00 cycles on the final netlist        | G8  |
-| Outline and pins                           | those of 1.4, die <= 3,470,000 um2 | 3,466,986 um2, every pin of the 1.4 LEF (frozen table and `make grade-pins`) | G8 |
-| Port registers, clock arrival              | 3% of the period or 0.5 ns from the mean | 0.185 ns (1.4 0.324)      | G8  |
-| SRAM early clock, slow corner              | 0.9 ns target            | 1.042 to 1.238 ns                        | G8  |
-| Static IR drop per rail                    | <= 3%                    | 0.031% worst rail (fed at every strap)   | G8  |
-| Standard-cell power, scanning              | <= 9.98 mW               | 9.625 mW (G3 9.350, 1.4 8.560 at 120 MHz) | G8 |
-| Standard-cell power, stepping              | <= 6.57 mW               | 5.964 mW (G3 6.025, 1.4 5.636)           | G8  |
-| Standard-cell power, idle                  | <= 1.171 mW              | 1.022 mW (G3 0.944, 1.4 1.073)           | G8  |
-| Idle and stepping over scanning            | < 15% and < 70%          | 10.6% and 62.0%                          | G8  |
-| Flops behind clock gates                   | >= 92%                   | 97.9%                                    | G8  |
-| Spares, count (section 16.3)               | 550 to 750 cells, ties included | 724, planned and placed by the flow before detailed routing | G8 |
-| Spares, reach and supply (section 16.2)    | a complete group within 200 um, 20 logic spares and 2 flops within 450 um | complete group within 198.4 um of every logic cell, supply met for every logic cell | G8 |
-| Cells                                      | about 32,000             | 38,681 after synthesis (G3 38,214, 1.4 37,914), 49,730 placed without fill | G8 |
-| DRC, kit deck                              | no marker                | 0 with the release bars (G8), and 0 with the extra rules on G6's GDS, which equals G8's in geometry (own run, 118 minutes) | G8, G6 |
-| LVS                                        | clean                    | pass                                     | G8  |
-| Coverage, lines and branches               | >= 90%                   | 98.9%, 98.3%                             | G8  |
-| Mutants caught, all and control            | 26 of 30, 14 of 20       | 28 of 30, 18 of 20 (one equivalent in each draw) | G8 |
-| Faults planted (power-intent mutants)      | each fails the bench     | faults check not finished in G9 (G8: FAIL, a planted mutant's build killed for memory) | G9 |
+| Setup, clk_comp 133 MHz, slow, 5% OCV      | slack >= 0               | +0.251 ns routed, sign-off (G3 +0.572 before the repairs, 1.4 +0.580 at 120 MHz) | G10 |
+| Setup and hold, both modes, all corners    | slack >= 0               | all 39 items pass                        | G10 |
+| Hold margin, every mode and corner         | >= 30 ps                 | +0.077 ns (fast), +0.169 (typical), +0.323 (slow) | G10 |
+| Latency, last word to coordinate 11        | <= 64 cycles             | 47 in the workload run, 49 worst over all runs, on the final netlist | G10 |
+| Frame throughput, workload                 | <= 80 cycles             | 80.00 cycles on the final netlist        | G10 |
+| Outline and pins                           | those of 1.4, die <= 3,470,000 um2 | 3,466,986 um2, every pin of the 1.4 LEF (frozen table and `make grade-pins`) | G10 |
+| Port registers, clock arrival              | 3% of the period or 0.5 ns from the mean | 0.185 ns (1.4 0.324)      | G10 |
+| SRAM early clock, slow corner              | 0.9 ns target            | 1.042 to 1.238 ns                        | G10 |
+| Static IR drop per rail                    | <= 3%                    | 0.031% worst rail (fed at every strap)   | G10 |
+| Standard-cell power, scanning              | <= 9.98 mW               | 9.625 mW (G3 9.350, 1.4 8.560 at 120 MHz) | G10 |
+| Standard-cell power, stepping              | <= 6.57 mW               | 5.964 mW (G3 6.025, 1.4 5.636)           | G10 |
+| Standard-cell power, idle                  | <= 1.171 mW              | 1.022 mW (G3 0.944, 1.4 1.073)           | G10 |
+| Idle and stepping over scanning            | < 15% and < 70%          | 10.6% and 62.0%                          | G10 |
+| Flops behind clock gates                   | >= 92%                   | 97.9%                                    | G10 |
+| Spares, count (section 16.3)               | 550 to 750 cells, ties included | 724, planned and placed by the flow before detailed routing | G10 |
+| Spares, reach and supply (section 16.2)    | a complete group within 200 um, 20 logic spares and 2 flops within 450 um | complete group within 198.4 um of every logic cell, supply met for every logic cell | G10 |
+| Cells                                      | about 32,000             | 38,681 after synthesis (G3 38,214, 1.4 37,914), 49,730 placed without fill | G10 |
+| DRC, kit deck                              | no marker                | 0 with the release bars (G10), and 0 with the extra rules on G6's GDS, which equals G10's in geometry (own run, 118 minutes) | G10, G6 |
+| LVS                                        | clean                    | pass                                     | G10 |
+| Coverage, lines and branches               | >= 90%                   | 98.9%, 98.3%                             | G10 |
+| Mutants caught, all and control            | 26 of 30, 14 of 20       | 28 of 30, 18 of 20 (one equivalent in each draw) | G10 |
+| Faults planted (power-intent mutants)      | each fails the bench     | 3 of 3 faults fail the bench as they must (faults check PASS) | G10 |
 
 ## Release 1.4 targets and results
 
@@ -191,7 +194,6 @@ give R9's power in detail, which M6's matches within 0.01 mW.
 
 Release 2.0:
 
-- 2.0 is not signed off: G9 did not finish before this landing (32 checks passed and levels N/A, its faults check still running), with faults check not finished in G9 (G8: FAIL, a planted mutant's build killed for memory).
 - `make signoff-releases` was not run on a commit of 2.0. Releases 1.1 to
   1.4 keep their frozen files, and `make signoff` rebuilds their layouts
   to the DEFs of their release runs, because the grade's pins and outline
@@ -388,12 +390,14 @@ Make `build` a link to a folder outside the checkout first, for example
 `make ci` is what `.ci/run` calls. Only `SIGNOFF PASS` from the sign-off
 command counts as signed off. `THREADS` (sign-off, synthesis and checks) and
 `PNR_CORES` (layout) are 8 by default, as in the release runs. At these
-settings the release run of the repaired 2.0 (G8) from an empty build
-folder took 83 minutes: the five layouts and the DEF comparison in about 8,
-the sign-off of the grade in about 60, and its own checks after it. The
-sign-off alone needs most of the machine's 47 GB while its planted mutants
-build, so nothing else may run beside it (G7 and G8 lost builds to the
-memory of runs beside them).
+settings the release run of the repaired 2.0 (G10) from an empty build
+folder took 88 minutes: the five layouts and the DEF comparison in 7, the
+parasitics and hand-off views in 3, the sign-off of the grade in 65, and
+its own checks in 13. The
+sign-off alone needs nearly all of the machine's 47 GB while its planted
+mutants build (46.0 GB in use at the peak of G10, sampled every 30 s), so
+nothing else may run beside it (G7 and G8 lost builds to the memory of
+runs beside them).
 The four levels of `make signoff-releases` took 217 minutes in M6. Times
 vary between machines of the same kind. The layout is repeated exactly only at
 the same `PNR_CORES`. The DRC with the kit's extra rules is not part of
