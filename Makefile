@@ -87,10 +87,11 @@ clean::
 CI_SIGNOFF_CHECKS ?= lock,design,coverage,mutants
 CI_GRADE_CHECKS   ?= lock,design,bench
 
-# The grade is where the flow is new, so CI synthesizes it, proves it, takes
-# it through placement with the floorplan, placement and early checks, and
-# runs its bench at 7.5 ns. The releases 1.2 to 1.4 are frozen, so their
-# benches run only by make signoff-releases. make signoff still rebuilds
+# The grade is where the flow is new, so CI synthesizes it, proves it equal
+# to its RTL, proves its strobe flags, takes it through placement with the
+# floorplan, placement and early checks, and runs its bench at 7.5 ns. The
+# releases 1.2 to 1.4 are frozen, so their benches run only by make
+# signoff-releases. make signoff still rebuilds
 # their layouts, because the grade's pins and outline are held to the 1.4 DEF.
 ci:
 	python3 -m pytest -q -p no:cacheprovider model scripts/triage/test_triage.py scripts/power/test_power.py scripts/power/test_clock_power.py
@@ -103,5 +104,6 @@ ci:
 	$(MAKE) --no-print-directory grade-equiv-place
 	$(MAKE) --no-print-directory grade-scan-shift
 	$(MAKE) --no-print-directory grade-early
+	$(MAKE) --no-print-directory grade-strobe-proof grade-strobe-proof-bad
 	signoff run signoff/$(DESIGN_TOP)_133.toml -j $(THREADS) --only $(CI_GRADE_CHECKS) \
 	    --out $(BUILD)/signoff/$(DESIGN_TOP)_133.ci

@@ -327,7 +327,13 @@ two flags set in different cycles only the older is shown to the ingress,
 which takes what it is shown at every edge of its own clock. A flag is cleared
 on the edge that takes it, and a rising edge in that cycle sets it again.
 Every edge therefore acts once and in port order, whatever its spacing from
-the edge before.
+the edge before. ``make grade-strobe-proof`` proves this of the clock side by
+k-induction for any input sequence: a flag is shown exactly while an edge
+waits, what is shown is the oldest edge (a start and an end of one cycle
+together), at most two edges wait, and each is taken on the next edge of
+``clk_comp`` or, with the clock gated, the one after it. The proof takes
+from the ingress's RTL that it uses the flags that it is shown on each edge
+of its clock.
 
 Taken strobes act while the ingress is between frames, that is before the next
 word 0 is written. Strobes taken in mid-frame act at the next word 0, in the

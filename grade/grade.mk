@@ -200,3 +200,50 @@ grade-views:
 # The routed grade, written to the reports of its layout
 grade-picture:
 	$(GRADE_MAKE) picture-route
+
+# ---------------------------------------------------------------------------
+# Proof of the strobe flags
+# ---------------------------------------------------------------------------
+
+# berm_clock of the grade's copy against a reference queue of port edges
+# (grade/formal/strobe_flags_proof.sv), by k-induction. The bad target
+# proves two broken copies, which must fail: one that shows both flags at
+# once (order lost) and one that clears a flag a cycle after the take (the
+# fault of 1.4).
+GRADE_FORMAL       = $(GRADE_DIR)/formal
+GRADE_FORMAL_FILES = grade/formal/strobe_flags.sby grade/formal/strobe_flags_proof.sv grade/formal/cells.sv \
+                     $(GRADE_SRC)/rtl/berm_sync.sv $(GRADE_SRC)/rtl/berm_clock_gate.sv $(GRADE_SRC)/rtl/berm_clock.sv
+GRADE_FORMAL_ORDER = s/assign strobe_start = start_flag & ~end_first;/assign strobe_start = start_flag;/
+GRADE_FORMAL_LATE  = s/assign ingress_edge = root_enable & enable_ingress;/logic edge_late; always_ff @(posedge clk_comp) edge_late <= root_enable \& enable_ingress; assign ingress_edge = edge_late;/
+
+# $(1): folder, $(2): sed edit of berm_clock.sv or empty
+define grade_formal_copy
+rm -rf $(1)
+mkdir -p $(1)
+cp $(GRADE_FORMAL_FILES) $(1)/
+$(if $(2),sed -i -e '$(2)' $(1)/berm_clock.sv && ! cmp -s $(1)/berm_clock.sv $(GRADE_SRC)/rtl/berm_clock.sv)
+endef
+
+.PHONY: grade-strobe-proof grade-strobe-proof-bad
+
+grade-strobe-proof: $(GRADE_SOURCES_STAMP)
+	$(call grade_formal_copy,$(GRADE_FORMAL)/proof,)
+	cd $(GRADE_FORMAL)/proof && sby -f strobe_flags.sby > sby.log 2>&1; echo "sby exit $$?" >> sby.log
+	grep -E 'summary|DONE' $(GRADE_FORMAL)/proof/sby.log
+	grep -q '^sby exit 0$$' $(GRADE_FORMAL)/proof/sby.log
+	grep -q 'successful proof by k-induction' $(GRADE_FORMAL)/proof/sby.log
+	@echo "strobe flags: proved"
+
+grade-strobe-proof-bad: $(GRADE_SOURCES_STAMP)
+	$(call grade_formal_copy,$(GRADE_FORMAL)/order,$(GRADE_FORMAL_ORDER))
+	$(call grade_formal_copy,$(GRADE_FORMAL)/late,$(GRADE_FORMAL_LATE))
+	for copy in order late; do \
+	  (cd $(GRADE_FORMAL)/$$copy && sby -f strobe_flags.sby > sby.log 2>&1; echo "sby exit $$?" >> sby.log); \
+	  grep -E 'failed assertion|DONE' $(GRADE_FORMAL)/$$copy/sby.log; \
+	  if grep -q '^sby exit 2$$' $(GRADE_FORMAL)/$$copy/sby.log && \
+	     grep -q 'Status returned by engine for basecase: FAIL' $(GRADE_FORMAL)/$$copy/sby.log; then \
+	    echo "strobe flags, $$copy copy: a counterexample from reset, as it must"; \
+	  else \
+	    echo "strobe flags, $$copy copy: no counterexample from reset"; exit 1; \
+	  fi; \
+	done

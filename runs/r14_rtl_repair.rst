@@ -202,7 +202,22 @@ The mutant that survived G3 at 7.5 ns, the ILC's copy read granted on the
 page that playback reads, is caught in G8's and G10's draw by the run
 ``test=limits,more=copy_chain``.
 
-5 Open and unchecked
+5 Proof of the strobe flags
+===========================
+
+``make grade-strobe-proof`` proves the strobe flags of the grade's
+``berm_clock`` against a reference queue of port edges
+(``grade/formal/strobe_flags_proof.sv``), by k-induction at depth 16 with
+every other input free. It passed in about a second on the grade's copy of
+commit c5e9803's RTL. The two broken copies of ``make
+grade-strobe-proof-bad`` fail from reset at step 8 as they must: one shows
+both flags at once (``a_shown_oldest``), and one clears a flag a cycle after
+its take, the fault of 1.4 (``a_flags``, ``a_shown_waiting``,
+``a_shown_oldest``). A bound of one waiting edge and a take on the first
+edge after each port edge both fail from reset, so the two bounds that the
+proof gives are the tight ones.
+
+6 Open and unchecked
 ====================
 
 * ``make signoff-releases`` was not run on a commit of 2.0 (1.4's last
@@ -210,7 +225,8 @@ page that playback reads, is caught in G8's and G10's draw by the run
 * The copy's three turn points rest on the testbench's chains, a scratch
   random run and a search, not on a proof. The assertion ``a_copy_bounds``
   fired as it must on a copy with the bound cut to two.
-* At most two strobe flags wait on the clock side, by reasoning only.
+* The strobe proof covers ``berm_clock`` alone. That the ingress uses the
+  flags that it is shown on each edge of its clock is taken from its RTL.
 * ``span_wait`` does not reach a word 15 that waited in the skid at the
   32/33 boundary (it needs a word 0 that waited 18 cycles or more), nor a
   stale abort of a frame that waited for its bank.

@@ -208,8 +208,12 @@ Release 2.0:
   never needed a fourth, but no proof bounds the chain. An assertion in the
   RTL flags a fourth in simulation; it fired as it must with the bound cut
   to two (`copy_chain`).
-- At most two strobe flags wait on the clock side, which holds because the
-  ingress takes one on every edge of its running clock. No proof was made.
+- The clock side of the strobes is proved (`make grade-strobe-proof`, in
+  `make ci`): every port edge is shown once and in port order, at most two
+  wait, and each is taken by the second edge of `clk_comp` after it. The
+  proof takes from the ingress's RTL, without proving it, that the ingress
+  uses the flags it is shown on each edge of its clock. Two broken copies
+  of `berm_clock` fail it as they must (`make grade-strobe-proof-bad`).
 - The span of a frame is now judged from the port. At the 32/33 boundary a
   word 15 that waited in the skid needs a word 0 that waited 18 cycles or
   more, which no run reached, and the stale abort of a frame that waited
@@ -340,7 +344,8 @@ below.
 ## Building
 
 The project needs the IHP SG13G2 kit (`$PDK_ROOT`), OpenROAD-flow-scripts
-(`$FLOW_HOME`), Verilator, KLayout, Python 3 with pytest, and the machine's
+(`$FLOW_HOME`), Verilator, KLayout, SymbiYosys with Yosys (its `read_slang`)
+and Yices, Python 3 with pytest, and the machine's
 `signoff` command, which is the project's sign-off. The synthesis,
 place-and-route, simulation and equivalence tools, their versions and the
 step each runs are listed in `tools/README.rst`.
@@ -363,6 +368,7 @@ Make `build` a link to a folder outside the checkout first, for example
 | `make grade-layout` | the grade from its copy's synthesis to GDS, `build/grade/final/berm_sec_133.def` and `.gds` |
 | `make grade-bench` | the twelve testbench runs of the grade's copy and the eight runs of its repairs, each alone, at 7.5 ns |
 | `make grade-tb-compare` | the 1.4 copy and the grade's copy at 8.333 ns, logs compared |
+| `make grade-strobe-proof` | the proof of the grade's strobe flags; `grade-strobe-proof-bad` must fail on two broken copies |
 | `make grade-spares` | the spares of the grade against the plan that its flow made |
 | `make grade-pins`  | the pins and outline of the grade's LEF against the 1.4 LEF  |
 | `make grade-views` | the grade's hand-off views into `views/berm_sec_133/`        |
@@ -385,7 +391,7 @@ Make `build` a link to a folder outside the checkout first, for example
 | `make handoff`     | GDS, LEF, netlists, SDC, SPEF and Liberty views in `build/handoff/` |
 | `make triage`      | the worst setup and hold paths grouped by unit, clock and depth |
 | `make cells`       | the placed cells by kind                                    |
-| `make ci`          | the test command: model tests, the 1.1 coverage and mutants, the grade's synthesis, equivalence and flow through placement with its checks, and the grade's bench at 7.5 ns |
+| `make ci`          | the test command: model tests, the 1.1 coverage and mutants, the grade's synthesis, equivalence and flow through placement with its checks, the proof of its strobe flags, and the grade's bench at 7.5 ns |
 
 `make ci` is what `.ci/run` calls. Only `SIGNOFF PASS` from the sign-off
 command counts as signed off. `THREADS` (sign-off, synthesis and checks) and
