@@ -231,8 +231,9 @@ proof gives are the tight ones.
   32/33 boundary (it needs a word 0 that waited 18 cycles or more), nor a
   stale abort of a frame that waited for its bank.
 * A fabric reset in the cycle of an OKAY ending is not covered by a run.
-* ``make grade-tb-compare`` was not run on this commit (killed for memory
-  beside G7). The twenty runs passed at 8.333 ns before the skid ages were
-  gated and were not run at 8.333 ns after it.
+* The eight runs of the repairs passed at 8.333 ns before the skid ages were
+  gated and were not run at 8.333 ns after it. ``make grade-tb-compare`` on
+  commit c5e9803, in G10's build after its sign-off, gave the thirteen 1.4
+  runs the same (``compare_bench: 13 runs the same``).
 * G5's ``port_buffers`` failure on ``sns_valid`` was not traced on G4; G8
   passed the check.
