@@ -178,12 +178,15 @@ export PRE_GLOBAL_ROUTE_TCL   = $(BERM_FLOW)/macro_antennas.tcl
 # end 206 um from the nearest group.
 export POST_GLOBAL_ROUTE_TCL  = $(GRADE_FLOW)/global_route.tcl
 export MACRO_DIODE_CELL       = sg13g2_antennanp
-# Group centres are tried on a 10 um grid, and two groups of the greedy
+# Group centres are tried on an 8 um grid, and two groups of the greedy
 # cover that one centre can serve are merged. The greedy cover alone took
 # 763 to 769 cells on the repaired RTL's placements, over the count of
-# section 16.3. Placed groups are held to 1.5 um inside the reach, since the
-# hold repair after routing adds cells that the plan does not see.
-export GRADE_SPARE_PLAN_ARGS  = --reach 200 --spread 20 --pin-channel 15 --edge 3 --grid 10 --merge-pairs \
+# section 16.3. With five copy bounds in the ILC, the 10 um grid planned 752
+# cells (13 groups added for spread), and the 8 um grid 732 with every logic
+# cell within 197.9 um of a complete group. Placed groups are held to 1.5 um
+# inside the reach, since the hold repair after routing adds cells that the
+# plan does not see.
+export GRADE_SPARE_PLAN_ARGS  = --reach 200 --spread 20 --pin-channel 15 --edge 3 --grid 8 --merge-pairs \
                                 --reach-margin 1.5 --fix-gates 20 \
                                 --fix-flops 2 --fix-reach 450 --hot u_regs u_error u_metrics u_ilc u_ingress \
                                 --hot-share 0.85
