@@ -24,19 +24,19 @@ berm_sec_133,bench_frame_cycles,80
 berm_sec_133,bench_idle_end_ns,74520
 berm_sec_133,bench_idle_start_ns,44520
 berm_sec_133,bench_latency_cycles,47
-berm_sec_133,cell_area_um2,857816
+berm_sec_133,cell_area_um2,858140
 berm_sec_133,core_area_um2,3.38445e+06
 berm_sec_133,die_area_um2,3.46699e+06
-berm_sec_133,excepted_endpoints,2096
+berm_sec_133,excepted_endpoints,2136
 berm_sec_133,exceptions,16
-berm_sec_133,hold_slack_ns,0.077019
+berm_sec_133,hold_slack_ns,0.082439
 berm_sec_133,max_delays_ns,7.5
 berm_sec_133,period_ns,7.5
-berm_sec_133,power_mw,6.79044
-berm_sec_133,setup_slack_ns,0.250889
-berm_sec_133,synth_cells,38681
-berm_sec_133,timed_endpoints,32014
-berm_sec_133,wire_length_um,3.09895e+06
+berm_sec_133,power_mw,6.7454
+berm_sec_133,setup_slack_ns,0.544641
+berm_sec_133,synth_cells,38644
+berm_sec_133,timed_endpoints,32134
+berm_sec_133,wire_length_um,3.10746e+06
 berm_sec_eco,bench_activity_end_ns,173760
 berm_sec_eco,bench_activity_start_ns,92388
 berm_sec_eco,bench_frame_cycles,80
