@@ -542,21 +542,24 @@ listed below.
   capacitances of 270 of the 274 ports (by -0.131 to +0.148 pF at the slow
   corner).
 * The timing models change with the new layout. The figures below are from
-  ``check_lib.py`` on the grade's views of run G6, which the release runs G8
-  and G10 rebuilt.
+  ``check_lib.py`` on the grade's views of run G11, the layout with five
+  turn points in the ILC copy, written by ``make grade-views``. Those of G6,
+  which G8 and G10 rebuilt, gave a slow ``clk_comp`` minimum period of
+  7.249 ns and ``clk_fab`` 4.870 ns.
 
 ========== =================== ================== ================================== =====
 View       ``clk_comp`` min    ``clk_fab`` min    Late clock to output, least,       Run
            period (ns)         period (ns)        median, greatest (ns)
 ========== =================== ================== ================================== =====
-slow       7.249               4.870              3.921, 5.462, 6.232                G6
-typ        4.561               3.116              2.587, 3.498, 3.935                G6
-fast       3.097               2.134              1.734, 2.320, 2.716                G6
+slow       6.956               4.280              3.947, 5.418, 6.201                G11
+typ        4.361               2.795              2.614, 3.508, 3.914                G11
+fast       2.949               1.954              1.743, 2.316, 2.554                G11
 ========== =================== ================== ================================== =====
 
 The power at 7.5 ns (*berm-sec Specification*, section 18.5) is 9.625 mW
 scanning, 5.964 mW stepping and 1.022 mW idle for the standard cells in run
-G10 (and G8), against 8.560, 5.636 and 1.073 mW of 1.4 at 8.333 ns. Idle is lower
+G10 (and G8), and 9.505, 6.135 and 1.002 mW in G11 (``make power`` on its
+netlist with the sign-off's typical extraction), against 8.560, 5.636 and 1.073 mW of 1.4 at 8.333 ns. Idle is lower
 than in 1.4 although the clock is faster, because the skid registers of the
 sensor inputs now stand beside the sensor pins. The known limits of
 section 9 hold for the grade as for 1.4.

@@ -12,13 +12,16 @@ berm-sec Release Notes
 
 Release 2.0 is the 133 MHz grade of release 1.4, ``berm_sec`` with
 ``clk_comp`` at 7.5 ns, laid out anew in the outline and with the pins of
-1.4, and with five repairs of the RTL. It is the layout of run G6, made in
-the working build, and of the release run G10: ``make signoff`` from a clean
-clone of commit c5e9803 with an empty build folder, which rebuilt releases
-1.1 to 1.4 exactly, compared their DEFs with those of their release runs,
-laid the grade out again to G6's DEF and signed it off (``SIGNOFF PASS
+1.4, and with five repairs of the RTL. It is the layout of run G11, made in
+the working build at commit 2fe266e with five turn points in the ILC copy,
+and it is not signed off: the release run of that RTL was not run. G10,
+``make signoff`` from a clean clone of commit c5e9803 with an empty build
+folder, rebuilt releases 1.1 to 1.4 exactly, compared their DEFs with those
+of their release runs, and signed off the layout of run G6 (``SIGNOFF PASS
 berm_sec_133: 33 passed; not applicable: levels``) with every own check
-passed. Release 1.4 was not signed off again on this commit (section 1.3).
+passed; that RTL kept three turn points, which a chain of five learning
+scans overflows (section 1.3). Release 1.4 was not signed off again on a
+commit of 2.0 (section 1.3).
 
 1.1 What changed
 ~~~~~~~~~~~~~~~~
@@ -39,8 +42,8 @@ routing. The repairs change the function of 1.4 as follows:
   number (specification, section 5). In 1.4 an edge one or two cycles after
   another could be lost, and mid-frame strobes acted as a start and an end.
 * A learning scan that ends during the tail copy of the scan before leaves
-  both pages right (section 7.3). In 1.4 the playback page could take a
-  wrong entry.
+  both pages right (section 7.3), through chains of such scans up to five
+  turn points deep. In 1.4 the playback page could take a wrong entry.
 * A read whose data phase the fabric reset catches ends with a two-cycle
   ERROR (interface, section 7.2). In 1.4 it ended with OKAY and stale data.
 * Every window frame requests its own grid correction, so the frame after
@@ -57,9 +60,10 @@ what the 1.4 runs had fixed for 120 MHz, and adds a run for each repair
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The table sets release 1.4 (M6), the grade before its repairs (G3) and the
-repaired grade (G10) side by side, each from the sign-off and own checks of
-its level. G8, the earlier release run of the repaired grade (commit
-78baf29), gave the same figures.
+repaired grade with three turn points (G10) side by side, each from the
+sign-off and own checks of its level. G8, the earlier release run of that
+grade (commit 78baf29), gave the same figures. The figures of G11 are in
+the README; only some of its checks were run.
 
 ============================================ ================ ================ ================
 Figure                                       M6, 1.4          G3, 2.0 unrep.   G10, 2.0
@@ -91,9 +95,14 @@ changes:
   changed spares check (``make metal-spares`` and ``make
   metal-spares-repeat``) passed on its layout, whose DEF G10 rebuilt exactly,
   and 1.4's last whole sign-off is M6's.
-* The ILC copy keeps three turn points between the pages. No proof bounds
-  the chain of cut-short copies, and an assertion flags a fourth in
-  simulation (specification, section 7.3).
+* The grade as committed (G11, five turn points) is not signed off. G10,
+  which is, keeps three turn points, and a chain of five learning scans 48
+  cycles apart with ``ILC_LEAD`` written in the one-frame fourth needs
+  four; the assertion ``a_copy_bounds`` fires, and without it the pages end
+  wrong (record R14, section 6).
+* The five turn points rest on a search of a model of the copy, which needs
+  four at most at the least frame spacing, not on a proof about the RTL
+  (specification, section 7.3).
 * A fabric reset in the cycle of an OKAY ending leaves that ending, and no
   run covers it. A reset that cuts an ERROR response drops ``ahb_hresp``
   for its duration before the full ERROR is given again.

@@ -499,9 +499,18 @@ into the page that lacks them. Reads of an entry that the copy will still
 write go to the other page. When the copies end, the new playback page holds
 the learned entries and above them the entries that the scan played, and the
 old playback page holds every entry that the scan played. The copy keeps
-three turn points for chains of copies cut short. The testbench's chains
-reach two at the sensor rate and three with frames 48 cycles apart, and an
-assertion flags a fourth in simulation. No proof bounds the chain.
+five turn points for chains of copies cut short. Each scan of a chain must
+learn fewer entries than the one before and end before the copy has passed
+the point where the copy before it started, so the chain is bounded by the
+copy's rate against the least frame spacing of 48 cycles. A search of a
+model of the copy (``grade/copy_bounds_search.py``, every chain of up to
+seven scans) needs four turn points, reached when ``ILC_LEAD`` changes in a
+one-frame scan so that the last scan copies from entry 0, and three with the
+settings unchanged at the nominal timing; with the copy at half its rate it
+needs five.
+The testbench's chains reach four (``copy_chain``), and an assertion flags
+a push onto a full set in simulation. The search is not a proof about the
+RTL.
 
 The cases below fix the copy range.
 
@@ -1838,12 +1847,17 @@ signoff-releases`` signs off 1.1 to 1.4.
 18.9 Result
 ~~~~~~~~~~~
 
-Release 2.0 is the layout of run G6, made with the repairs of
-``grade/rtl.patch``, and the release run G10 (``make signoff`` from a clean
+Release 2.0 is the layout of run G11, made in the working build with the
+repairs of ``grade/rtl.patch`` and five turn points in the ILC copy (section
+7.3). It is not signed off: its release run was not made. Its record checks
+of the sign-off passed, with a setup slack of +0.545 ns at the slow corner
+and a hold slack of +0.082 ns at the fast one, and its power is 9.505,
+6.135 and 1.002 mW. The release run G10 (``make signoff`` from a clean
 clone of commit c5e9803 with an empty build folder) rebuilt 1.1 to 1.4
-exactly, laid the grade out to G6's DEF and signed it off: ``SIGNOFF PASS``
-with 33 checks passed and levels not applicable, and every own check
-passed. At 7.5 ns the setup
+exactly, laid out the same repairs with three turn points to G6's DEF and
+signed it off: ``SIGNOFF PASS`` with 33 checks passed and levels not
+applicable, and every own check
+passed. In G10, at 7.5 ns, the setup
 slack is +0.251 ns at the slow corner and the hold slack +0.077 ns at the
 fast corner. Standard-cell power is 9.625 mW, 5.964 mW and 1.022 mW in the
 scanning, stepping and idle runs, within the budgets of section 18.5, and

@@ -31,8 +31,8 @@ Swap during a tail copy      The swap could come in the cycle of a copy read, an
                              a copy cut short by an earlier swap left its upper   ``copy_chain``
                              entries on the page that stops being playback. A
                              read in flight at the swap is dropped, and the copy
-                             runs to entry 511 with up to three turn points
-                             between the pages.
+                             runs to entry 511 with up to five turn points
+                             between the pages (three up to G10, section 6).
 Read cut by the fabric reset A data phase in progress at the assertion was not    ``fab_reset_read``
                              recorded. The slave marks every data phase of its
                              own, which then ends with a two-cycle ERROR.
@@ -109,6 +109,39 @@ buffer.
 G6 gates the skid ages by one shared enable that falls once every age has
 passed the span limit, and its spare plan merges two cover groups that one
 centre can serve. The greedy cover alone gave 769 cells on G6's placement.
+
+G11 is the layout with five turn points in the ILC copy (section 6),
+``make grade-layout`` at eight threads in the working build on commit
+2fe266e; commit 7c57ee0 changed only the testbench and gave the same DEF
+(MD5 1dc0e4b0). Its record run of the sign-off (``make
+signoff-record-level`` with the grade's level) passed its eight checks and
+wrote the grade's rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 153 s
+   PASS  bench        16 of 16 items passed, 654 s
+   PASS  power        4 of 4 items passed, 834 s
+   setup +0.545 ns, hold +0.082 ns (fast), +0.171 (typical), +0.317 (slow)
+   synthesis 38,644 cells, placed 49,481, cell area 858,140 um2
+
+Its own checks, run one by one in the working build, gave:
+
+.. code-block:: text
+
+   POWER scanning power: 9.505 mW PASS
+   POWER stepping power: 6.135 mW PASS
+   POWER idle power: 1.002 mW PASS
+   count               PASS  732 cells (548 spares, 184 ties), plan 732, range 550..750
+   reach               PASS  197.9 um at most (limit 200), 0 of 46,306 logic cells beyond
+   macro_early_clock   PASS  lead 1.064 to 1.193 ns, target 0.9 ns
+   MEASURE PASS
+   grade-pins: RESULT PASS
+   check_lib.py: PASS, 274 ports in every view
+
+The equivalence of its synthesis and placement, the floorplan and placed
+checks, the scan shift, the early check and the strobe proof of ``make
+ci`` passed on it. Its release run was not made.
 
 4 Release run
 =============
@@ -217,14 +250,61 @@ its take, the fault of 1.4 (``a_flags``, ``a_shown_waiting``,
 edge after each port edge both fail from reset, so the two bounds that the
 proof gives are the tight ones.
 
-6 Open and unchecked
+6 Turn points of the copy
+=========================
+
+The copy of G4 to G10 kept three turn points. A chain needs one more for
+each scan that ends while the copy has not yet passed the point where the
+copy before it started, and each such scan must learn fewer entries than the
+one before, so the chain is bounded by the copy's rate (one entry every four
+free cycles) against the least frame spacing (48 cycles).
+``grade/copy_bounds_search.py`` searches a model of the copy over every
+chain of up to seven scans. With the settings unchanged it needs three at
+the nominal timing, and four only if every scan is taken as 22 cycles
+shorter than its frames. At the nominal timing a fourth is needed when the
+last scan copies from entry 0, which a one-frame scan does with
+``ILC_LEAD`` 1 written during the one-frame scan before it:
+
+.. code-block:: text
+
+   rate 4.0 cycles/entry, slack 0.0 cycles, up to 7 scans: at most 4 bounds in use,
+   first chain needing them: 181 frames tail 181, 25 frames tail 25, 13 frames tail 13,
+   1 frames tail 1, 1 frames tail 0
+   rate 6.0 cycles/entry, slack 22.0 cycles, up to 7 scans: at most 4 bounds in use
+   rate 8.0 cycles/entry, slack 22.0 cycles, up to 8 scans: at most 5 bounds in use
+
+A scratch testbench run on the G10 copy of scans of 140, 24, 9, 1 and 1
+frames, 48 cycles apart and 58 before the last, with lead 1 written 51
+cycles after the word 0 of the fourth, pushed a fourth bound
+(``a_copy_bounds`` fired). With the assertion taken out, the run ended
+with 170 errors in its page check; the 40 that it printed are words of page
+0 at entries 427 to 466, above entry 140, the turn point that was lost. The
+write must land after the fourth scan's frame has reached the metrics unit,
+where the block takes it for the next scan, and before the last frame is
+complete at the port, where the testbench's model takes it; written 36 to 44
+cycles after word 0, the model and the block gave the lead to different
+scans.
+
+The copy now keeps five turn points. The fifth chain of ``copy_chain`` is
+that run; it fails on the three-point copy (``a_copy_bounds``) and passes
+with five. A first version wrote the lead from a forked process. Verilator
+then kept the testbench module apart, and the sign-off's build of the bench
+ran for over 50 minutes where G10's took 11, so the record run of G11 was
+stopped; the run now queues the last frame and writes the lead from its own
+process. The placement of the new netlist made the spare plan's greedy
+cover at 10 um centres 752 cells (13 groups added for spread), over the 750
+of section 16.3, so the centres are tried at 8 um (732 cells).
+
+7 Open and unchecked
 ====================
 
+* 2.0 as committed (G11) is not signed off: its release run was not made.
+  The DRC, LVS, IR, coverage, mutant, fault, gate-level and clock checks of
+  the sign-off were not run on G11.
 * ``make signoff-releases`` was not run on a commit of 2.0 (1.4's last
   whole sign-off is M6's).
-* The copy's three turn points rest on the testbench's chains, a scratch
-  random run and a search, not on a proof. The assertion ``a_copy_bounds``
-  fired as it must on a copy with the bound cut to two.
+* The copy's five turn points rest on the search of a model of the copy
+  (section 6) and on the testbench's chains, not on a proof about the RTL.
 * The strobe proof covers ``berm_clock`` alone. That the ingress uses the
   flags that it is shown on each edge of its clock is taken from its RTL.
 * ``span_wait`` does not reach a word 15 that waited in the skid at the

@@ -18,17 +18,21 @@ RTL carries five repairs that 1.1 to 1.4 lack (`grade/rtl.patch`): every
 strobe edge is kept and acts in port order, a swap during a tail copy
 leaves both ILC pages right, a read cut by the fabric reset ends with
 ERROR, every window frame requests its own grid correction, and the frame
-span is timed at the port. It is the layout of run G6 in the working
-build, which the release run G10 (`make signoff` at eight threads from a
-clean clone of commit c5e9803 with an empty build folder) rebuilt to the
-same DEF and signed off: `SIGNOFF PASS berm_sec_133: 33 passed; not
-applicable: levels`, with every own check passed, in 88 minutes. The
-commits after c5e9803 change only documents and run records. The grade's
+span is timed at the port. The ILC copy keeps five turn points between
+the pages. It is the layout of run G11 in the working build (commit
+2fe266e), whose record checks, power, spares, pins, measurement and
+equivalence passed. **The release run of that RTL has not been run, so
+2.0 as it stands is not signed off.** G10, `make signoff` at eight threads
+from a clean clone of commit c5e9803 with an empty build folder, signed off
+the same repairs with three turn points in the copy (`SIGNOFF PASS
+berm_sec_133: 33 passed; not applicable: levels`, every own check passed,
+88 minutes); a chain of five learning scans overflows three, and the pages
+then end wrong (see the open items). The grade's
 records are `runs/r13_speed_grade.rst` (the grade) and
 `runs/r14_rtl_repair.rst` (the repairs), and its plan and review are
 section 18 of the specification and section 8 of the design review.
 
-![Routed berm_sec_133 of run G6, the 133 MHz grade with the repaired RTL](runs/berm_sec_133_routed.png)
+![Routed berm_sec_133 of run G11, the 133 MHz grade with the repaired RTL](runs/berm_sec_133_routed.png)
 
 ## Which part is which
 
@@ -46,37 +50,43 @@ the level before, and 2.0 is a new layout of the 1.4 copy with the repairs of `g
 
 ## Release 2.0 targets and results
 
-Each figure names the run that gave it. The 2.0 figures are from G10, the
-release run, whose grade DEF equals G6's by MD5. Every figure in its
-sign-off report equals that of G8, the earlier release run of commit
-78baf29, except the bench's simulation time. The limits are the
-locked ones of the grade (`signoff/berm_sec_133.limits.toml`) and the
-budgets of specification section 18.5, all at 7.5 ns.
+Each figure names the run that gave it. G10 is the release run of commit
+c5e9803, signed off, with three turn points in the ILC copy; every figure in
+its sign-off report equals that of G8, the earlier release run of commit
+78baf29, except the bench's simulation time. G11 is the layout of the
+grade as committed, with five turn points, in the working build: the
+sign-off's record checks (bench, size, placement, routing, slack,
+exceptions, constrained, power), `make power`, `make grade-spares`, `make
+grade-pins`, `make measure`, both equivalence checks, the placed checks of
+`make ci` and `make grade-views` were run on it, and the rest of the
+sign-off was not ("not run" below). The limits are the locked ones of the
+grade (`signoff/berm_sec_133.limits.toml`) and the budgets of
+specification section 18.5, all at 7.5 ns.
 
-| Target (specification)                     | Limit                    | Result                                   | Run |
-|--------------------------------------------|--------------------------|------------------------------------------|-----|
-| Setup, clk_comp 133 MHz, slow, 5% OCV      | slack >= 0               | +0.251 ns routed, sign-off (G3 +0.572 before the repairs, 1.4 +0.580 at 120 MHz) | G10 |
-| Setup and hold, both modes, all corners    | slack >= 0               | all 39 items pass                        | G10 |
-| Hold margin, every mode and corner         | >= 30 ps                 | +0.077 ns (fast), +0.169 (typical), +0.323 (slow) | G10 |
-| Latency, last word to coordinate 11        | <= 64 cycles             | 47 in the workload run, 49 worst over all runs, on the final netlist | G10 |
-| Frame throughput, workload                 | <= 80 cycles             | 80.00 cycles on the final netlist        | G10 |
-| Outline and pins                           | those of 1.4, die <= 3,470,000 um2 | 3,466,986 um2, every pin of the 1.4 LEF (frozen table and `make grade-pins`) | G10 |
-| Port registers, clock arrival              | 3% of the period or 0.5 ns from the mean | 0.185 ns (1.4 0.324)      | G10 |
-| SRAM early clock, slow corner              | 0.9 ns target            | 1.042 to 1.238 ns                        | G10 |
-| Static IR drop per rail                    | <= 3%                    | 0.031% worst rail (fed at every strap)   | G10 |
-| Standard-cell power, scanning              | <= 9.98 mW               | 9.625 mW (G3 9.350, 1.4 8.560 at 120 MHz) | G10 |
-| Standard-cell power, stepping              | <= 6.57 mW               | 5.964 mW (G3 6.025, 1.4 5.636)           | G10 |
-| Standard-cell power, idle                  | <= 1.171 mW              | 1.022 mW (G3 0.944, 1.4 1.073)           | G10 |
-| Idle and stepping over scanning            | < 15% and < 70%          | 10.6% and 62.0%                          | G10 |
-| Flops behind clock gates                   | >= 92%                   | 97.9%                                    | G10 |
-| Spares, count (section 16.3)               | 550 to 750 cells, ties included | 724, planned and placed by the flow before detailed routing | G10 |
-| Spares, reach and supply (section 16.2)    | a complete group within 200 um, 20 logic spares and 2 flops within 450 um | complete group within 198.4 um of every logic cell, supply met for every logic cell | G10 |
-| Cells                                      | about 32,000             | 38,681 after synthesis (G3 38,214, 1.4 37,914), 49,730 placed without fill | G10 |
-| DRC, kit deck                              | no marker                | 0 with the release bars (G10), and 0 with the extra rules on G6's GDS, which equals G10's in geometry (own run, 118 minutes) | G10, G6 |
-| LVS                                        | clean                    | pass                                     | G10 |
-| Coverage, lines and branches               | >= 90%                   | 98.9%, 98.3%                             | G10 |
-| Mutants caught, all and control            | 26 of 30, 14 of 20       | 28 of 30, 18 of 20 (one equivalent in each draw) | G10 |
-| Faults planted (power-intent mutants)      | each fails the bench     | 3 of 3 faults fail the bench as they must (faults check PASS) | G10 |
+| Target (specification)                     | Limit                    | G10 (signed off, three turn points)     | G11 (five turn points, not signed off) |
+|--------------------------------------------|--------------------------|------------------------------------------|------------------------------------------|
+| Setup, clk_comp 133 MHz, slow, 5% OCV      | slack >= 0               | +0.251 ns (G3 +0.572 before the repairs, 1.4 +0.580 at 120 MHz) | +0.545 ns |
+| Setup and hold, both modes, all corners    | slack >= 0               | all 39 items pass                        | all 39 items pass |
+| Hold margin, every mode and corner         | >= 30 ps                 | +0.077 ns (fast), +0.169 (typical), +0.323 (slow) | +0.082, +0.171, +0.317 ns |
+| Latency, last word to coordinate 11        | <= 64 cycles             | 47 in the workload run, 49 worst over all runs, on the final netlist | 47 and 49 |
+| Frame throughput, workload                 | <= 80 cycles             | 80.00 cycles on the final netlist        | 80.00 cycles |
+| Outline and pins                           | those of 1.4, die <= 3,470,000 um2 | 3,466,986 um2, every pin of the 1.4 LEF (frozen table and `make grade-pins`) | 3,466,986 um2, `make grade-pins` passed; the frozen table not run |
+| Port registers, clock arrival              | 3% of the period or 0.5 ns from the mean | 0.185 ns (1.4 0.324)      | not run |
+| SRAM early clock, slow corner              | 0.9 ns target            | 1.042 to 1.238 ns                        | 1.064 to 1.193 ns |
+| Static IR drop per rail                    | <= 3%                    | 0.031% worst rail (fed at every strap)   | not run |
+| Standard-cell power, scanning              | <= 9.98 mW               | 9.625 mW (G3 9.350, 1.4 8.560 at 120 MHz) | 9.505 mW |
+| Standard-cell power, stepping              | <= 6.57 mW               | 5.964 mW (G3 6.025, 1.4 5.636)           | 6.135 mW |
+| Standard-cell power, idle                  | <= 1.171 mW              | 1.022 mW (G3 0.944, 1.4 1.073)           | 1.002 mW |
+| Idle and stepping over scanning            | < 15% and < 70%          | 10.6% and 62.0%                          | 10.5% and 64.5% |
+| Flops behind clock gates                   | >= 92%                   | 97.9%                                    | 97.9% |
+| Spares, count (section 16.3)               | 550 to 750 cells, ties included | 724, planned and placed by the flow before detailed routing | 732 (plan centres on an 8 um grid) |
+| Spares, reach and supply (section 16.2)    | a complete group within 200 um, 20 logic spares and 2 flops within 450 um | complete group within 198.4 um of every logic cell, supply met for every logic cell | 197.9 um, supply met for every logic cell |
+| Cells                                      | about 32,000             | 38,681 after synthesis (G3 38,214, 1.4 37,914), 49,730 placed without fill | 38,644 after synthesis, 49,481 placed |
+| DRC, kit deck                              | no marker                | 0 with the release bars (G10), and 0 with the extra rules on G6's GDS, which equals G10's in geometry (own run, 118 minutes) | not run |
+| LVS                                        | clean                    | pass                                     | not run |
+| Coverage, lines and branches               | >= 90%                   | 98.9%, 98.3%                             | not run |
+| Mutants caught, all and control            | 26 of 30, 14 of 20       | 28 of 30, 18 of 20 (one equivalent in each draw) | not run |
+| Faults planted (power-intent mutants)      | each fails the bench     | 3 of 3 faults fail the bench as they must (faults check PASS) | not run |
 
 ## Release 1.4 targets and results
 
@@ -194,6 +204,11 @@ give R9's power in detail, which M6's matches within 0.01 mW.
 
 Release 2.0:
 
+- 2.0 as committed (G11, five turn points in the ILC copy) is not signed
+  off: its release run, `make signoff` from a clean clone (about 90 minutes
+  alone on the machine), was not run in this session. G10 signed off the
+  RTL before that change. The DRC, LVS, IR, coverage, mutant, fault,
+  gate-level and clock checks of the sign-off were not run on G11.
 - `make signoff-releases` was not run on a commit of 2.0. Releases 1.1 to
   1.4 keep their frozen files, and `make signoff` rebuilds their layouts
   to the DEFs of their release runs, because the grade's pins and outline
@@ -202,12 +217,15 @@ Release 2.0:
   run is M6 (commit 41c04c1). The one change to the 1.4 level since M6 is
   its spares check, which passed on the rebuilt 1.4 layout
   (`make metal-spares` and `make metal-spares-repeat`).
-- The copy of the ILC keeps three turn points between the pages. The
-  testbench's chains need two at the sensor rate and three with frames 48
-  cycles apart, and a scratch random run of about 740 rounds and a search
-  never needed a fourth, but no proof bounds the chain. An assertion in the
-  RTL flags a fourth in simulation; it fired as it must with the bound cut
-  to two (`copy_chain`).
+- The copy of the ILC keeps five turn points between the pages. Three, as
+  G10 was built, are not enough: a chain of five learning scans 48 cycles
+  apart, whose fourth scan is one frame in which `ILC_LEAD` is written so
+  that the last scan copies from entry 0, needs four, and the assertion
+  `a_copy_bounds` fires on it (the fifth chain of `copy_chain`). With the
+  assertion left out, the pages end wrong. A search of a model of the copy
+  (`grade/copy_bounds_search.py`) needs four at most at the least frame
+  spacing and five with the copy at half its rate; it is not a proof about
+  the RTL.
 - The clock side of the strobes is proved (`make grade-strobe-proof`, in
   `make ci`): every port edge is shown once and in port order, at most two
   wait, and each is taken by the second edge of `clk_comp` after it. The
