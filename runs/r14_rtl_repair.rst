@@ -305,6 +305,9 @@ of section 16.3, so the centres are tried at 8 um (732 cells).
   whole sign-off is M6's).
 * The copy's five turn points rest on the search of a model of the copy
   (section 6) and on the testbench's chains, not on a proof about the RTL.
+* The testbench's model takes ``CTRL``, ``BIN_CFG`` and the ``ILC_*``
+  registers when a scan's first frame is complete at the port, the block
+  when it reaches the metrics unit; no run checks a write between the two.
 * The strobe proof covers ``berm_clock`` alone. That the ingress uses the
   flags that it is shown on each edge of its clock is taken from its RTL.
 * ``span_wait`` does not reach a word 15 that waited in the skid at the

@@ -226,6 +226,12 @@ Release 2.0:
   (`grade/copy_bounds_search.py`) needs four at most at the least frame
   spacing and five with the copy at half its rate; it is not a proof about
   the RTL.
+- The testbench's model takes `CTRL`, `BIN_CFG` and the `ILC_*` registers
+  when a scan's first frame is complete at the port, and the block when that
+  frame reaches the metrics unit, about 40 cycles later. A write between
+  the two goes to different scans in the model and in the block, so the
+  fifth chain of `copy_chain` times its lead write after that window. No
+  run checks a write inside it.
 - The clock side of the strobes is proved (`make grade-strobe-proof`, in
   `make ci`): every port edge is shown once and in port order, at most two
   wait, and each is taken by the second edge of `clk_comp` after it. The
