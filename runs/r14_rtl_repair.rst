@@ -316,7 +316,8 @@ of section 16.3, so the centres are tried at 8 um (732 cells).
 * A fabric reset in the cycle of an OKAY ending is not covered by a run.
 * The eight runs of the repairs passed at 8.333 ns before the skid ages were
   gated and were not run at 8.333 ns after it. ``make grade-tb-compare`` on
-  commit c5e9803, in G10's build after its sign-off, gave the thirteen 1.4
-  runs the same (``compare_bench: 13 runs the same``).
+  commit c5e9803, in G10's build after its sign-off, and on commit b4fb5dc
+  in the working build gave the thirteen 1.4 runs the same
+  (``compare_bench: 13 runs the same``).
 * G5's ``port_buffers`` failure on ``sns_valid`` was not traced on G4; G8
   passed the check.

@@ -252,9 +252,10 @@ Release 2.0:
   one that the repairs touched. Idle power rose from 0.944 to 1.022 mW
   (budget 1.171 mW), mostly by the new always-on strobe and skid-age
   registers and the always-on clock tree that feeds them.
-- `make grade-tb-compare` on commit c5e9803, in G10's build after its
-  sign-off, gave the thirteen 1.4 runs the same on the 1.4 copy and the
-  grade's copy at 8.333 ns (18 minutes). The eight runs of the repairs
+- `make grade-tb-compare` gave the thirteen 1.4 runs the same on the 1.4
+  copy and the grade's copy at 8.333 ns on commit c5e9803 (in G10's build)
+  and again on commit b4fb5dc (in the working build, with five turn points;
+  17 minutes each). The eight runs of the repairs
   passed at 8.333 ns before the skid ages were gated and were not run at
   8.333 ns after that; at 7.5 ns they run in every `make grade-bench` and
   sign-off.
