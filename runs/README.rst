@@ -65,7 +65,7 @@ eight threads from a clean clone of commit 78baf29, which rebuilt R9, E2,
 S4 and M2 (the same DEFs) and laid the grade out to G6's DEF. Its sign-off
 failed only the faults check, whose build of one planted mutant was killed
 for memory. G9, the whole sign-off with the release bars run again on G8's
-build, was stopped by the end of its session in its faults check. G10, the
+build, was stopped in its faults check, unfinished. G10, the
 release run of 2.0, is ``make signoff`` at eight threads from a clean clone
 of commit c5e9803, alone on the machine, which rebuilt the same DEFs and
 gave ``SIGNOFF PASS`` with every own check passed. G11 is the layout with

@@ -168,8 +168,7 @@ sign-off. G8 took 83 minutes, and its level ended with ``Failed:
 sign-off (exit 1)`` and every own check passed. G9, the whole sign-off
 with the release bars run again on G8's build, had passed 32 checks and
 was still in its faults check (all three planted mutants had failed the
-bench, the clean bench was still running) when the session ended and
-stopped it.
+bench, the clean bench was still running) when it was stopped.
 
 G10 is ``make signoff`` at eight threads from a clean clone of commit
 c5e9803 with an empty build folder, with nothing else running on the

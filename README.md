@@ -206,7 +206,7 @@ Release 2.0:
 
 - 2.0 as committed (G11, five turn points in the ILC copy) is not signed
   off: its release run, `make signoff` from a clean clone (about 90 minutes
-  alone on the machine), was not run in this session. G10 signed off the
+  alone on the machine), has not been made. G10 signed off the
   RTL before that change. The DRC, LVS, IR, coverage, mutant, fault,
   gate-level and clock checks of the sign-off were not run on G11.
 - `make signoff-releases` was not run on a commit of 2.0. Releases 1.1 to
@@ -255,7 +255,7 @@ Release 2.0:
 - `make grade-tb-compare` gave the thirteen 1.4 runs the same on the 1.4
   copy and the grade's copy at 8.333 ns on commit c5e9803 (in G10's build)
   and again on commit b4fb5dc (in the working build, with five turn points;
-  17 minutes each). The eight runs of the repairs
+  17 to 18 minutes each). The eight runs of the repairs
   passed at 8.333 ns before the skid ages were gated and were not run at
   8.333 ns after that; at 7.5 ns they run in every `make grade-bench` and
   sign-off.
