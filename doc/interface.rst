@@ -225,7 +225,9 @@ staging register for all windows, it is not reset, and it holds until the next
 write to a +0 address. A read of +0 or +4 reads the whole word from the memory
 and returns that half. The history macros ``u_hist_x`` and ``u_hist_y`` have no
 window. Bits ``[63:48]`` of a page word are stored as written and ignored by
-the ILC. Learning and the tail copy write them as zero.
+the ILC. Learning and the tail copy write them as zero. After a swap during
+a copy, an entry that the new playback page already holds may keep its bits
+63:48.
 
 
 6 Resource conflicts
@@ -386,7 +388,9 @@ transfer in reset   a transfer selected in its address phase while in reset is h
                     cycle after ``rst_fab_n`` rises with ``ahb_hready`` high from
                     another slave
 access in flight    a data phase that the reset catches is held by the master and
-                    ends after release with a two-cycle ERROR, and an ERROR
+                    ends after release with a two-cycle ERROR, or with its OKAY
+                    (and a read's data) where the reset came in the cycle in
+                    which the slave drove that OKAY, and an ERROR
                     response that the reset cut is given again in full. The
                     compute side drops the access if not yet performed, otherwise
                     performs it once, and the next request waits for the

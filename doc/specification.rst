@@ -422,9 +422,9 @@ are held.
 ~~~~~~~~~~~~
 
 Each ILC page entry holds x in bits ``[15:0]``, y in ``[31:16]`` and rz in
-``[47:32]``, with ``[63:48]`` zero. At scan start the ILC takes the playback page
-(``ILC_PAGE``), learning enable, gain and lead. The other page is the learning
-page.
+``[47:32]``. Bits ``[63:48]`` are ignored (interface, section 5). At scan start
+the ILC takes the playback page (``ILC_PAGE``), learning enable, gain and lead.
+The other page is the learning page.
 
 Each window frame with bin index ``b`` (limited to 511) and frame index ``k``
 within its bin gives one feedforward word, per axis::
@@ -494,22 +494,21 @@ neither swaps nor copies.
 
 A learning scan that ends during a copy swaps at once as well, and a copy read
 then in flight is dropped. The copy restarts at the new tail and runs to entry
-511, and the entries that the cut-short copy had not reached are still copied
-into the page that lacks them. Reads of an entry that the copy will still
-write go to the other page. When the copies end, the new playback page holds
-the learned entries and above them the entries that the scan played, and the
-old playback page holds every entry that the scan played. The copy keeps
-five turn points for chains of copies cut short. Each scan of a chain must
-learn fewer entries than the one before and end before the copy has passed
-the point where the copy before it started, so the chain is bounded by the
-copy's rate against the least frame spacing of 48 cycles. A search of a
-model of the copy (``grade/copy_bounds_search.py``, every chain of up to
-seven scans) needs four turn points, reached when ``ILC_LEAD`` changes in a
-one-frame scan so that the last scan copies from entry 0, and three with the
+511, writing an entry only into a page that lacks it, and the entries that the
+cut-short copy had not reached are still copied into the page that lacks them.
+Reads of an entry that the copy will still write go to the other page. When the
+copies end, the new playback page holds the learned entries and above them the
+entries that the scan played, and the old playback page holds every entry that
+the scan played. The copy keeps five turn points for chains of copies cut short.
+Each scan of a chain must learn fewer entries than the one before and end before
+the copy has passed the point where the copy before it started, so the chain is
+bounded by the copy's rate against the least frame spacing of 48 cycles. A
+search of a model of the copy (``grade/copy_bounds_search.py``, every chain of
+up to seven scans) needs four turn points, reached when ``ILC_LEAD`` changes in
+a one-frame scan so that the last scan copies from entry 0, and three with the
 settings unchanged at the nominal timing; with the copy at half its rate it
-needs five.
-The testbench's chains reach four (``copy_chain``), and an assertion flags
-a push onto a full set in simulation. The search is not a proof about the
+needs five. The testbench's chains reach four (``copy_chain``), and an assertion
+flags a push onto a full set in simulation. The search is not a proof about the
 RTL.
 
 The cases below fix the copy range.
@@ -573,7 +572,8 @@ Reset              Effect
                    compute-ready flag has crossed again
 ``rst_fab_n``      AHB slave reset, ``ahb_hreadyout`` low until release, a transfer
                    started in reset or caught in its data phase ends with ERROR
-                   after release, frames continue
+                   after release (one caught in the cycle of its OKAY ends with
+                   that OKAY), frames continue
 ================== =================================================================
 
 9.3 Test mode
