@@ -537,29 +537,26 @@ listed below.
   7.5 ns in both modes.
 * Every pin keeps its name, direction, use, layer, shape and place, supply
   pins included, and the outline is that of 1.4 (``make grade-pins`` compares
-  the grade's LEF with the 1.4 LEF). The antenna figures of 268 pins differ
-  in G6's views, since the wires behind them are new, and so do the Liberty
-  capacitances of 270 of the 274 ports (by -0.131 to +0.148 pF at the slow
-  corner).
+  the grade's LEF with the 1.4 LEF). The antenna figures of 271 pins differ
+  in the views of run G12, since the wires behind them are new, and so do
+  the Liberty capacitances of 272 of the 274 ports (by -0.123 to +0.194 pF
+  at the slow corner).
 * The timing models change with the new layout. The figures below are from
-  ``check_lib.py`` on the grade's views of run G11, the layout with five
-  turn points in the ILC copy, written by ``make grade-views``. Those of G6,
-  which G8 and G10 rebuilt, gave a slow ``clk_comp`` minimum period of
-  7.249 ns and ``clk_fab`` 4.870 ns.
+  ``check_lib.py`` on the grade's views of the release run G12, which equal
+  the committed ones byte for byte.
 
 ========== =================== ================== ================================== =====
 View       ``clk_comp`` min    ``clk_fab`` min    Late clock to output, least,       Run
            period (ns)         period (ns)        median, greatest (ns)
 ========== =================== ================== ================================== =====
-slow       6.956               4.280              3.947, 5.418, 6.201                G11
-typ        4.361               2.795              2.614, 3.508, 3.914                G11
-fast       2.949               1.954              1.743, 2.316, 2.554                G11
+slow       6.956               4.280              3.947, 5.418, 6.201                G12
+typ        4.361               2.795              2.614, 3.508, 3.914                G12
+fast       2.949               1.954              1.743, 2.316, 2.554                G12
 ========== =================== ================== ================================== =====
 
-The power at 7.5 ns (*berm-sec Specification*, section 18.5) is 9.625 mW
-scanning, 5.964 mW stepping and 1.022 mW idle for the standard cells in run
-G10 (and G8), and 9.505, 6.135 and 1.002 mW in G11 (``make power`` on its
-netlist with the sign-off's typical extraction), against 8.560, 5.636 and 1.073 mW of 1.4 at 8.333 ns. Idle is lower
+The power at 7.5 ns (*berm-sec Specification*, section 18.5) is 9.505 mW
+scanning, 6.135 mW stepping and 1.002 mW idle for the standard cells in run
+G12, against 8.560, 5.636 and 1.073 mW of 1.4 at 8.333 ns. Idle is lower
 than in 1.4 although the clock is faster, because the skid registers of the
 sensor inputs now stand beside the sensor pins. The known limits of
 section 9 hold for the grade as for 1.4.

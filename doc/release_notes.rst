@@ -12,16 +12,13 @@ berm-sec Release Notes
 
 Release 2.0 is the 133 MHz grade of release 1.4, ``berm_sec`` with
 ``clk_comp`` at 7.5 ns, laid out anew in the outline and with the pins of
-1.4, and with five repairs of the RTL. It is the layout of run G11, made in
-the working build at commit 2fe266e with five turn points in the ILC copy,
-and it is not signed off: the release run of that RTL was not run. G10,
-``make signoff`` from a clean clone of commit c5e9803 with an empty build
-folder, rebuilt releases 1.1 to 1.4 exactly, compared their DEFs with those
-of their release runs, and signed off the layout of run G6 (``SIGNOFF PASS
+1.4, and with five repairs of the RTL. It is the layout of run G12,
+``make signoff`` from a clean clone of commit 3011b14 with an empty build
+folder, which rebuilt releases 1.1 to 1.4 exactly, compared their DEFs with
+those of their release runs, and signed off the grade (``SIGNOFF PASS
 berm_sec_133: 33 passed; not applicable: levels``) with every own check
-passed; that RTL kept three turn points, which a chain of five learning
-scans overflows (section 1.3). Release 1.4 was not signed off again on a
-commit of 2.0 (section 1.3).
+passed. Release 1.4 was not signed off again on a commit of 2.0 (section
+1.3).
 
 1.1 What changed
 ~~~~~~~~~~~~~~~~
@@ -60,29 +57,27 @@ what the 1.4 runs had fixed for 120 MHz, and adds a run for each repair
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The table sets release 1.4 (M6), the grade before its repairs (G3) and the
-repaired grade with three turn points (G10) side by side, each from the
-sign-off and own checks of its level. G8, the earlier release run of that
-grade (commit 78baf29), gave the same figures. The figures of G11 are in
-the README; only some of its checks were run.
+repaired grade (G12) side by side, each from the sign-off and own checks of
+its level.
 
 ============================================ ================ ================ ================
-Figure                                       M6, 1.4          G3, 2.0 unrep.   G10, 2.0
+Figure                                       M6, 1.4          G3, 2.0 unrep.   G12, 2.0
 ============================================ ================ ================ ================
 ``clk_comp`` period                          8.333 ns         7.5 ns           7.5 ns
-Setup slack, slow corner, 5% OCV             +0.580 ns        +0.572 ns        +0.251 ns
-Hold slack, fast, typical, slow              +0.095, +0.186,  +0.103, +0.187,  +0.077, +0.169,
-                                             +0.327 ns        +0.330 ns        +0.323 ns
-Port register skew                           0.324 ns         0.212 ns         0.185 ns
+Setup slack, slow corner, 5% OCV             +0.580 ns        +0.572 ns        +0.545 ns
+Hold slack, fast, typical, slow              +0.095, +0.186,  +0.103, +0.187,  +0.082, +0.171,
+                                             +0.327 ns        +0.330 ns        +0.317 ns
+Port register skew                           0.324 ns         0.212 ns         0.190 ns
 Latency, worst over the runs                 49 cycles        49 cycles        49 cycles
 Frame throughput, workload                   80.00 cycles     80.00 cycles     80.00 cycles
-Standard-cell power, scanning                8.560 mW         9.350 mW         9.625 mW
-Standard-cell power, stepping                5.636 mW         6.025 mW         5.964 mW
-Standard-cell power, idle                    1.073 mW         0.944 mW         1.022 mW
-Idle and stepping over scanning              12.5% and 65.8%  10.1% and 64.4%  10.6% and 62.0%
+Standard-cell power, scanning                8.560 mW         9.350 mW         9.505 mW
+Standard-cell power, stepping                5.636 mW         6.025 mW         6.135 mW
+Standard-cell power, idle                    1.073 mW         0.944 mW         1.002 mW
+Idle and stepping over scanning              12.5% and 65.8%  10.1% and 64.4%  10.5% and 64.5%
 Flops behind clock gates                     98.2%            98.2%            97.9%
-Cells after synthesis                        37,914           38,214           38,681
-Placed cells without fill                    48,490           49,401           49,730
-Spare cells with ties                        729 (13 in use)  746              724
+Cells after synthesis                        37,914           38,214           38,644
+Placed cells without fill                    48,490           49,401           49,481
+Spare cells with ties                        729 (13 in use)  746              732
 ============================================ ================ ================ ================
 
 1.3 Known limits
@@ -93,23 +88,16 @@ changes:
 
 * ``make signoff-releases`` was not run on a commit of 2.0. Release 1.4's
   changed spares check (``make metal-spares`` and ``make
-  metal-spares-repeat``) passed on its layout, whose DEF G10 rebuilt exactly,
+  metal-spares-repeat``) passed on its layout, whose DEF G12 rebuilt exactly,
   and 1.4's last whole sign-off is M6's.
-* The grade as committed (G11, five turn points) is not signed off. G10,
-  which is, keeps three turn points, and a chain of five learning scans 48
-  cycles apart with ``ILC_LEAD`` written in the one-frame fourth needs
-  four; the assertion ``a_copy_bounds`` fires, and without it the pages end
-  wrong (record R14, section 6).
 * The five turn points rest on a search of a model of the copy, which needs
   four at most at the least frame spacing, not on a proof about the RTL
   (specification, section 7.3).
 * A fabric reset in the cycle of an OKAY ending leaves that ending, and no
   run covers it. A reset that cuts an ERROR response drops ``ahb_hresp``
   for its duration before the full ERROR is given again.
-* Setup slack is +0.251 ns, against +0.572 ns before the repairs, on a path
-  from the grid's memory acknowledge into the register read mux that the
-  repairs did not touch. Idle power is 1.022 mW, against 0.944 mW, for the
-  new always-on registers of the strobe flags and skid ages.
+* Idle power is 1.002 mW, against 0.944 mW before the repairs, for the new
+  always-on registers of the strobe flags and skid ages.
 * The spares are those of a new plan, none in use. The flag and counter of
   1.2 and 1.4 are in the RTL, not in spares.
 * The four-state check after reset runs its own testbench at 8.333 ns. It
@@ -125,7 +113,7 @@ faults), its constraints ``constraints/berm_sec_133_func.sdc`` and
 ``constraints/berm_sec_133_shift.sdc``, its configuration
 ``signoff/berm_sec_133.toml`` with the locked limits
 ``signoff/berm_sec_133.limits.toml``, and its views. From a clean clone of
-commit 78baf29, with ``build`` a link to an empty folder outside the
+commit 3011b14, with ``build`` a link to an empty folder outside the
 checkout::
 
    ln -s /var/cache/berm-sec/build build

@@ -1847,24 +1847,18 @@ signoff-releases`` signs off 1.1 to 1.4.
 18.9 Result
 ~~~~~~~~~~~
 
-Release 2.0 is the layout of run G11, made in the working build with the
-repairs of ``grade/rtl.patch`` and five turn points in the ILC copy (section
-7.3). It is not signed off: its release run was not made. Its record checks
-of the sign-off passed, with a setup slack of +0.545 ns at the slow corner
-and a hold slack of +0.082 ns at the fast one, and its power is 9.505,
-6.135 and 1.002 mW. The release run G10 (``make signoff`` from a clean
-clone of commit c5e9803 with an empty build folder) rebuilt 1.1 to 1.4
-exactly, laid out the same repairs with three turn points to G6's DEF and
-signed it off: ``SIGNOFF PASS`` with 33 checks passed and levels not
-applicable, and every own check
-passed. In G10, at 7.5 ns, the setup
-slack is +0.251 ns at the slow corner and the hold slack +0.077 ns at the
-fast corner. Standard-cell power is 9.625 mW, 5.964 mW and 1.022 mW in the
-scanning, stepping and idle runs, within the budgets of section 18.5, and
-idle is lower than 1.4's at 8.333 ns because the sensor skid registers stand
-beside their pins. Against the unrepaired grade (G3), G10 has 0.321 ns less
-setup slack, on a path that the repairs do not touch, and 0.078 mW more idle
-power, in the new always-on registers of the strobe flags and skid ages,
-whose clock is gated once every age has passed the span limit. The
-spare plan merges cover groups (724 cells, reach 198.4 um). The run records
-are ``runs/r13_speed_grade.rst`` and ``runs/r14_rtl_repair.rst``.
+Release 2.0 is the layout of run G12, ``make signoff`` from a clean clone of
+commit 3011b14 with an empty build folder, with the repairs of
+``grade/rtl.patch`` and five turn points in the ILC copy (section 7.3). G12
+rebuilt 1.1 to 1.4 exactly and signed the grade off: ``SIGNOFF PASS`` with 33
+checks passed and levels not applicable, and every own check passed. At
+7.5 ns the setup slack is +0.545 ns at the slow corner and the hold slack
++0.082 ns at the fast corner. Standard-cell power is 9.505 mW, 6.135 mW and
+1.002 mW in the scanning, stepping and idle runs, within the budgets of
+section 18.5, and idle is lower than 1.4's at 8.333 ns because the sensor
+skid registers stand beside their pins. Against the unrepaired grade (G3),
+G12 has 0.027 ns less setup slack and 0.058 mW more idle power, in the new
+always-on registers of the strobe flags and skid ages, whose clock is gated
+once every age has passed the span limit. The spare plan merges cover groups
+and puts its centres on an 8 um grid (732 cells, reach 197.9 um). The run
+records are ``runs/r13_speed_grade.rst`` and ``runs/r14_rtl_repair.rst``.
