@@ -141,7 +141,7 @@ Its own checks, run one by one in the working build, gave:
 
 The equivalence of its synthesis and placement, the floorplan and placed
 checks, the scan shift, the early check and the strobe proof of ``make
-ci`` passed on it. Its release run was not made.
+ci`` passed on it. G12 is its release run (section 4).
 
 4 Release run
 =============
@@ -215,24 +215,84 @@ The DRC with the kit's extra rules ran on G6's GDS
 (``signoff run signoff/berm_sec_133.toml -j 3 --only drc``) and passed with
 no marker in 7,055 s (``PASS  drc  3 of 3 items passed``).
 
-The table sets the unrepaired grade (G3) beside G10 (G8 the same).
+G12 is ``make signoff`` at eight threads from a clean clone of commit
+3011b14 with an empty build folder, alone on the machine; the RTL and
+testbench are those of G11 (five turn points), and the commits after 7c57ee0
+change only documents. It rebuilt the 1.1 to 1.4 DEFs to the MD5s of their
+release runs and laid the grade out to G11's DEF (MD5 1dc0e4b0), and its
+GDS equals G11's in geometry (KLayout's layout compare). Its hand-off views
+equal the committed ones, which ``make grade-views`` wrote from G11, byte
+for byte. It took 71 minutes (layouts and DEF comparison 5, parasitics and
+views 2, sign-off 53, own checks 11); its memory was not sampled. It ended
+with ``Sign-off and own checks passed`` (exit 0):
 
-=================================== ================ ================
-Figure                              G3               G10
-=================================== ================ ================
-Setup slack, slow corner            +0.572 ns        +0.251 ns
-Hold slack, fast corner             +0.103 ns        +0.077 ns
-Power, scanning, stepping, idle     9.350, 6.025,    9.625, 5.964,
-                                    0.944 mW         1.022 mW
-Cells after synthesis               38,214           38,681
-Spare cells, reach                  746, 199.3 um    724, 198.4 um
-Coverage, lines and branches        98.9%, 98.0%     98.9%, 98.3%
-Mutants, all and control            27/30, 18/20     28/30, 18/20
-=================================== ================ ================
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 1 s
+   PASS  slack        39 of 39 items passed, 166 s
+   PASS  clocks       16 of 16 items passed, 222 s
+   PASS  bench        16 of 16 items passed, 1730 s
+   PASS  coverage     3 of 3 items passed, 1743 s
+   PASS  gatesim      24 of 24 items passed, 1855 s
+   PASS  lvs          11 of 11 items passed, 1984 s
+   PASS  drc          3 of 3 items passed, 1988 s
+   PASS  mutants      2 of 2 items passed, 1998 s
+   PASS  ir           2 of 2 items passed, 2043 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  faults       3 of 3 items passed, 1158 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS berm_sec_133: 33 passed; not applicable: levels
+
+Its own checks gave, among others:
+
+.. code-block:: text
+
+   check_lib.py: PASS, 274 ports in every view
+   scan-shift: PASS
+   xcheck: PASS
+   POWER scanning power: 9.505 mW PASS
+   POWER stepping power: 6.135 mW PASS
+   POWER idle power: 1.002 mW PASS
+   macro_early_clock   PASS  lead 1.064 to 1.193 ns, target 0.9 ns
+   MEASURE PASS
+   count               PASS  732 cells (548 spares, 184 ties), plan 732, range 550..750
+   reach               PASS  197.9 um at most (limit 200), 0 of 46,306 logic cells beyond
+   saturation  PASS  68.41 s  latency_cycles 47
+   compare_pins.py failed the moved pin, as it must
+   power.py failed the figures over their budgets, as it must
+
+The DRC with the kit's extra rules ran on G12's GDS in G12's build
+(``signoff run signoff/berm_sec_133.toml -j 8 --only drc``, beside a CI run
+for its first 25 minutes) and passed with no marker in 101 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6063 s
+         note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+         note: density was not checked
+
+The table sets the unrepaired grade (G3) beside G10 (three turn points, G8
+the same) and G12.
+
+=================================== ================ ================ ================
+Figure                              G3               G10              G12
+=================================== ================ ================ ================
+Setup slack, slow corner            +0.572 ns        +0.251 ns        +0.545 ns
+Hold slack, fast corner             +0.103 ns        +0.077 ns        +0.082 ns
+Power, scanning, stepping, idle     9.350, 6.025,    9.625, 5.964,    9.505, 6.135,
+                                    0.944 mW         1.022 mW         1.002 mW
+Cells after synthesis               38,214           38,681           38,644
+Spare cells, reach                  746, 199.3 um    724, 198.4 um    732, 197.9 um
+Coverage, lines and branches        98.9%, 98.0%     98.9%, 98.3%     98.9%, 98.3%
+Mutants, all and control            27/30, 18/20     28/30, 18/20     28/30, 18/20
+IR drop, worst rail                 0.035%           0.031%           0.026%
+Port register skew                  0.212 ns         0.185 ns         0.190 ns
+=================================== ================ ================ ================
 
 The mutant that survived G3 at 7.5 ns, the ILC's copy read granted on the
-page that playback reads, is caught in G8's and G10's draw by the run
-``test=limits,more=copy_chain``.
+page that playback reads, is caught in G8's, G10's and G12's draws by the
+run ``test=limits,more=copy_chain``. G12's draw leaves the same survivors
+as G10's (14, 19, 98 and 107) and the same two equivalents (21 and 95).
 
 5 Proof of the strobe flags
 ===========================
@@ -297,9 +357,6 @@ of section 16.3, so the centres are tried at 8 um (732 cells).
 7 Open and unchecked
 ====================
 
-* 2.0 as committed (G11) is not signed off: its release run was not made.
-  The DRC, LVS, IR, coverage, mutant, fault, gate-level and clock checks of
-  the sign-off were not run on G11.
 * ``make signoff-releases`` was not run on a commit of 2.0 (1.4's last
   whole sign-off is M6's).
 * The copy's five turn points rest on the search of a model of the copy
@@ -316,7 +373,8 @@ of section 16.3, so the centres are tried at 8 um (732 cells).
 * The eight runs of the repairs passed at 8.333 ns before the skid ages were
   gated and were not run at 8.333 ns after it. ``make grade-tb-compare`` on
   commit c5e9803, in G10's build after its sign-off, and on commit b4fb5dc
-  in the working build gave the thirteen 1.4 runs the same
+  (G12's RTL and testbench) in the working build gave the thirteen 1.4 runs
+  the same
   (``compare_bench: 13 runs the same``).
 * G5's ``port_buffers`` failure on ``sns_valid`` was not traced on G4; G8
   passed the check.

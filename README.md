@@ -19,20 +19,15 @@ strobe edge is kept and acts in port order, a swap during a tail copy
 leaves both ILC pages right, a read cut by the fabric reset ends with
 ERROR, every window frame requests its own grid correction, and the frame
 span is timed at the port. The ILC copy keeps five turn points between
-the pages. It is the layout of run G11 in the working build (commit
-2fe266e), whose record checks, power, spares, pins, measurement and
-equivalence passed. **The release run of that RTL has not been run, so
-2.0 as it stands is not signed off.** G10, `make signoff` at eight threads
-from a clean clone of commit c5e9803 with an empty build folder, signed off
-the same repairs with three turn points in the copy (`SIGNOFF PASS
-berm_sec_133: 33 passed; not applicable: levels`, every own check passed,
-88 minutes); a chain of five learning scans overflows three, and the pages
-then end wrong (see the open items). The grade's
+the pages. It is signed off by run G12, `make signoff` at eight threads
+from a clean clone of commit 3011b14 with an empty build folder, alone on
+the machine: `SIGNOFF PASS berm_sec_133: 33 passed; not applicable:
+levels`, with every own check passed, in 71 minutes. The grade's
 records are `runs/r13_speed_grade.rst` (the grade) and
 `runs/r14_rtl_repair.rst` (the repairs), and its plan and review are
 section 18 of the specification and section 8 of the design review.
 
-![Routed berm_sec_133 of run G11, the 133 MHz grade with the repaired RTL](runs/berm_sec_133_routed.png)
+![Routed berm_sec_133 of run G11, whose DEF the release run G12 rebuilt exactly: the 133 MHz grade with the repaired RTL](runs/berm_sec_133_routed.png)
 
 ## Which part is which
 
@@ -50,43 +45,39 @@ the level before, and 2.0 is a new layout of the 1.4 copy with the repairs of `g
 
 ## Release 2.0 targets and results
 
-Each figure names the run that gave it. G10 is the release run of commit
-c5e9803, signed off, with three turn points in the ILC copy; every figure in
-its sign-off report equals that of G8, the earlier release run of commit
-78baf29, except the bench's simulation time. G11 is the layout of the
-grade as committed, with five turn points, in the working build: the
-sign-off's record checks (bench, size, placement, routing, slack,
-exceptions, constrained, power), `make power`, `make grade-spares`, `make
-grade-pins`, `make measure`, both equivalence checks, the placed checks of
-`make ci` and `make grade-views` were run on it, and the rest of the
-sign-off was not ("not run" below). The limits are the locked ones of the
-grade (`signoff/berm_sec_133.limits.toml`) and the budgets of
+Each figure names the run that gave it. G12 is the release run of commit
+3011b14. It rebuilt the 1.1 to 1.4 DEFs to the MD5s of their release runs
+and laid the grade out to the DEF of G11, the layout of the same RTL in the
+working build (MD5 1dc0e4b0), whose GDS equals G12's in geometry; the
+views, the sign-off rows of `runs/signoff.csv` and the layout picture are
+G11's, and G12's views equal them byte for byte. The limits are the locked
+ones of the grade (`signoff/berm_sec_133.limits.toml`) and the budgets of
 specification section 18.5, all at 7.5 ns.
 
-| Target (specification)                     | Limit                    | G10 (signed off, three turn points)     | G11 (five turn points, not signed off) |
-|--------------------------------------------|--------------------------|------------------------------------------|------------------------------------------|
-| Setup, clk_comp 133 MHz, slow, 5% OCV      | slack >= 0               | +0.251 ns (G3 +0.572 before the repairs, 1.4 +0.580 at 120 MHz) | +0.545 ns |
-| Setup and hold, both modes, all corners    | slack >= 0               | all 39 items pass                        | all 39 items pass |
-| Hold margin, every mode and corner         | >= 30 ps                 | +0.077 ns (fast), +0.169 (typical), +0.323 (slow) | +0.082, +0.171, +0.317 ns |
-| Latency, last word to coordinate 11        | <= 64 cycles             | 47 in the workload run, 49 worst over all runs, on the final netlist | 47 and 49 |
-| Frame throughput, workload                 | <= 80 cycles             | 80.00 cycles on the final netlist        | 80.00 cycles |
-| Outline and pins                           | those of 1.4, die <= 3,470,000 um2 | 3,466,986 um2, every pin of the 1.4 LEF (frozen table and `make grade-pins`) | 3,466,986 um2, `make grade-pins` passed; the frozen table not run |
-| Port registers, clock arrival              | 3% of the period or 0.5 ns from the mean | 0.185 ns (1.4 0.324)      | not run |
-| SRAM early clock, slow corner              | 0.9 ns target            | 1.042 to 1.238 ns                        | 1.064 to 1.193 ns |
-| Static IR drop per rail                    | <= 3%                    | 0.031% worst rail (fed at every strap)   | not run |
-| Standard-cell power, scanning              | <= 9.98 mW               | 9.625 mW (G3 9.350, 1.4 8.560 at 120 MHz) | 9.505 mW |
-| Standard-cell power, stepping              | <= 6.57 mW               | 5.964 mW (G3 6.025, 1.4 5.636)           | 6.135 mW |
-| Standard-cell power, idle                  | <= 1.171 mW              | 1.022 mW (G3 0.944, 1.4 1.073)           | 1.002 mW |
-| Idle and stepping over scanning            | < 15% and < 70%          | 10.6% and 62.0%                          | 10.5% and 64.5% |
-| Flops behind clock gates                   | >= 92%                   | 97.9%                                    | 97.9% |
-| Spares, count (section 16.3)               | 550 to 750 cells, ties included | 724, planned and placed by the flow before detailed routing | 732 (plan centres on an 8 um grid) |
-| Spares, reach and supply (section 16.2)    | a complete group within 200 um, 20 logic spares and 2 flops within 450 um | complete group within 198.4 um of every logic cell, supply met for every logic cell | 197.9 um, supply met for every logic cell |
-| Cells                                      | about 32,000             | 38,681 after synthesis (G3 38,214, 1.4 37,914), 49,730 placed without fill | 38,644 after synthesis, 49,481 placed |
-| DRC, kit deck                              | no marker                | 0 with the release bars (G10), and 0 with the extra rules on G6's GDS, which equals G10's in geometry (own run, 118 minutes) | not run |
-| LVS                                        | clean                    | pass                                     | not run |
-| Coverage, lines and branches               | >= 90%                   | 98.9%, 98.3%                             | not run |
-| Mutants caught, all and control            | 26 of 30, 14 of 20       | 28 of 30, 18 of 20 (one equivalent in each draw) | not run |
-| Faults planted (power-intent mutants)      | each fails the bench     | 3 of 3 faults fail the bench as they must (faults check PASS) | not run |
+| Target (specification)                     | Limit                    | G12 (signed off)                         |
+|--------------------------------------------|--------------------------|------------------------------------------|
+| Setup, clk_comp 133 MHz, slow, 5% OCV      | slack >= 0               | +0.545 ns (G3 +0.572 before the repairs, 1.4 +0.580 at 120 MHz) |
+| Setup and hold, both modes, all corners    | slack >= 0               | all 39 items pass                        |
+| Hold margin, every mode and corner         | >= 30 ps                 | +0.082 ns (fast), +0.171 (typical), +0.317 (slow) |
+| Latency, last word to coordinate 11        | <= 64 cycles             | 47 in the workload run, 49 worst over all runs, on the final netlist |
+| Frame throughput, workload                 | <= 80 cycles             | 80.00 cycles on the final netlist        |
+| Outline and pins                           | those of 1.4, die <= 3,470,000 um2 | 3,466,986 um2, every pin of the 1.4 LEF (frozen table and `make grade-pins`) |
+| Port registers, clock arrival              | 3% of the period or 0.5 ns from the mean | 0.190 ns (1.4 0.324)      |
+| SRAM early clock, slow corner              | 0.9 ns target            | 1.064 to 1.193 ns                        |
+| Static IR drop per rail                    | <= 3%                    | 0.026% worst rail (fed at every strap)   |
+| Standard-cell power, scanning              | <= 9.98 mW               | 9.505 mW (G3 9.350, 1.4 8.560 at 120 MHz) |
+| Standard-cell power, stepping              | <= 6.57 mW               | 6.135 mW (G3 6.025, 1.4 5.636)           |
+| Standard-cell power, idle                  | <= 1.171 mW              | 1.002 mW (G3 0.944, 1.4 1.073)           |
+| Idle and stepping over scanning            | < 15% and < 70%          | 10.5% and 64.5%                          |
+| Flops behind clock gates                   | >= 92%                   | 97.9%                                    |
+| Spares, count (section 16.3)               | 550 to 750 cells, ties included | 732, planned on an 8 um grid and placed by the flow before detailed routing |
+| Spares, reach and supply (section 16.2)    | a complete group within 200 um, 20 logic spares and 2 flops within 450 um | complete group within 197.9 um of every logic cell, supply met for every logic cell |
+| Cells                                      | about 32,000             | 38,644 after synthesis (G3 38,214, 1.4 37,914), 49,481 placed without fill |
+| DRC, kit deck                              | no marker                | 0 with the release bars (G12), and 0 with the extra rules on G12's GDS (own run, 101 minutes) |
+| LVS                                        | clean                    | pass                                     |
+| Coverage, lines and branches               | >= 90%                   | 98.9%, 98.3%                             |
+| Mutants caught, all and control            | 26 of 30, 14 of 20       | 28 of 30, 18 of 20 (one equivalent in each draw) |
+| Faults planted (power-intent mutants)      | each fails the bench     | 3 of 3 faults fail the bench as they must (faults check PASS) |
 
 ## Release 1.4 targets and results
 
@@ -204,11 +195,6 @@ give R9's power in detail, which M6's matches within 0.01 mW.
 
 Release 2.0:
 
-- 2.0 as committed (G11, five turn points in the ILC copy) is not signed
-  off: its release run, `make signoff` from a clean clone (about 90 minutes
-  alone on the machine), has not been made. G10 signed off the
-  RTL before that change. The DRC, LVS, IR, coverage, mutant, fault,
-  gate-level and clock checks of the sign-off were not run on G11.
 - `make signoff-releases` was not run on a commit of 2.0. Releases 1.1 to
   1.4 keep their frozen files, and `make signoff` rebuilds their layouts
   to the DEFs of their release runs, because the grade's pins and outline
@@ -217,15 +203,14 @@ Release 2.0:
   run is M6 (commit 41c04c1). The one change to the 1.4 level since M6 is
   its spares check, which passed on the rebuilt 1.4 layout
   (`make metal-spares` and `make metal-spares-repeat`).
-- The copy of the ILC keeps five turn points between the pages. Three, as
-  G10 was built, are not enough: a chain of five learning scans 48 cycles
-  apart, whose fourth scan is one frame in which `ILC_LEAD` is written so
-  that the last scan copies from entry 0, needs four, and the assertion
-  `a_copy_bounds` fires on it (the fifth chain of `copy_chain`). With the
-  assertion left out, the pages end wrong. A search of a model of the copy
-  (`grade/copy_bounds_search.py`) needs four at most at the least frame
+- The copy of the ILC keeps five turn points between the pages. A chain of
+  five learning scans 48 cycles apart, whose fourth scan is one frame in
+  which `ILC_LEAD` is written so that the last scan copies from entry 0,
+  needs four (the fifth chain of `copy_chain`). A search of a model of the
+  copy (`grade/copy_bounds_search.py`) needs four at most at the least frame
   spacing and five with the copy at half its rate; it is not a proof about
-  the RTL.
+  the RTL, and the assertion `a_copy_bounds` flags an overflow only in
+  simulation.
 - The testbench's model takes `CTRL`, `BIN_CFG` and the `ILC_*` registers
   when a scan's first frame is complete at the port, and the block when that
   frame reaches the metrics unit, about 40 cycles later. A write between
@@ -244,18 +229,15 @@ Release 2.0:
   for its bank cannot be reached at that boundary, because fusion is busy
   with the frame ahead.
 - A fabric reset in the very cycle of an OKAY ending leaves that ending
-  (the read data is the right value), and a reset that cuts an ERROR
-  response drops `ahb_hresp` for the reset time before the full two-cycle
-  ERROR is given again. No run covers the first.
-- Setup slack fell from +0.572 ns (G3) to +0.251 ns. The worst path, from
-  the grid's memory acknowledge into the register file's read mux, is not
-  one that the repairs touched. Idle power rose from 0.944 to 1.022 mW
-  (budget 1.171 mW), mostly by the new always-on strobe and skid-age
-  registers and the always-on clock tree that feeds them.
+  (interface section 7.2), and a reset that cuts an ERROR response drops
+  `ahb_hresp` for the reset time before the full two-cycle ERROR is given
+  again. No run covers the first.
+- Idle power rose from 0.944 mW (G3) to 1.002 mW (G12, budget 1.171 mW),
+  mostly by the new always-on strobe and skid-age registers and the
+  always-on clock tree that feeds them.
 - `make grade-tb-compare` gave the thirteen 1.4 runs the same on the 1.4
-  copy and the grade's copy at 8.333 ns on commit c5e9803 (in G10's build)
-  and again on commit b4fb5dc (in the working build, with five turn points;
-  17 to 18 minutes each). The eight runs of the repairs
+  copy and the grade's copy at 8.333 ns on commit b4fb5dc, whose RTL and
+  testbench are G12's (in the working build, 17 to 18 minutes). The eight runs of the repairs
   passed at 8.333 ns before the skid ages were gated and were not run at
   8.333 ns after that; at 7.5 ns they run in every `make grade-bench` and
   sign-off.
@@ -423,20 +405,20 @@ Make `build` a link to a folder outside the checkout first, for example
 `make ci` is what `.ci/run` calls. Only `SIGNOFF PASS` from the sign-off
 command counts as signed off. `THREADS` (sign-off, synthesis and checks) and
 `PNR_CORES` (layout) are 8 by default, as in the release runs. At these
-settings the release run of the repaired 2.0 (G10) from an empty build
-folder took 88 minutes: the five layouts and the DEF comparison in 7, the
-parasitics and hand-off views in 3, the sign-off of the grade in 65, and
-its own checks in 13. The
-sign-off alone needs nearly all of the machine's 47 GB while its planted
-mutants build (46.0 GB in use at the peak of G10, sampled every 30 s), so
-nothing else may run beside it (G7 and G8 lost builds to the memory of
-runs beside them).
+settings the release run of 2.0 (G12) from an empty build folder took 71
+minutes: the five layouts and the DEF comparison in 5, the parasitics and
+hand-off views in 2, the sign-off of the grade in 53, and its own checks in
+11. The sign-off alone needs nearly all of the machine's 47 GB while its
+planted mutants build (46.0 GB in use at the peak of G10, the release run
+before it, sampled every 30 s; G12's memory was not sampled), so nothing
+else may run beside it (G7 and G8 lost builds to the memory of runs beside
+them).
 The four levels of `make signoff-releases` took 217 minutes in M6. Times
 vary between machines of the same kind. The layout is repeated exactly only at
 the same `PNR_CORES`. The DRC with the kit's extra rules is not part of
 `make signoff`. It is run once on a release's GDS with
-`signoff run signoff/berm_sec_133.toml -j 3 --only drc --out build/signoff/berm_sec_133.drc_extra`
-for the grade (118 minutes on G6's GDS) and
+`signoff run signoff/berm_sec_133.toml -j 8 --only drc --out build/signoff/berm_sec_133.drc_extra`
+for the grade (101 minutes on G12's GDS, beside a CI run for its first 25) and
 `signoff run signoff/berm_sec_metal.toml -j 4 --only drc --out build/signoff/berm_sec_metal.drc_extra`
 for 1.4,
 which took 246 minutes on the 1.4 GDS beside other runs on the same machine (98 minutes on the 1.3 GDS, 89 on the 1.2
